@@ -136,7 +136,7 @@ The bank model in the testbench returns unknown data on a read of an address wri
 Trigger latency
 ~~~~~~~~~~~~~~~
 
-The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The plan spends 14, and a register added on this path must come out of the 3 spare cycles.
+The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 15. The slice takes one of the 3 spare cycles for an intake stage that ranks and accepts the lanes before they are linked into the bank lists, which leaves 2 spare.
 
 .. list-table::
    :header-rows: 1
@@ -169,38 +169,42 @@ The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge aft
      - top
      - 1
      - 6
-   * - Slice input register
+   * - Slice input register, lane decode
      - slice
      - 1
      - 7
-   * - Q
+   * - Intake rank, accept and slot pick
      - slice
      - 1
      - 8
-   * - R
+   * - Q
      - slice
      - 1
      - 9
-   * - U
+   * - R
      - slice
      - 1
      - 10
-   * - Slice event register (``evt_slice_trig``)
+   * - U
      - slice
      - 1
      - 11
+   * - Slice event register (``evt_slice_trig``)
+     - slice
+     - 1
+     - 12
    * - North channel register
      - top
      - 1
-     - 12
+     - 13
    * - Trigger combine
      - top
      - 1
-     - 13
+     - 14
    * - Trigger output register
      - top
      - 1
-     - 14
+     - 15
 
 Clocks and modes
 ----------------

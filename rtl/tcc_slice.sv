@@ -42,7 +42,6 @@ module tcc_slice
   // Port registers
   logic                    rst_q;
   logic [1:0]              slice_id_q;
-  logic [LANES*LANE_W-1:0] lane_q;
   logic                    tick_q;
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0]              time_q;
@@ -54,12 +53,56 @@ module tcc_slice
   always_ff @(posedge clk) begin
     rst_q      <= rst_sync_n;
     slice_id_q <= slice_id;
-    lane_q     <= lane_data;
     tick_q     <= cfg_tick;
     time_q     <= cfg_time;
     timeout_q  <= cfg_timeout;
     clear_q    <= cfg_clear;
     credit_q   <= evt_slice_credit;
+  end
+
+  // Decode every lane at the input register
+  localparam int BODY_W = MSG_W - 7;
+
+  logic [LANES-1:0]             lane_mine;
+  logic [LANES-1:0][2:0]        lane_bank;
+  logic [LANES-1:0]             lane_late;
+  logic [LANES-1:0][BODY_W-1:0] lane_body;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [LANE_W-1:0]  lane;
+    logic [15:0]        tag;
+    logic [1:0]         space;
+    logic [2:0]         bank;
+    logic [UPPER_W-1:0] upper;
+
+    assign lane  = lane_data[LANE_W*i +: LANE_W];
+    assign tag   = lane[L_TAG_LO +: 16];
+    assign space = lane[L_SPACE_LO +: 2];
+
+    // Fold banks above BANKS onto the low banks and keep the fold bit as an upper bit
+    if (BANKS == 8) begin : g_full
+      assign bank  = tag[4:2];
+      assign upper = tag[15:12];
+    end else begin : g_folded
+      logic high;
+      assign high  = (tag[4:2] >= 3'(BANKS));
+      assign bank  = high ? tag[4:2] - 3'(BANKS) : tag[4:2];
+      assign upper = {high, tag[15:12]};
+    end
+
+    // Lanes of the releasing direction of their space follow the allocating ones
+    always_ff @(posedge clk) begin
+      lane_mine[i] <= lane[L_VALID] & (tag[1:0] == slice_id);
+      lane_bank[i] <= bank;
+      lane_late[i] <= (i >= 4) ^ space[1] ^ space[0];
+      lane_body[i] <= {lane[L_FLITSEQ_LO +: 9],
+                       lane[L_CAPSEQ_LO +: 5],
+                       lane[L_TYPE_LO +: 4],
+                       lane[L_ACTION_LO +: 3],
+                       space,
+                       upper,
+                       tag[11:5]};
+    end
   end
 
   // Count cycles from the release of reset
@@ -138,9 +181,11 @@ module tcc_slice
     .clk        (clk),
     .rst_n      (rst_q),
     .scan_en    (scan_en),
-    .slice_id   (slice_id_q),
     .ready      (ready),
-    .lanes      (lane_q),
+    .lane_body  (lane_body),
+    .lane_mine  (lane_mine),
+    .lane_bank  (lane_bank),
+    .lane_late  (lane_late),
     .stamp      (cycle[5:0]),
     .head_valid (head_valid),
     .head_msg   (head_msg),
@@ -193,6 +238,8 @@ module tcc_slice
   logic [2:0] pick;
   logic       pick_found;
   logic       send;
+  logic [2:0] pick_q;
+  logic       send_q;
 
   logic [BANKS-1:0][2:0] order;
 
@@ -210,46 +257,104 @@ module tcc_slice
       end
   end
 
-  assign send = pick_found & (credits != 3'd0);
+  // Intake drops waiting to be reported as one record
+  logic        drop_pending;
+  logic        drop_turn;
+  logic        send_drop;
+  logic        drop_sent;
+  logic [15:0] drop_total;
+  logic [31:0] drop_stamp;
 
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      event_pop[b] = send & (pick == 3'(b));
+  // Alternate the drop record with bank events, so neither starves under overload
+  assign send      = (pick_found | drop_pending) & (credits != 3'd0);
+  assign send_drop = send & drop_pending & (drop_turn | ~pick_found);
 
+  // Pop the picked bank a cycle later, so the pick runs from registers alone
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       credits         <= 3'd4;
       next_bank       <= '0;
+      send_q          <= 1'b0;
+      drop_sent       <= 1'b0;
+      event_pop       <= '0;
       evt_slice_valid <= 1'b0;
     end else begin
       credits         <= credits - 3'(send) + 3'(credit_q);
-      evt_slice_valid <= send;
-      if (send)
+      send_q          <= send;
+      evt_slice_valid <= send_q;
+      drop_sent       <= send_drop;
+      for (int b = 0; b < BANKS; b++)
+        event_pop[b] <= send & ~send_drop & (pick == 3'(b));
+      if (send & ~send_drop)
         next_bank <= (pick == 3'(BANKS - 1)) ? 3'd0 : pick + 3'd1;
     end
   end
+
+  always_ff @(posedge clk)
+    pick_q <= pick;
+
+  // Build the intake-drop record when it is sent
+  logic [SEV_W-1:0] drop_word;
+
+  always_ff @(posedge clk)
+    if (send_drop) begin
+      drop_word                         <= '0;
+      drop_word[SEV_CLASS_LO +: 4]      <= EV_INTAKE_DROP;
+      drop_word[SEV_TAG_LO +: 16]       <= drop_total;
+      drop_word[SEV_STAMP_LO +: 32]     <= drop_stamp;
+    end
 
   logic out_clk;
 
   tcc_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (send),
+    .enable  (send_q),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk)
-    evt_slice_data <= event_data[pick];
+    evt_slice_data <= drop_sent ? drop_word : event_data[pick_q];
 
   // Delay intake loss to the latency of the bank detections
-  logic [2:0][3:0] lost_delay;
+  logic [3:0][3:0] lost_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_q)
       lost_delay <= '0;
     else
-      lost_delay <= {lost_delay[1:0], lost};
+      lost_delay <= {lost_delay[2:0], lost};
   end
+
+  // Gather drops into the waiting record, saturating its count
+  logic [3:0]  drop_new;
+  logic [16:0] drop_sum;
+
+  assign drop_new = lost_delay[0];
+  assign drop_sum = 17'(drop_total) + 17'(drop_new);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      drop_pending <= 1'b0;
+      drop_turn    <= 1'b0;
+      drop_total   <= '0;
+    end else begin
+      if (send)
+        drop_turn <= ~send_drop;
+      if (send_drop) begin
+        drop_pending <= (drop_new != 4'd0);
+        drop_total   <= 16'(drop_new);
+      end else if (drop_new != 4'd0) begin
+        drop_pending <= 1'b1;
+        drop_total   <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
+      end
+    end
+  end
+
+  // Stamp the record with the intake cycle of its first drop
+  always_ff @(posedge clk)
+    if (drop_new != 4'd0 && (send_drop || !drop_pending))
+      drop_stamp <= cycle - 32'd1;
 
   // Triggers, counts and high-water mark
   logic [5:0] detect_any;
@@ -271,8 +376,8 @@ module tcc_slice
       evt_slice_drop <= '0;
       evt_slice_hwm  <= '0;
     end else begin
-      evt_slice_trig <= {drop_count != 4'd0, lost_delay[2] != 4'd0, detect_any};
-      evt_slice_lost <= lost_delay[2];
+      evt_slice_trig <= {drop_count != 4'd0, lost_delay[3] != 4'd0, detect_any};
+      evt_slice_lost <= lost_delay[3];
       evt_slice_drop <= drop_count;
       if (clear_q || occupancy > evt_slice_hwm)
         evt_slice_hwm <= occupancy;

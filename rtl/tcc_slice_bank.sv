@@ -298,7 +298,7 @@ module tcc_slice_bank
   end
 
   assign report_more = |(report & ~pick);
-  // Leave out the pop of this cycle, which comes late from the arbiter of the slice
+  // Leave out the pop of this cycle, as the interface decides room by the count at the start of the cycle
   assign event_space = (event_count != 2'(EVENT_DEPTH));
   assign mark        = u_sweep & (|report) & event_space;
   assign revisit     = (|report) & (report_more | ~event_space);
@@ -426,7 +426,8 @@ module tcc_slice_bank
 
   assign event_write = event_hit & event_space;
   assign event_read  = event_pop;
-  assign event_valid = (event_count != 2'd0);
+  // Offer no event that the pop of this cycle already takes
+  assign event_valid = (event_count == 2'd2) | ((event_count == 2'd1) & ~event_pop);
   assign event_data  = event_mem[event_head];
 
   for (genvar d = 0; d < EVENT_DEPTH; d++) begin : g_event

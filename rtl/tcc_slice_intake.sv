@@ -4,14 +4,17 @@ module tcc_slice_intake
 #(
   parameter  int BANKS   = 8,
   localparam int UPPER_W = (BANKS == 8) ? 4 : 5,
-  localparam int MSG_W   = 37 + UPPER_W
+  localparam int MSG_W   = 37 + UPPER_W,
+  localparam int BODY_W  = MSG_W - 7
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic [1:0]                  slice_id,
   input  logic                        ready,
-  input  logic [LANES*LANE_W-1:0]     lanes,
+  input  logic [LANES-1:0]            lane_mine,
+  input  logic [LANES-1:0][2:0]       lane_bank,
+  input  logic [LANES-1:0]            lane_late,
+  input  logic [LANES-1:0][BODY_W-1:0] lane_body,
   input  logic [5:0]                  stamp,
 
   // Oldest message of each bank
@@ -30,13 +33,14 @@ module tcc_slice_intake
   logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][MSG_W-1:0] slot_msg;
   logic [SLOTS-1:0][4:0]       slot_next;
+  logic [SLOTS-1:0]            slot_load;
+  logic [SLOTS-1:0]            slot_take;
 
   // Free slots picked ahead, a run of pick_count positions from pick_base
   logic [PICKS-1:0][4:0] pick_slot;
   logic [2:0]            pick_base;
   logic [3:0]            pick_count;
   logic [SLOTS-1:0]      held;
-  logic [SLOTS-1:0][2:0] held_position;
 
   // Bank lists
   logic [BANKS-1:0][SLOTS-1:0] head;
@@ -44,50 +48,15 @@ module tcc_slice_intake
   logic [BANKS-1:0][5:0]       length;
   logic [5:0]                  queued;
 
-  // Decode lanes
+  // Build the message of every lane
   logic [LANES-1:0]            match;
-  logic [LANES-1:0][2:0]       lane_bank;
-  logic [LANES-1:0]            lane_late;
   logic [LANES-1:0][MSG_W-1:0] lane_msg;
 
-  for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [LANE_W-1:0] lane;
-    logic [15:0]       tag;
-    logic [1:0]        space;
-    logic              upstream;
-
-    assign lane     = lanes[LANE_W*i +: LANE_W];
-    assign tag      = lane[L_TAG_LO +: 16];
-    assign space    = lane[L_SPACE_LO +: 2];
-    assign upstream = (i >= 4);
-
-    assign match[i] = ready & lane[L_VALID] & (tag[1:0] == slice_id);
-
-    // Fold banks above BANKS onto the low banks and keep the fold bit as an upper bit
-    logic [UPPER_W-1:0] upper;
-    if (BANKS == 8) begin : g_full
-      assign lane_bank[i] = tag[4:2];
-      assign upper        = tag[15:12];
-    end else begin : g_folded
-      logic high;
-      assign high         = (tag[4:2] >= 3'(BANKS));
-      assign lane_bank[i] = high ? tag[4:2] - 3'(BANKS) : tag[4:2];
-      assign upper        = {high, tag[15:12]};
+  always_comb
+    for (int i = 0; i < LANES; i++) begin
+      match[i]    = ready & lane_mine[i];
+      lane_msg[i] = {stamp, lane_body[i][BODY_W-1 -: 18], i >= 4, lane_body[i][BODY_W-19:0]};
     end
-
-    // Lanes of the releasing direction of their space follow the allocating ones
-    assign lane_late[i] = upstream ^ space[1] ^ space[0];
-
-    assign lane_msg[i] = {stamp,
-                          lane[L_FLITSEQ_LO +: 9],
-                          lane[L_CAPSEQ_LO +: 5],
-                          lane[L_TYPE_LO +: 4],
-                          upstream,
-                          lane[L_ACTION_LO +: 3],
-                          space,
-                          upper,
-                          tag[11:5]};
-  end
 
   // Rank the matching lanes and keep the earliest that fit
   logic [LANES-1:0][2:0] lane_rank;
@@ -111,15 +80,11 @@ module tcc_slice_intake
   assign lost = match_count - accept_count;
 
   // Find the slot that each lane writes
-  logic [PICKS-1:0][4:0] rank_slot;
   logic [LANES-1:0][4:0] lane_slot;
 
-  always_comb begin
-    for (int r = 0; r < PICKS; r++)
-      rank_slot[r] = pick_slot[3'(pick_base + 3'(r))];
+  always_comb
     for (int i = 0; i < LANES; i++)
-      lane_slot[i] = rank_slot[lane_rank[i]];
-  end
+      lane_slot[i] = pick_slot[pick_base + lane_rank[i]];
 
   // Order the accepted lanes of each bank, allocating direction first, then lane order
   logic [LANES-1:0][LANES-1:0] earlier;
@@ -173,42 +138,36 @@ module tcc_slice_intake
         end
     end
 
-  // Link new messages behind the tail of their bank
-  logic [SLOTS-1:0]      tail_write;
-  logic [SLOTS-1:0][4:0] tail_next;
-
-  always_comb
-    for (int k = 0; k < SLOTS; k++) begin
-      tail_write[k] = 1'b0;
-      tail_next[k]  = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        logic hit;
-        hit           = head_valid[b] & (tail[b] == 5'(k));
-        tail_write[k] = tail_write[k] | (hit & has_new[b]);
-        tail_next[k]  = tail_next[k] | ({5{hit}} & first_slot[b]);
-      end
-    end
-
-  // Steer every accepted lane into its picked slot
-  logic [SLOTS-1:0][2:0]       slot_rank;
-  logic [SLOTS-1:0]            slot_load;
-  logic [SLOTS-1:0][LANES-1:0] steer;
-
-  always_comb
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_rank[k] = held_position[k] - pick_base;
-      slot_load[k] = held[k] & (4'(slot_rank[k]) < match_count);
-      for (int i = 0; i < LANES; i++)
-        steer[k][i] = held[k] & match[i] & (slot_rank[k] == lane_rank[i]);
-    end
-
-  // Hold the lanes and their links a cycle and write the slots from there, to keep the steering off the lane path
-  logic [LANES-1:0][MSG_W-1:0] stage_msg;
+  // Register the first intake cycle
+  logic [LANES-1:0]            stage_accept;
+  logic [LANES-1:0][4:0]       stage_slot;
   logic [LANES-1:0][4:0]       stage_later;
-  logic [SLOTS-1:0][LANES-1:0] stage_steer;
+  logic [LANES-1:0][MSG_W-1:0] stage_msg;
+  logic [BANKS-1:0]            stage_new;
+  logic [BANKS-1:0][3:0]       stage_count;
+  logic [BANKS-1:0][4:0]       stage_first;
+  logic [BANKS-1:0][4:0]       stage_last;
+  logic [3:0]                  stage_total;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_accept <= '0;
+      stage_new    <= '0;
+      stage_total  <= '0;
+    end else begin
+      stage_accept <= accept;
+      stage_new    <= has_new;
+      stage_total  <= accept_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot  <= lane_slot;
     stage_later <= later_slot;
+    stage_count <= new_count;
+    stage_first <= first_slot;
+    stage_last  <= last_slot;
+  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_stage
     logic stage_clk;
@@ -228,29 +187,53 @@ module tcc_slice_intake
     assign stage_msg[i] = msg;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      stage_steer <= '0;
-    else
-      stage_steer <= steer;
-  end
+  // Steer every accepted lane into its slot
+  logic [SLOTS-1:0][LANES-1:0] steer;
 
+  always_comb
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int i = 0; i < LANES; i++)
+        steer[k][i] = stage_accept[i] & (stage_slot[i] == 5'(k));
+      slot_load[k] = |steer[k];
+    end
+
+  // Link new messages behind the tail of their bank
+  logic [SLOTS-1:0]      tail_write;
+  logic [SLOTS-1:0][4:0] tail_next;
+
+  always_comb
+    for (int k = 0; k < SLOTS; k++) begin
+      tail_write[k] = 1'b0;
+      tail_next[k]  = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        logic hit;
+        hit           = head_valid[b] & stage_new[b] & (tail[b] == 5'(k));
+        tail_write[k] = tail_write[k] | hit;
+        tail_next[k]  = tail_next[k] | ({5{hit}} & stage_first[b]);
+      end
+    end
+
+  // Write the slots
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic             slot_clk;
     logic [MSG_W-1:0] msg_in;
     logic [MSG_W-1:0] msg;
+    logic [4:0]       next_in;
 
     tcc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (|stage_steer[k]),
+      .enable  (slot_load[k]),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
 
     always_comb begin
-      msg_in = '0;
-      for (int i = 0; i < LANES; i++)
-        msg_in = msg_in | ({MSG_W{stage_steer[k][i]}} & stage_msg[i]);
+      msg_in  = '0;
+      next_in = '0;
+      for (int i = 0; i < LANES; i++) begin
+        msg_in  = msg_in | ({MSG_W{steer[k][i]}} & stage_msg[i]);
+        next_in = next_in | ({5{steer[k][i]}} & stage_later[i]);
+      end
     end
 
     always_ff @(posedge slot_clk)
@@ -258,35 +241,18 @@ module tcc_slice_intake
 
     assign slot_msg[k] = msg;
 
-    // Link to the tail first, as the last message of a cycle has no link of its own
-    logic [4:0] next_in;
-
-    always_comb begin
-      next_in = '0;
-      for (int i = 0; i < LANES; i++)
-        next_in = next_in | ({5{stage_steer[k][i]}} & stage_later[i]);
-    end
-
     always_ff @(posedge clk)
       if (tail_write[k])
         slot_next[k] <= tail_next[k];
-      else if (|stage_steer[k])
+      else if (slot_load[k])
         slot_next[k] <= next_in;
   end
 
   // Read the head of every bank
   logic [BANKS-1:0][4:0] head_later;
-  logic [SLOTS-1:0]      slot_take;
   logic [3:0]            issue_count;
 
-  // A head linked in the last cycle still has its message in the stage
-  logic [BANKS-1:0][LANES-1:0] head_stage;
-  logic [BANKS-1:0][SLOTS-1:0] head_now;
-
   always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      for (int k = 0; k < SLOTS; k++)
-        head_now[b][k] = head[b][k] | (|(head_stage[b] & stage_steer[k]));
     for (int b = 0; b < BANKS; b++) begin
       head_msg[b]   = '0;
       head_later[b] = '0;
@@ -294,25 +260,17 @@ module tcc_slice_intake
         head_msg[b]   = head_msg[b] | ({MSG_W{head[b][k]}} & slot_msg[k]);
         head_later[b] = head_later[b] | ({5{head[b][k]}} & slot_next[k]);
       end
-      if (|head_stage[b]) begin
-        head_msg[b]   = '0;
-        head_later[b] = '0;
-        for (int i = 0; i < LANES; i++) begin
-          head_msg[b]   = head_msg[b] | ({MSG_W{head_stage[b][i]}} & stage_msg[i]);
-          head_later[b] = head_later[b] | ({5{head_stage[b][i]}} & stage_later[i]);
-        end
-      end
     end
     slot_take = '0;
     for (int b = 0; b < BANKS; b++)
       if (issue[b])
-        slot_take = slot_take | head_now[b];
+        slot_take = slot_take | head[b];
     issue_count = '0;
     for (int b = 0; b < BANKS; b++)
       issue_count = issue_count + 4'(issue[b]);
   end
 
-  // Advance every bank list, a new first message points from the stage for its first cycle
+  // Advance every bank list, an emptied list restarts at its first new message
   logic [BANKS-1:0]            restart;
   logic [BANKS-1:0][SLOTS-1:0] head_in;
 
@@ -321,35 +279,35 @@ module tcc_slice_intake
       restart[b] = ~head_valid[b] | (issue[b] & (length[b] == 6'd1));
       for (int k = 0; k < SLOTS; k++)
         if (restart[b])
-          head_in[b][k] = 1'b0;
+          head_in[b][k] = stage_new[b] & (stage_first[b] == 5'(k));
         else if (issue[b])
           head_in[b][k] = (head_later[b] == 5'(k));
         else
-          head_in[b][k] = head_now[b][k];
+          head_in[b][k] = head[b][k];
     end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head       <= '0;
-      head_stage <= '0;
       head_valid <= '0;
       length     <= '0;
+      queued     <= '0;
     end else begin
       head <= head_in;
-      for (int b = 0; b < BANKS; b++)
-        for (int i = 0; i < LANES; i++)
-          head_stage[b][i] <= restart[b] & accept[i] & (lane_bank[i] == 3'(b)) & ~has_earlier[i];
       for (int b = 0; b < BANKS; b++) begin
-        head_valid[b] <= has_new[b] | ~restart[b];
-        length[b]     <= length[b] + 6'(new_count[b]) - 6'(issue[b]);
+        head_valid[b] <= stage_new[b] | ~restart[b];
+        length[b]     <= length[b] + 6'(stage_count[b]) - 6'(issue[b]);
       end
+      queued <= queued + 6'(stage_total) - 6'(issue_count);
     end
   end
 
   always_ff @(posedge clk)
     for (int b = 0; b < BANKS; b++)
-      if (has_new[b])
-        tail[b] <= last_slot[b];
+      if (stage_new[b])
+        tail[b] <= stage_last[b];
+
+  assign occupancy = queued;
 
   // Rank the free slots that no position holds, counted in groups of eight
   logic [SLOTS-1:0]      pool;
@@ -392,7 +350,7 @@ module tcc_slice_intake
   logic [2:0] refill_base;
   logic [4:0] pick_sum;
 
-  assign remain      = (match_count < pick_count) ? pick_count - match_count : 4'd0;
+  assign remain      = pick_count - accept_count;
   assign refill      = 4'd8 - remain;
   assign refill_base = pick_base + pick_count[2:0];
   assign pick_sum    = 5'(remain) + 5'(pool_count);
@@ -405,28 +363,20 @@ module tcc_slice_intake
         pick_slot[p] <= pool_slot[index];
     end
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < SLOTS; k++)
-      if (pool[k])
-        held_position[k] <= refill_base + pool_rank[k][2:0];
-
+  // A picked slot stays held until its message is written, so the pool never offers it twice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       held       <= '0;
       pick_base  <= '0;
       pick_count <= '0;
-      queued     <= '0;
     end else begin
       slot_valid <= (slot_valid & ~slot_take) | slot_load;
       for (int k = 0; k < SLOTS; k++)
         held[k] <= (held[k] & ~slot_load[k]) | (pool[k] & (pool_rank[k] < 6'(refill)));
       pick_base  <= pick_base + accept_count[2:0];
       pick_count <= (pick_sum > 5'd8) ? 4'd8 : pick_sum[3:0];
-      queued     <= queued + 6'(accept_count) - 6'(issue_count);
     end
   end
-
-  assign occupancy = queued;
 
 endmodule
