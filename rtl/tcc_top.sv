@@ -47,8 +47,11 @@ module tcc_top
   input  logic           s_axi_rready,
 
   // Scan, north edge
+  // scan_in[15:12] has no load until the stitch after synthesis.
   input  logic           scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]    scan_out
 );
 
@@ -203,11 +206,18 @@ module tcc_top
   end
 
   // Report ready once every slice has finished its clear walk
+  // The register file takes its own copy one cycle later, when ingest starts
+  // to accept, so that cfg_ready can sit beside the ingest port.
+  logic regs_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_own_n)
+    if (!rst_own_n) begin
       cfg_ready <= 1'b0;
-    else
+      regs_ready <= 1'b0;
+    end else begin
       cfg_ready <= &north_ready;
+      regs_ready <= cfg_ready;
+    end
   end
 
   // Count time and sweep ticks
@@ -420,6 +430,8 @@ module tcc_top
   logic [3:0]  write_strobe;
   logic        write_error;
   logic [11:0] read_addr;
+  logic [15:0] read_word_onehot;
+  logic [3:0]  read_group_onehot;
   logic [31:0] read_data;
   logic        read_error;
 
@@ -427,13 +439,15 @@ module tcc_top
     .clk             (clk),
     .rst_sync_n      (rst_own_n),
     .scan_en         (scan_en),
-    .ready           (cfg_ready),
+    .ready           (regs_ready),
     .write_request   (write_request),
     .write_addr      (write_addr),
     .write_data      (write_data),
     .write_strobe    (write_strobe),
     .write_error     (write_error),
     .read_addr       (read_addr),
+    .read_word_onehot (read_word_onehot),
+    .read_group_onehot (read_group_onehot),
     .read_data       (read_data),
     .read_error      (read_error),
     .tick_period     (tick_period),
@@ -489,6 +503,8 @@ module tcc_top
     .write_strobe  (write_strobe),
     .write_error   (write_error),
     .read_addr     (read_addr),
+    .read_word_onehot  (read_word_onehot),
+    .read_group_onehot (read_group_onehot),
     .read_data     (read_data),
     .read_error    (read_error)
   );

@@ -31,6 +31,8 @@ module tcc_top_axi (
   output logic [3:0]  write_strobe,
   input  logic        write_error,
   output logic [11:0] read_addr,
+  output logic [15:0] read_word_onehot,
+  output logic [3:0]  read_group_onehot,
   input  logic [31:0] read_data,
   input  logic        read_error
 );
@@ -175,9 +177,15 @@ module tcc_top_axi (
     end
   end
 
+  // Capture the read address with its word and group decoded one-hot
+  // The register file selects its read data with these, so that no address
+  // bit fans out to every source on the way to the clk read register.
   always_ff @(posedge aclk) begin
-    if (ar_take)
+    if (ar_take) begin
       read_addr <= s_axi_araddr;
+      read_word_onehot <= 16'(1) << s_axi_araddr[5:2];
+      read_group_onehot <= 4'(1) << s_axi_araddr[7:6];
+    end
   end
 
   // Sample the read data one clk period after the address settles

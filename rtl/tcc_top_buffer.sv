@@ -20,16 +20,21 @@ module tcc_top_buffer (
   localparam int PREFETCH = 4;
 
   // Count records from the merge until they are read out
+  // Keep full in a register of its own, so that the merge sees a flop.
   logic [9:0] occupancy;
+  logic       almost_full;
   logic       read_issue;
 
-  assign full = occupancy == 10'(RECORDS);
+  assign almost_full = occupancy == 10'(RECORDS - 1);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n)
+    if (!rst_sync_n) begin
       occupancy <= '0;
-    else
+      full <= 1'b0;
+    end else begin
       occupancy <= occupancy + 10'(accept) - 10'(read_issue);
+      full <= ~read_issue & (full | (accept & almost_full));
+    end
   end
 
   // Interleave records, even ones in macro 0 and odd ones in macro 1

@@ -240,21 +240,44 @@ module tcc_top_ledger
   end
 
   // Build the event of the first flag
+  // Each group selects its own first channel and balance in parallel with
+  // the group priority, so the select is only two levels of AND-OR deep.
   logic       first_over;
   logic       first_dir;
   logic [3:0] first_channel;
   logic [7:0] first_balance;
+  logic       group_over [GROUPS];
+  logic [3:0] group_channel [GROUPS];
+  logic [7:0] group_balance [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic seen;
+      logic pick;
+      seen = 1'b0;
+      group_over[g] = 1'b0;
+      group_channel[g] = '0;
+      group_balance[g] = '0;
+      for (int j = 0; j < GROUP; j++) begin
+        pick = flags[GROUP*g + j] & ~seen;
+        group_over[g] = group_over[g] | (pick & j[0]);
+        group_channel[g] = group_channel[g] | ({4{pick}} & 4'(((GROUP*g + j) / 2) % CHANNELS));
+        group_balance[g] = group_balance[g] | ({8{pick}} & held_balance[(GROUP*g + j) / 2]);
+        seen = seen | flags[GROUP*g + j];
+      end
+    end
+  end
 
   always_comb begin
     first_over = 1'b0;
     first_dir = 1'b0;
     first_channel = '0;
     first_balance = '0;
-    for (int k = 0; k < FLAGS; k++) begin
-      first_over = first_over | (first[k] & k[0]);
-      first_dir = first_dir | (first[k] & ((k / 2) >= CHANNELS));
-      first_channel = first_channel | ({4{first[k]}} & 4'((k / 2) % CHANNELS));
-      first_balance = first_balance | ({8{first[k]}} & held_balance[k / 2]);
+    for (int g = 0; g < GROUPS; g++) begin
+      first_over = first_over | (group_first[g] & group_over[g]);
+      first_dir = first_dir | (group_first[g] & (GROUP*g >= 2*CHANNELS));
+      first_channel = first_channel | ({4{group_first[g]}} & group_channel[g]);
+      first_balance = first_balance | ({8{group_first[g]}} & group_balance[g]);
     end
   end
 
@@ -306,19 +329,17 @@ module tcc_top_ledger
   assign drop_any = |dropped;
 
   // Count the drops over two cycles, eight flags to a group
+  // The group sums are balanced trees, and need no reset because dropped has
+  // one.
   logic [3:0] group_drops [GROUPS];
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (!rst_sync_n) begin
-        group_drops[g] <= '0;
-      end else begin
-        logic [3:0] total;
-        total = '0;
-        for (int j = 0; j < GROUP; j++)
-          total = total + 4'(dropped[GROUP*g + j]);
-        group_drops[g] <= total;
-      end
+      logic [2:0] low;
+      logic [2:0] high;
+      low = (3'(dropped[GROUP*g]) + 3'(dropped[GROUP*g + 1])) + (3'(dropped[GROUP*g + 2]) + 3'(dropped[GROUP*g + 3]));
+      high = (3'(dropped[GROUP*g + 4]) + 3'(dropped[GROUP*g + 5])) + (3'(dropped[GROUP*g + 6]) + 3'(dropped[GROUP*g + 7]));
+      group_drops[g] <= 4'(low) + 4'(high);
     end
   end
 

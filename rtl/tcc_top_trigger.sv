@@ -29,7 +29,7 @@ module tcc_top_trigger
   always_comb begin
     seen = '0;
     for (int n = 0; n < 4; n++) begin
-      seen[6:0] = seen[6:0] | slice_trig[STRIG_W*n +: 7];
+      seen[EV_INTAKE_DROP:EV_DUP] = seen[EV_INTAKE_DROP:EV_DUP] | slice_trig[STRIG_W*n +: 7];
       seen[EV_DROP] = seen[EV_DROP] | slice_trig[STRIG_W*n + 7];
     end
     seen[EV_HDR_OVERFLOW] = |hdr_overflow;
