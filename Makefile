@@ -80,8 +80,8 @@ $(BUILD)/flow/%/stamps/place.done: $(BUILD)/flow/%/stamps/place.hash
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-# Keep every stamp
-.PRECIOUS: $(BUILD)/flow/%.hash $(BUILD)/flow/%.done
+# Keep every stamp, which make would otherwise delete as intermediate
+.SECONDARY:
 
 %-synth: $(BUILD)/flow/%/stamps/synth.done ;
 %-floorplan: $(BUILD)/flow/%/stamps/floorplan.done ;

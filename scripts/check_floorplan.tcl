@@ -226,7 +226,34 @@ foreach level $levels {
   set die [$block getDieArea]
   puts [format "%-4s  %-10s  %-22s  %s" INFO $level database $file]
 
+  # Tell a detailed placement from a global one by the cells on row sites
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [list $x [$row getSpacing]]
+  }
+  set off_site 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y]} {
+      incr off_site
+      continue
+    }
+    lassign [dict get $rows $y] origin spacing
+    if {($x - $origin) % $spacing} {
+      incr off_site
+    }
+  }
+  set legal [expr {$off_site == 0}]
+  puts [format "%-4s  %-10s  %-22s  %s" INFO $level stage \
+    [expr {$legal ? "every cell on a row site, detailed placement" : "$off_site cells off the row sites, global placement"}]]
+
   # Utilization of the partitions
+  # Repair only adds area, so a global placement above the target cannot
+  # land on it. The target itself is held after detailed placement.
   if {[dict exists $utilization_target $level]} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -238,8 +265,14 @@ foreach level $levels {
     set core [$block getCoreArea]
     set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
     set target [dict get $utilization_target $level]
-    result [expr {abs($percent - $target) <= $utilization_tolerance}] $level utilization \
-      [format "%.2f%% of the core in cells, taps and macros (target %.1f%% +- %.1f)" $percent $target $utilization_tolerance]
+    if {$legal} {
+      result [expr {abs($percent - $target) <= $utilization_tolerance}] $level utilization \
+        [format "%.2f%% of the core in cells, taps and macros (target %.1f%% +- %.1f)" $percent $target $utilization_tolerance]
+    } else {
+      result [expr {$percent <= $target + $utilization_tolerance}] $level utilization \
+        [format "%.2f%% of the core at global placement (at most %.1f%%, target %.1f%% after detailed placement)" \
+          $percent [expr {$target + $utilization_tolerance}] $target]
+    }
   }
 
   # Every instance placed

@@ -31,15 +31,16 @@ proc design_area {} {
     return [list $cells $macros]
 }
 
-# Return the area of the tap and end cells in a core, with one tap every
-# 25 um of each row and an end cell at both ends.
+# Return the area of the tap and end cells in a core. The platform puts a
+# tap every 25 um in a checkerboard, so one every 50 um of each row, and an
+# end cell at both ends.
 proc tap_area {width height} {
     set db [ord::get_db]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set tap [$db findMaster $::env(TAP_CELL_NAME)]
     set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
     set rows [expr {floor($height / $::row_height)}]
-    return [expr {$rows * (2 + ceil($width / 25.0)) * $tap_area}]
+    return [expr {$rows * (2 + ceil($width / 50.0)) * $tap_area}]
 }
 
 # Return x rounded up to the next multiple of step.

@@ -58,8 +58,15 @@ proc logic_depth {path} {
     set depth 0
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[get_property $pin direction] eq "output" && ![regexp {^(SDFH|DFF|ICG)} $cell]} {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+
+        # Skip an output port, which has no cell
+        if {[catch {get_property [get_cells -of_objects $pin] ref_name} cell]} {
+            continue
+        }
+        if {![regexp {^(SDFH|DFF|ICG)} $cell]} {
             incr depth
         }
     }

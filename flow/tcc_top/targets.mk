@@ -6,7 +6,7 @@ TOP_RESULTS = $(call results,tcc_top)
 TOP_VIEWS = $(TOP_WORK)/views
 PARTITIONS := tcc_slice tcc_ingest
 
-.PHONY: top-views top-synth top-floorplan top-place check-floorplan check-floorplan-negative
+.PHONY: top-views top-synth top-blackbox-synth top-floorplan top-place check-floorplan check-floorplan-negative
 
 # Partition views
 #
@@ -47,6 +47,28 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 
 top-synth: $(TOP_STAMPS)/synth.done
 	@echo "== tcc_top: synthesis up to date"
+
+# Synthesis with the partitions as black boxes, for the early check in CI
+BLACKBOX_WORK = $(BUILD)/flow/tcc_top_blackbox
+BLACKBOX_RESULTS = $(BLACKBOX_WORK)/results/asap7/tcc_top/base
+
+$(BLACKBOX_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) flow/tcc_top/config.mk flow/tcc_top/blackbox.mk \
+	    flow/scripts/flow.sdc constraints/tcc_top.func.sdc
+	@echo "== tcc_top: synthesis with black-box partitions"
+	mkdir -p $(BLACKBOX_WORK) && cd $(BLACKBOX_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tcc_top/blackbox.mk WORK_HOME=$(BLACKBOX_WORK) \
+	    NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    do-yosys-canonicalize do-yosys
+
+# Drop the parameters that Yosys writes on a black-box instance, because
+# the netlist reader of OpenSTA does not take them.
+$(BLACKBOX_WORK)/tcc_top.v: $(BLACKBOX_RESULTS)/1_2_yosys.v
+	awk '/^ *tcc_(slice|ingest) #\($$/ { sub(/ #\($$/, ""); cell = $$0; skip = 1; next } \
+	    skip && /^ *\) / { sub(/^ *\)/, cell); skip = 0 } \
+	    !skip { print }' $< > $@
+
+top-blackbox-synth: $(BLACKBOX_WORK)/tcc_top.v
+	@echo "== tcc_top: black-box netlist $<"
 
 # Outline and floorplan
 $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.done FORCE
