@@ -125,11 +125,26 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     for {set part 0} {$part < $count} {incr part} {
         set members [serpentine [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]]
 
-        # Keep a synchronizer's first stage off the end of the chain, where
-        # scan_out would carry its metastable output.
-        set last [lindex $members end]
-        if {[source_port [[$last findITerm D] getNet]] in $async_ports} {
-            set members [concat [lrange $members 0 end-2] [list $last [lindex $members end-1]]]
+        # End the chain at the flop nearest its scan_out pin. The last flop
+        # also drives scan_out in func mode, where the port has the
+        # partition's output budget, so a far one misses it. A
+        # synchronizer's first stage is never the last, because scan_out
+        # would carry its metastable output.
+        set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        set nearest -1
+        set best 0
+        set index 0
+        foreach flop $members {
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+            if {($nearest < 0 || $distance < $best) && [source_port [[$flop findITerm D] getNet]] ni $async_ports} {
+                set nearest $index
+                set best $distance
+            }
+            incr index
+        }
+        if {$nearest >= 0} {
+            set members [concat [lreplace $members $nearest $nearest] [list [lindex $members $nearest]]]
         }
 
         set net [inner_input_net $block "scan_in\[$chain\]"]
