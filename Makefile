@@ -129,3 +129,39 @@ model:
 # Everything CI runs
 test:
 	bash scripts/ci_steps.sh
+
+# Layout pictures of the placed levels, for runs/ and the README
+PYTHON_EXE ?= python3
+PICTURE_LEVELS ?= tcc_slice tcc_ingest tcc_top
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(BUILD)/pictures
+	@for level in $(PICTURE_LEVELS); do \
+	    echo "== $$level: layout picture"; \
+	    PICTURE_ODB=$(call results,$$level)/3_place.odb PICTURE_BOXES=$(BUILD)/pictures/$$level.boxes \
+	        openroad -exit -no_init -no_splash scripts/dump_boxes.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	    $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/pictures/$$level.boxes runs/$${level}_place.png || exit 1; \
+	done
+
+# Slice size at each accepted bank count, synthesized as the flow does
+SIZING_BANKS ?= 6 7 8
+
+.PHONY: bank-sizing
+bank-sizing:
+	@for banks in $(SIZING_BANKS); do \
+	    echo "== tcc_slice: synthesis at BANKS=$$banks"; \
+	    mkdir -p $(BUILD)/sizing/banks$$banks && cd $(BUILD)/sizing/banks$$banks && \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	        DESIGN_CONFIG=$(CURDIR)/flow/tcc_slice/config.mk WORK_HOME=$(BUILD)/sizing/banks$$banks \
+	        NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1 DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	        VERILOG_TOP_PARAMS="BANKS $$banks" do-yosys-canonicalize do-yosys > $(BUILD)/sizing/banks$$banks.log 2>&1 \
+	        || { tail -20 $(BUILD)/sizing/banks$$banks.log; exit 1; }; \
+	    cd $(CURDIR); \
+	done
+	@for banks in $(SIZING_BANKS); do \
+	    stat=$(BUILD)/sizing/banks$$banks/reports/asap7/tcc_slice/base/synth_stat.txt; \
+	    cells=$$(sed -n '/=== design hierarchy ===/,$$p' $$stat | awk '$$NF == "cells" { print $$1; exit }'); \
+	    [ -n "$$cells" ] || { echo "Error: no cell count in $$stat"; exit 1; }; \
+	    echo "BANKS=$$banks: $$cells cells"; \
+	done

@@ -29,7 +29,7 @@ Levels
    * - ``tcc_slice``
      - ``tcc_slice``
      - ``u_slice0`` to ``u_slice3`` (``g_slice[n].u_slice``)
-     - 8 x ``fakeregfile_128x64`` (tag banks)
+     - 6 x ``fakeregfile_128x64`` (tag banks, ``BANKS`` = 6)
      - 23,000 each
 
 The design holds about 122,000 placed cells and 34 macros. The slice is hardened once and placed four times, so it takes no parameter override. Its number arrives on ``slice_id[1:0]``, which the top ties to the copy's index.
@@ -595,44 +595,42 @@ The floorplan uses these figures from the platform's LEF files:
 Partition areas
 ~~~~~~~~~~~~~~~
 
-The average cell area is estimated from an assumed share of scan flops (0.3645 um2 each) and an average of 0.09 um2 for the other cells. Ingest has a larger share because its capture register alone holds 2,064 flops.
+The outlines are derived by the floorplan scripts from the synthesized netlists, so they follow the RTL. The figures below come from the runs listed in the run table (slice and ingest at commit 659b18b, the top at a497743).
 
-.. list-table:: Cell estimates, to be replaced by the first synthesis counts
+.. list-table:: Synthesis and placement counts
    :header-rows: 1
 
    * - Level
-     - Cells (estimate)
-     - Flop share (estimate)
-     - Average cell (estimate)
-     - Cell area (estimate)
+     - Synthesized cells
+     - Cell area after scan swap
+     - Placed cells
      - Macro area
-   * - slice
-     - 23,000
-     - 18%
-     - 0.14 um2
-     - 3,220 um2
-     - 8 x 280.9 = 2,247.2 um2
+   * - slice (6 banks)
+     - 46,122 (6 macros included)
+     - 6,206.5 um2
+     - 44,754
+     - 6 x 280.9 = 1,685.4 um2
    * - ingest
-     - 19,000
-     - 27%
-     - 0.164 um2
-     - 3,116 um2
+     - 24,092
+     - 3,806 um2
+     - 24,092
      - 0
    * - top, own
-     - 11,000
-     - 18%
-     - 0.14 um2
-     - 1,540 um2
+     - 21,201 instances with the partitions
+     - 3,036.7 um2
+     - 21,940
      - 2 x 1,404.5 = 2,809.0 um2
 
-Each partition outline follows from its area at the target utilization, which counts cells, taps and macros over the core as OpenROAD reports it:
+The slice is twice the estimate of 23,000 cells. Most of the difference is the intake queue, whose 32 linked slots take eight writes and six reads a cycle (3,769 um2 of the slice's logic). ``BANKS`` is set to 6, the accepted count that comes nearest the estimate (``make bank-sizing`` synthesizes the slice at 6, 7 and 8 banks).
 
-* Slice: (3,220 + 2,247.2) / 0.54 = 10,124 um2. The width is fixed at 64.8 um (150 x 0.432 um, so it holds whole sites and whole M5 tracks). The height is 10,124 / 64.8 = 156.2 um, rounded up to an even number of rows, 580 (156.6 um). The outline is 10,147.7 um2, which is 53.9% (estimate).
-* Ingest: 3,116 / 0.52 = 5,992 um2. The width is fixed at 235.872 um by the capture pin span. The height is 5,992 / 235.872 = 25.40 um, rounded up to 95 rows (25.65 um). The outline is 6,050.1 um2, which is 51.5% (estimate).
+Each partition outline follows from its area at the target utilization, which counts cells, taps and macros over the core as OpenROAD reports it. The cell area is raised by the growth that repair added in the last placement (2.5% in the slice, 2.2% in ingest) before the division:
 
-The bank stack also bounds the slice height. Four banks of 33.6 um abutted in a column take 134.4 um, and the M4 lane pins need about 16 um below the stack, so a 156.6 um slice keeps 2.2 um above it. The floorplan script must repeat this arithmetic from the synthesized areas and stop when the bank stack no longer fits.
+* Slice: (6,361.7 + 1,685.4 + taps) / 0.54 gives the core area. The width is then solved so that four slices, the four channels (12 + 4 + 12 + 12 um) and the east column (three buffer macro widths) make a die 1.6 times as wide as the south band, the slice and the north channel are tall. The result is a core of 79.650 x 189.0 um and a die of 81.816 x 191.232 um.
+* Ingest: the width is fixed at 236.04 um by the capture pin span between the keep-out margin and the east column. The height for 52% is 34.56 um with the core margin.
 
-The die is a 1.6:1 rectangle, 358.992 x 224.37 um (6,648 sites by 831 rows, 80,547 um2). Its width is the sum of the four slices, the channels and the east column. Its height is the slices' 156.6 um above the keep-out margin (51.072 um) plus the north channel. Cells and macros fill about 36% of the die (estimate), because the outline and the keep-out fix its shape.
+The bank stack bounds the slice height from below. Three banks of 33.6 um abutted in a column take 100.8 um, and the 320 lane pins on M4 and M6 need 17.55 um below the stack, so the slice must be at least 122.4 um tall. The outline script stops with an error when the core is lower than that.
+
+The die is a 1.6:1 rectangle, 422.064 x 263.790 um. Its width is the sum of the four slices, the four channels and the east column. Its height is the south band (the spine above ingest, 56.064 um) plus the slices' 191.232 um plus the north channel. Cells, taps and macros fill 69% of the core at placement.
 
 Regions
 ~~~~~~~
@@ -649,55 +647,55 @@ Regions
      - 0 to 50
      - Nothing on any layer
    * - Ingest
-     - 54.0 to 289.872
-     - 4.032 to 29.682
+     - 54.0 to 290.04
+     - 2.112 to 36.672
      - Capture registers along its south edge, lanes and events out on its north edge
    * - Spine
-     - 54.0 to 299.16
-     - 29.682 to 51.072
+     - 54.0 to 367.32
+     - 36.672 to 56.064
      - Reset stage, broadcast register, routing to channels A and C and to the east column
    * - Slice S0 (R0)
-     - 0 to 64.8
-     - 51.072 to 207.672
+     - 0 to 81.816
+     - 56.064 to 247.296
      - ``u_slice0``
    * - Channel A
-     - 64.8 to 76.776
-     - 51.072 to 207.672
+     - 81.816 to 93.792
+     - 56.064 to 247.296
      - Broadcast to S0 and S1
    * - Slice S1 (MY)
-     - 76.776 to 141.576
-     - 51.072 to 207.672
+     - 93.792 to 175.608
+     - 56.064 to 247.296
      - ``u_slice1``
    * - Channel B
-     - 141.576 to 145.584
-     - 51.072 to 207.672
+     - 175.608 to 179.712
+     - 56.064 to 247.296
      - No bus
    * - Slice S2 (R0)
-     - 145.584 to 210.384
-     - 51.072 to 207.672
+     - 179.712 to 261.528
+     - 56.064 to 247.296
      - ``u_slice2``
    * - Channel C
-     - 210.384 to 222.36
-     - 51.072 to 207.672
+     - 261.528 to 273.504
+     - 56.064 to 247.296
      - Broadcast to S2 and S3
    * - Slice S3 (MY)
-     - 222.36 to 287.16
-     - 51.072 to 207.672
+     - 273.504 to 355.32
+     - 56.064 to 247.296
      - ``u_slice3``
    * - Channel D
-     - 287.16 to 299.16
-     - 51.072 to 207.672
+     - 355.32 to 367.32
+     - 56.064 to 247.296
      - Scan chains and the ingest links between the spine and the north channel
    * - North channel
-     - 0 to 299.16
-     - 207.672 to 224.37
+     - 0 to 367.32
+     - 247.296 to 263.79
      - North channel registers, slice events and configuration
    * - East column
-     - 299.16 to 358.992
-     - 0 to 224.37
-     - Ledger (south), event merge and buffer macros (middle), trigger and AXI4-Lite (north)
+     - 367.32 to 422.064
+     - 0 to 263.79
+     - Ledger (south), event merge and buffer macros (middle, west macro MY at x = 367.32, east macro at 405.324), trigger and AXI4-Lite (north)
 
-Channels A and C are 11.976 um wide and B is 4.008 um, within the 12 um limit for plain channels. The north channel is not a plain channel, because it holds the north channel registers, and its height is set by its track count below.
+Channels A and C are 11.976 um wide, B is 4.104 um and D is 12.0 um, within the 12 um limit for plain channels. The north channel is not a plain channel, because it holds the north channel registers, and its height (16.494 um) is set by its track count. The spine is 19.392 um tall for a minimum of 17.554 um.
 
 Grid alignment
 ~~~~~~~~~~~~~~
@@ -705,8 +703,8 @@ Grid alignment
 Partition pins must sit on the top's tracks. A partition uses the same track offsets as the top, so its origin must move its tracks by whole pitches:
 
 * Every partition origin has y on a 0.192 um step (the common multiple of the M4 and M6 pitches).
-* An unmirrored partition has its x origin on a 0.144 um step (M3 and M5). Ingest (54.0) and S0 and S2 (0 and 145.584) meet this.
-* A mirrored (MY) slice maps its local x to (right edge - x). Its M5 tracks land on the top's when the right edge is 0.024 um past a multiple of 0.048 um. S1 ends at 141.576 and S3 at 287.16, and both meet this.
+* An unmirrored partition has its x origin on a 0.144 um step (M3 and M5). Ingest (54.0) and S0 and S2 (0 and 179.712) meet this.
+* A mirrored (MY) slice maps its local x to (right edge - x). Its M5 tracks land on the top's when the right edge is 0.024 um past a multiple of 0.048 um. S1 ends at 175.608 and S3 at 355.32, and both meet this.
 * No right edge can put both M3 and M5, or both M5 and M7, on track, so the slices use only M5 on their north and south edges. Their inner edges use M4 and M6, whose y tracks a mirror does not move.
 
 Buses
@@ -836,7 +834,7 @@ The north channel carries 101 nets for each slice (its 100 event outputs and the
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
 
-In a slice the eight banks stand in two columns of four along the east and west edges, from y = 19.98 um to 154.38 um. The west column is mirrored (MY) and the east column is not, so every bank's pins face the logic between the columns. Each bank's pipeline sits beside its bank. The intake queue and scheduler sit at the south end near the lane pins.
+In a slice the six banks stand in two columns of three along the west and east edges of the core, flush with its north edge, from y = 89.28 um to 190.08 um. The west column is mirrored (MY) and the east column is not, so every bank's pins face the logic between the columns. Each bank's pipeline sits beside its bank. The intake queue and scheduler sit at the south end near the lane pins.
 
 In the east column the two buffer macros stand side by side in the middle of its height. The west macro is mirrored (MY), so the pin edges face each other across the merge logic, which is about 22 um wide. The ledger sits south of them next to the credit pins from ingest, and the trigger and AXI4-Lite registers sit north of them.
 
@@ -858,7 +856,7 @@ The block is fed from bumps above it. The plan assumes that the package places t
 
 The static IR drop must stay within 3% of the 0.70 V supply (21 mV) on each rail, divided as 2.5% (17.5 mV) for the top and 0.5% (3.5 mV) inside a partition, because the drops of the two levels add. Macro power is 1.5 mW for each bank and 2.5 mW for each buffer macro. Logic power is assumed to be 0.3 uW per cell at 1.125 GHz (estimate).
 
-.. list-table:: Power, estimate
+.. list-table:: Power, estimate from the placed cell counts
    :header-rows: 1
 
    * - Level
@@ -867,25 +865,27 @@ The static IR drop must stay within 3% of the 0.70 V supply (21 mV) on each rail
      - Total (mW)
      - Density (W/mm2)
    * - slice, each
-     - 6.9
-     - 12.0
-     - 18.9
-     - 1.86
+     - 13.4
+     - 9.0
+     - 22.4
+     - 1.43
    * - ingest
-     - 5.7
+     - 7.2
      - 0
-     - 5.7
-     - 0.94
+     - 7.2
+     - 0.89
    * - top, own
-     - 3.3
+     - 6.6
      - 5.0
-     - 8.3
+     - 11.6
      -
    * - block
-     - 36.6
-     - 53.0
-     - 89.6
-     - 1.11 (average)
+     - 67.4
+     - 41.0
+     - 108.4
+     - 0.97 (average)
+
+The estimate below keeps a density of 1.86 W/mm2, the figure of the first plan, which lies above the slice's 1.43 W/mm2, so it is conservative.
 
 The drop is estimated over the densest region, a slice, with the layer resistances of the sign-off kit (M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square, V6 and V7 8.2 ohm per cut). The top's straps are 1.2 um wide at 8.64 um per rail on both M8 and M9, which gives 0.401 x 8.64 / 1.2 = 2.9 ohm per square. A bump serves 50 x 50 um, or 6.7 mA per rail at 2.66 A/mm2 (1.86 W/mm2 at 0.70 V).
 
@@ -965,4 +965,4 @@ Bank count
      - 1 to 124
      - 26
 
-With fewer than 8 banks, a tag whose bank bits [4:2] are ``BANKS`` or more goes to bank [4:2] - ``BANKS``, and the fold bit becomes the fifth upper bit, so two tags that share an entry remain distinct. At 6 or 7 banks a timeout register byte above 124 is used as 124, so an age is still read before the 7-bit time wraps. The floorplan, pin and power figures above are for 8 banks. With fewer banks the floorplan script derives a shorter slice from the synthesized area.
+With fewer than 8 banks, a tag whose bank bits [4:2] are ``BANKS`` or more goes to bank [4:2] - ``BANKS``, and the fold bit becomes the fifth upper bit, so two tags that share an entry remain distinct. At 6 or 7 banks a timeout register byte above 124 is used as 124, so an age is still read before the 7-bit time wraps. The design is built with 6 banks, and the floorplan figures above are for 6. The power figures count the macros that the floorplan holds.
