@@ -28,7 +28,7 @@ Levels
      - 19,000
    * - ``tcc_slice``
      - ``tcc_slice``
-     - ``u_slice0`` to ``u_slice3`` (``g_slice[n].u_slice``)
+     - ``u_slice0`` to ``u_slice3``
      - 6 x ``fakeregfile_128x64`` (tag banks, ``BANKS`` = 6)
      - 23,000 each
 
@@ -136,7 +136,7 @@ The bank model in the testbench returns unknown data on a read of an address wri
 Trigger latency
 ~~~~~~~~~~~~~~~
 
-The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 15. The slice takes one of the 3 spare cycles for an intake stage that ranks and accepts the lanes before they are linked into the bank lists, which leaves 2 spare.
+The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 16, which leaves 1 spare. The slice intake takes two cycles ahead of the Q stage. In the rank stage the matching lanes are counted and the lanes of each bank are put in order. In the accept stage those ranks are compared with the free slots, and the slots of the accepted lanes are read from the free list.
 
 .. list-table::
    :header-rows: 1
@@ -173,38 +173,42 @@ The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge aft
      - slice
      - 1
      - 7
-   * - Intake rank, accept and slot pick
+   * - Intake rank (lane ranks and bank order)
      - slice
      - 1
      - 8
-   * - Q
+   * - Intake accept and slot read
      - slice
      - 1
      - 9
-   * - R
+   * - Q
      - slice
      - 1
      - 10
-   * - U
+   * - R
      - slice
      - 1
      - 11
-   * - Slice event register (``evt_slice_trig``)
+   * - U
      - slice
      - 1
      - 12
+   * - Slice event register (``evt_slice_trig``)
+     - slice
+     - 1
+     - 13
    * - North channel register
      - top
      - 1
-     - 13
+     - 14
    * - Trigger combine
      - top
      - 1
-     - 14
+     - 15
    * - Trigger output register
      - top
      - 1
-     - 15
+     - 16
 
 Clocks and modes
 ----------------

@@ -165,29 +165,97 @@ module tcc_top
   logic [3:0]         north_ready;
   logic [23:0]        north_hwm;
 
-  for (genvar n = 0; n < 4; n++) begin : g_slice
-    tcc_slice u_slice (
-      .clk              (clk),
-      .rst_sync_n       (rst_part_n),
-      .slice_id         (2'(n)),
-      .lane_data        (spine_lanes),
-      .cfg_tick         (cfg_tick),
-      .cfg_time         (cfg_time),
-      .cfg_timeout      (cfg_timeout),
-      .cfg_clear        (cfg_clear),
-      .evt_slice_valid  (evt_slice_valid[n]),
-      .evt_slice_data   (evt_slice_data[n]),
-      .evt_slice_credit (evt_slice_credit[n]),
-      .evt_slice_trig   (evt_slice_trig[n]),
-      .evt_slice_lost   (evt_slice_lost[n]),
-      .evt_slice_drop   (evt_slice_drop[n]),
-      .evt_slice_ready  (evt_slice_ready[n]),
-      .evt_slice_hwm    (evt_slice_hwm[n]),
-      .scan_en          (scan_en),
-      .scan_in          (scan_in[4 + 2*n +: 2]),
-      .scan_out         (scan_out[4 + 2*n +: 2])
-    );
+  // Slices, one instance a copy so that each keeps its own name
+  tcc_slice u_slice0 (
+    .clk              (clk),
+    .rst_sync_n       (rst_part_n),
+    .slice_id         (2'd0),
+    .lane_data        (spine_lanes),
+    .cfg_tick         (cfg_tick),
+    .cfg_time         (cfg_time),
+    .cfg_timeout      (cfg_timeout),
+    .cfg_clear        (cfg_clear),
+    .evt_slice_valid  (evt_slice_valid[0]),
+    .evt_slice_data   (evt_slice_data[0]),
+    .evt_slice_credit (evt_slice_credit[0]),
+    .evt_slice_trig   (evt_slice_trig[0]),
+    .evt_slice_lost   (evt_slice_lost[0]),
+    .evt_slice_drop   (evt_slice_drop[0]),
+    .evt_slice_ready  (evt_slice_ready[0]),
+    .evt_slice_hwm    (evt_slice_hwm[0]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[5:4]),
+    .scan_out         (scan_out[5:4])
+  );
 
+  tcc_slice u_slice1 (
+    .clk              (clk),
+    .rst_sync_n       (rst_part_n),
+    .slice_id         (2'd1),
+    .lane_data        (spine_lanes),
+    .cfg_tick         (cfg_tick),
+    .cfg_time         (cfg_time),
+    .cfg_timeout      (cfg_timeout),
+    .cfg_clear        (cfg_clear),
+    .evt_slice_valid  (evt_slice_valid[1]),
+    .evt_slice_data   (evt_slice_data[1]),
+    .evt_slice_credit (evt_slice_credit[1]),
+    .evt_slice_trig   (evt_slice_trig[1]),
+    .evt_slice_lost   (evt_slice_lost[1]),
+    .evt_slice_drop   (evt_slice_drop[1]),
+    .evt_slice_ready  (evt_slice_ready[1]),
+    .evt_slice_hwm    (evt_slice_hwm[1]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[7:6]),
+    .scan_out         (scan_out[7:6])
+  );
+
+  tcc_slice u_slice2 (
+    .clk              (clk),
+    .rst_sync_n       (rst_part_n),
+    .slice_id         (2'd2),
+    .lane_data        (spine_lanes),
+    .cfg_tick         (cfg_tick),
+    .cfg_time         (cfg_time),
+    .cfg_timeout      (cfg_timeout),
+    .cfg_clear        (cfg_clear),
+    .evt_slice_valid  (evt_slice_valid[2]),
+    .evt_slice_data   (evt_slice_data[2]),
+    .evt_slice_credit (evt_slice_credit[2]),
+    .evt_slice_trig   (evt_slice_trig[2]),
+    .evt_slice_lost   (evt_slice_lost[2]),
+    .evt_slice_drop   (evt_slice_drop[2]),
+    .evt_slice_ready  (evt_slice_ready[2]),
+    .evt_slice_hwm    (evt_slice_hwm[2]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[9:8]),
+    .scan_out         (scan_out[9:8])
+  );
+
+  tcc_slice u_slice3 (
+    .clk              (clk),
+    .rst_sync_n       (rst_part_n),
+    .slice_id         (2'd3),
+    .lane_data        (spine_lanes),
+    .cfg_tick         (cfg_tick),
+    .cfg_time         (cfg_time),
+    .cfg_timeout      (cfg_timeout),
+    .cfg_clear        (cfg_clear),
+    .evt_slice_valid  (evt_slice_valid[3]),
+    .evt_slice_data   (evt_slice_data[3]),
+    .evt_slice_credit (evt_slice_credit[3]),
+    .evt_slice_trig   (evt_slice_trig[3]),
+    .evt_slice_lost   (evt_slice_lost[3]),
+    .evt_slice_drop   (evt_slice_drop[3]),
+    .evt_slice_ready  (evt_slice_ready[3]),
+    .evt_slice_hwm    (evt_slice_hwm[3]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[11:10]),
+    .scan_out         (scan_out[11:10])
+  );
+
+  // North channel registers
+  for (genvar n = 0; n < 4; n++) begin : g_north
     always_ff @(posedge clk) begin
       if (!rst_own_n) begin
         north_trig[STRIG_W*n +: STRIG_W] <= '0;

@@ -8,6 +8,8 @@ set ::failures 0
 set ::passes 0
 
 # Targets of the specification
+# Utilization is specified in whole percent, so a figure that rounds to the
+# target meets it.
 set utilization_target {tcc_slice 54.0 tcc_ingest 52.0}
 set utilization_tolerance 0.5
 set top_layer {tcc_slice M6 tcc_ingest M6 tcc_top M7}
@@ -21,10 +23,10 @@ set scan_chains {tcc_slice {clk 2} tcc_ingest {clk 4} tcc_top {clk 3 aclk 1}}
 # Chains of the top that pass through a partition, with its scan port
 set partition_chains {
   0 {u_ingest 0}  1 {u_ingest 1}  2 {u_ingest 2}  3 {u_ingest 3}
-  4 {g_slice[0].u_slice 0}  5 {g_slice[0].u_slice 1}
-  6 {g_slice[1].u_slice 0}  7 {g_slice[1].u_slice 1}
-  8 {g_slice[2].u_slice 0}  9 {g_slice[2].u_slice 1}
-  10 {g_slice[3].u_slice 0}  11 {g_slice[3].u_slice 1}
+  4 {u_slice0 0}  5 {u_slice0 1}
+  6 {u_slice1 0}  7 {u_slice1 1}
+  8 {u_slice2 0}  9 {u_slice2 1}
+  10 {u_slice3 0}  11 {u_slice3 1}
 }
 
 # Edges and layers of every port, unmirrored
@@ -371,7 +373,7 @@ foreach level $levels {
         set expected [expr {$centre < $middle ? "MY" : "R0"}]
       }
       "tcc_top tcc_slice" {
-        if {![regexp {g_slice\\?\[(\d+)\\?\]} $name -> index]} {
+        if {![regexp {^u_slice(\d)$} $name -> index]} {
           lappend wrong "$name (no slice number)"
           continue
         }

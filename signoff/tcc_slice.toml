@@ -19,6 +19,11 @@ sdc = ["constraints/tcc_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The bench tests the slice in place, inside the top, which holds the buffer macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
       set ingest $name
     }
     tcc_slice {
-      if {![regexp {g_slice\\?\[(\d+)\\?\]} $name -> index]} {
+      if {![regexp {^u_slice(\d)$} $name -> index]} {
         error "no slice number in $name"
       }
       dict set slices $index $name
