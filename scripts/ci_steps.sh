@@ -4,18 +4,34 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-if [ "${CI:-}" = "true" ]; then
-  export NUM_CORES="${NUM_CORES:-$(nproc)}"
-fi
+rm -rf build/ci/jobs
 mkdir -p build/ci/jobs
 passed=0
 failed=0
 failures=()
-declare -A background
+timings=()
+begin=$SECONDS
 
 placed_slice=build/flow/tcc_slice/results/asap7/tcc_slice/base/3_3_place_gp.odb
 netlist_ingest=build/flow/tcc_ingest/results/asap7/tcc_ingest/base/1_2_yosys.v
 netlist_top=build/flow/tcc_top_blackbox/tcc_top.v
+
+# Take NUM_CORES as given, else every core in CI and four elsewhere
+if [ -z "${NUM_CORES:-}" ]; then
+  if [ "${CI:-}" = "true" ]; then
+    NUM_CORES=$(nproc)
+  else
+    NUM_CORES=4
+  fi
+fi
+
+# Share the cores out between three lanes. The slice flow runs one thread
+# for most of its stages, so it gets a third, and the synthesis lane one.
+flow_cores=$((NUM_CORES / 3 > 0 ? NUM_CORES / 3 : 1))
+bench_cores=$((NUM_CORES - flow_cores - 1 > 0 ? NUM_CORES - flow_cores - 1 : 1))
+synth_cores=1
+echo "=== ${NUM_CORES} cores: ${flow_cores} for the slice flow, ${bench_cores} for the function checks," \
+  "${synth_cores} for synthesis of ingest and the top"
 
 # Run one step and count it
 step() {
@@ -23,43 +39,67 @@ step() {
   shift
   echo "=== step ${name}: $*"
   local start=$SECONDS
+  job_seconds=""
+  local word=pass
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== step ${name}: pass ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("${name}")
-    echo "=== step ${name}: FAIL ($((SECONDS - start)) s)"
+    word=FAIL
   fi
+  local seconds=${job_seconds:-$((SECONDS - start))}
+  timings+=("$(printf '%-28s %-5s %5d s' "${name}" "${word}" "${seconds}")")
+  echo "=== step ${name}: ${word} (${seconds} s)"
+  [ "${word}" = pass ]
 }
 
-# Start a command in the background with its own log
-start() {
+# Fail a step that cannot run
+not_run() {
+  echo "Error: not run, because $*"
+  return 1
+}
+
+# Run a command of a background lane with its own log, and leave its
+# status and time beside the log
+job() {
   local name="$1"
   shift
-  echo "=== ${name}: started in the background, log build/ci/jobs/${name}.log"
-  "$@" > "build/ci/jobs/${name}.log" 2>&1 &
-  background[${name}]=$!
+  local start=$SECONDS
+  echo "=== ${name}: started in the background at $((SECONDS - begin)) s, log build/ci/jobs/${name}.log"
+  "$@" > "build/ci/jobs/${name}.log" 2>&1
+  echo "$? $((SECONDS - start))" > "build/ci/jobs/${name}.status"
 }
 
-# Wait for a background command and print its log
+# Print the log of a background command and return its status. A command
+# that left no status did not finish, so it fails.
 collect() {
   local name="$1"
-  wait "${background[${name}]}"
-  local status=$?
-  cat "build/ci/jobs/${name}.log"
-  return ${status}
+  cat "build/ci/jobs/${name}.log" 2>/dev/null
+  if [ ! -s "build/ci/jobs/${name}.status" ]; then
+    echo "Error: ${name} left no status, so it did not run to its end"
+    return 1
+  fi
+  local status seconds
+  read -r status seconds < "build/ci/jobs/${name}.status"
+  job_seconds=${seconds}
+  return "${status}"
 }
 
 # Run signoff and judge its verdict. PARTIAL is the best that --only and
 # --early can give, and FAIL, ERROR or a missing verdict fails the step.
 verdict() {
-  local out="$1"
-  shift
-  signoff run "$@" --out "${out}" 2>&1 | tee "${out}.log"
+  local cores="$1"
+  local out="$2"
+  shift 2
+  signoff run "$@" -j "${cores}" --out "${out}" 2>&1 | tee "${out}.log"
   local status=${PIPESTATUS[0]}
   local last
   last=$(grep -E '^SIGNOFF ' "${out}.log" | tail -n 1)
+  if [ -z "${last}" ]; then
+    echo "Error: signoff gave no verdict (exit ${status})"
+    return 1
+  fi
   [ "${status}" -eq 0 ] && [[ "${last}" =~ ^SIGNOFF\ (PASS|PARTIAL|OPEN) ]]
 }
 
@@ -69,39 +109,64 @@ early_on_netlist() {
   local target="$2"
   local netlist="$3"
   echo "make ${target}"
-  if ! make "${target}" > "build/ci/synth-${level}.log" 2>&1; then
+  if ! NUM_CORES=${synth_cores} make "${target}" > "build/ci/synth-${level}.log" 2>&1; then
     echo "Error: make ${target} failed, last lines of build/ci/synth-${level}.log:"
     tail -n 30 "build/ci/synth-${level}.log"
     return 1
   fi
+  if [ ! -s "${netlist}" ]; then
+    echo "Error: make ${target} left no netlist at ${netlist}"
+    return 1
+  fi
   echo "Netlist: ${netlist}"
-  verdict "build/ci/early-${level}" "signoff/${level}.toml" --early "${netlist}"
+  verdict "${synth_cores}" "build/ci/early-${level}" "signoff/${level}.toml" --early "${netlist}"
 }
 
-# Start the function checks, and the early checks of the levels that CI
-# does not place, beside the slice flow
-for level in tcc_slice tcc_ingest tcc_top; do
-  start "function-${level}" verdict "build/ci/function-${level}" "signoff/${level}.toml" \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
-done
-start early-tcc_ingest early_on_netlist tcc_ingest tcc_ingest-synth "${netlist_ingest}"
-start early-tcc_top early_on_netlist tcc_top top-blackbox-synth "${netlist_top}"
+# Start the function checks of every level in one lane
+(
+  for level in tcc_slice tcc_ingest tcc_top; do
+    job "function-${level}" verdict "${bench_cores}" "build/ci/function-${level}" "signoff/${level}.toml" \
+      --only lock,design,bench
+  done
+) &
+bench_lane=$!
+
+# Start the early checks of the levels that CI does not place in another
+(
+  job early-tcc_ingest early_on_netlist tcc_ingest tcc_ingest-synth "${netlist_ingest}"
+  job early-tcc_top early_on_netlist tcc_top top-blackbox-synth "${netlist_top}"
+) &
+synth_lane=$!
 
 # Run the slice flow through global placement
-step flow-tcc_slice make ci-flow
+if step flow-tcc_slice env NUM_CORES="${flow_cores}" make ci-flow; then
 
-# Check constraints and taps of the placed slice
-step early-tcc_slice verdict build/ci/early-tcc_slice signoff/tcc_slice.toml --early "${placed_slice}"
+  # Check constraints and taps of the placed slice
+  step early-tcc_slice verdict "${flow_cores}" build/ci/early-tcc_slice signoff/tcc_slice.toml --early "${placed_slice}"
+
+  # Hold the placed slice and every level's settings to the floorplan targets
+  step floorplan-check env CHECK_DB_tcc_slice="${placed_slice}" make check-floorplan
+  step floorplan-check-negative make check-floorplan-negative
+else
+
+  # Count the steps on the placed slice as failed, since an older database
+  # in the build folder would otherwise pass them
+  for name in early-tcc_slice floorplan-check floorplan-check-negative; do
+    step "${name}" not_run "the slice flow failed"
+  done
+fi
 
 # Collect the background checks
+echo "=== waiting for the background checks at $((SECONDS - begin)) s"
+wait "${bench_lane}" "${synth_lane}"
 for name in function-tcc_slice function-tcc_ingest function-tcc_top early-tcc_ingest early-tcc_top; do
   step "${name}" collect "${name}"
 done
 
-# Hold the placed slice and every level's settings to the floorplan targets
-step floorplan-check make check-floorplan
-step floorplan-check-negative make check-floorplan-negative
-
+# Summary
+echo "=== steps"
+printf '%s\n' "${timings[@]}"
+echo "=== CI steps took $((SECONDS - begin)) s"
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 # Turn the first bank of the west column back to R0, in place, so that its
 # pins face the slice edge instead of the logic.
 set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set turned ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [[$inst getBBox] xMax] > $middle} {
     continue
@@ -29,6 +30,10 @@ foreach inst [$block getInsts] {
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus $status
   puts "Turned [$inst getName] to [$inst getOrient] in a copy of [file tail $source]"
+  set turned $inst
   break
+}
+if {$turned eq ""} {
+  error "no bank in the west column of $source"
 }
 write_db $::env(CHECK_OUT)
