@@ -121,6 +121,9 @@ ci-flow: tcc_slice-gplace
 # Top level and the floorplan check
 include flow/tcc_top/targets.mk
 
+# Slice bank-count test
+include tests/banks.mk
+
 # Protocol and pipeline models, outside CI
 .PHONY: model test
 model:
