@@ -1,0 +1,118 @@
+Runs
+====
+
+Every flow run that decided something is listed here, in the order in which it was made. Slack is taken at SS with placement parasitics and ideal clocks, and hold at FF. Utilization is standard cells, taps and macros over the core as OpenROAD reports it (the top counts its partitions as macros). Overflow is the share of global-routing tiles that the placer's routability estimate found overflowed at its last pass. No run has been routed yet, so no DRC count exists. Every figure rests on typical-only SRAM views and, at the top, on timing models of placed partitions, so all of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Util.
+     - Cells
+     - RTL
+   * - Slice, 8 banks
+     - placement
+     - -734.0
+     - -1,465
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - 56%
+     - 51,262
+     - before 5849c5f
+   * - Ingest
+     - placement
+     - -229.1
+     - -74.3
+     - -11.0
+     - 0.87%
+     - not routed
+     - 4,017
+     - 54%
+     - 26,528
+     - before 5849c5f
+   * - Slice, 6 banks, square
+     - placement
+     - -295.5
+     - -418.9
+     - -7.8
+     - not recorded
+     - not routed
+     - 8,904
+     - 54.84%
+     - 58,205
+     - before 5849c5f
+   * - Top, square slices (:doc:`top_first_placement`)
+     - placement
+     - -253.9
+     - -98.1
+     - -6.6
+     - 39.96%
+     - not routed
+     - 81,928 (die 514.9 x 321.8 um)
+     - 49%
+     - 35,268
+     - before 5849c5f
+   * - CI, slice through global placement
+     - global placement
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not reported
+     - 55.15%
+     - not reported
+     - bf1fb9c
+   * - Slice, 6 banks, tall (:doc:`slice_tall_outline`)
+     - placement
+     - -368.7
+     - -185.6
+     - -9.2
+     - 1.49%
+     - not routed
+     - 8,749
+     - 53.66%
+     - 51,436
+     - bf1fb9c with uncommitted timing fixes
+   * - Ingest, growth 5.2% (:doc:`ingest_growth`)
+     - placement
+     - -75.3
+     - -0.08
+     - -10.7
+     - 0.27%
+     - not routed
+     - 3,914
+     - 50.39%
+     - 24,092
+     - c063be8 with uncommitted ingest fixes (landed in 24c1d5d)
+   * - Ingest, growth 2.2% (:doc:`ingest_growth`)
+     - placement
+     - -48.5
+     - -0.05
+     - -10.7
+     - 0.28%
+     - not routed
+     - 3,913
+     - 51.63%
+     - 24,092
+     - 24c1d5d
+   * - Top, tall slices (:doc:`top_tall_slices`)
+     - placement
+     - -17.5
+     - -0.03
+     - -6.8
+     - 56.91%
+     - not routed
+     - 82,588 (die 434.6 x 271.6 um)
+     - 70%
+     - 32,151
+     - 24c1d5d with uncommitted top changes
