@@ -524,7 +524,7 @@ Records are written into a 512-record buffer and leave on ``evt_data`` in the or
 Trigger vector
 ~~~~~~~~~~~~~~
 
-``trig_vec[c]`` is high for one cycle for every cycle in which at least one class-*c* event was detected anywhere, and ``TRIG_MASK[c]`` is set. It is raised from the detection, ahead of the merge and the buffer, so a full buffer does not delay it. A slice event passes 15 registers from the capture pins to ``trig_vec``, the capture input register included, so its latency is 15 cycles (the limit is 17). A half-flit sampled at clk edge 0 shows its event on ``trig_vec`` from edge 14 on.
+``trig_vec[c]`` is high for one cycle for every cycle in which at least one class-*c* event was detected anywhere, and ``TRIG_MASK[c]`` is set. It is raised from the detection, ahead of the merge and the buffer, so a full buffer does not delay it. A slice event passes 16 registers from the capture pins to ``trig_vec``, the capture input register included, so its latency is 16 cycles (the limit is 17). A half-flit sampled at clk edge 0 shows its event on ``trig_vec`` from edge 15 on.
 
 Credit ledger
 -------------

@@ -60,6 +60,34 @@ module tcc_slice
     credit_q   <= evt_slice_credit;
   end
 
+  // Clear every bank word after reset
+  logic       walking;
+  logic [6:0] walk_addr;
+  logic       ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      walking   <= 1'b1;
+      walk_addr <= '0;
+      ready     <= 1'b0;
+    end else if (walking) begin
+      walk_addr <= walk_addr + 7'd1;
+      if (walk_addr == 7'd127) begin
+        walking <= 1'b0;
+        ready   <= 1'b1;
+      end
+    end
+  end
+
+  // Find the ready flag of the next cycle, in which the intake ranks the lanes registered now
+  logic ready_next;
+
+  assign ready_next = rst_q & (ready | (walking & (walk_addr == 7'd127)));
+
+  // Drive the port from its own copy of the flag, which keeps the port path short
+  always_ff @(posedge clk)
+    evt_slice_ready <= ready_next;
+
   // Decode every lane at the input register
   localparam int BODY_W = MSG_W - 7;
 
@@ -90,10 +118,13 @@ module tcc_slice
       assign upper = {high, tag[15:12]};
     end
 
-    // Lanes of the releasing direction of their space follow the allocating ones
+    // Compare against the registered slice number, which is tied at the top and never
+    // changes, so the port's input budget is not spent on the compare. Fold in the
+    // ready flag here, which keeps its register off the rank logic.
     always_ff @(posedge clk) begin
-      lane_mine[i] <= lane[L_VALID] & (tag[1:0] == slice_id);
+      lane_mine[i] <= lane[L_VALID] & (tag[1:0] == slice_id_q) & ready_next;
       lane_bank[i] <= bank;
+      // Lanes of the releasing direction of their space follow the allocating ones
       lane_late[i] <= (i >= 4) ^ space[1] ^ space[0];
       lane_body[i] <= {lane[L_FLITSEQ_LO +: 9],
                        lane[L_CAPSEQ_LO +: 5],
@@ -125,27 +156,6 @@ module tcc_slice
       cycle_before <= cycle[31:6];
   end
 
-  // Clear every bank word after reset
-  logic       walking;
-  logic [6:0] walk_addr;
-  logic       ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      walking   <= 1'b1;
-      walk_addr <= '0;
-      ready     <= 1'b0;
-    end else if (walking) begin
-      walk_addr <= walk_addr + 7'd1;
-      if (walk_addr == 7'd127) begin
-        walking <= 1'b0;
-        ready   <= 1'b1;
-      end
-    end
-  end
-
-  assign evt_slice_ready = ready;
-
   // Turn each timeout into the oldest allocation time that has not leaked
   logic [3:0][7:0]        timeout;
   logic [TIME_W-1:0]      sweep_time;
@@ -171,27 +181,26 @@ module tcc_slice
   // Intake queue
   logic [BANKS-1:0]            head_valid;
   logic [BANKS-1:0][MSG_W-1:0] head_msg;
-  logic [BANKS-1:0]            issue;
+  logic [BANKS-1:0]            sweep_claim;
   logic [3:0]                  lost;
   logic [5:0]                  occupancy;
 
   tcc_slice_intake #(
     .BANKS (BANKS)
   ) u_intake (
-    .clk        (clk),
-    .rst_n      (rst_q),
-    .scan_en    (scan_en),
-    .ready      (ready),
-    .lane_body  (lane_body),
-    .lane_mine  (lane_mine),
-    .lane_bank  (lane_bank),
-    .lane_late  (lane_late),
-    .stamp      (cycle[5:0]),
-    .head_valid (head_valid),
-    .head_msg   (head_msg),
-    .issue      (issue),
-    .lost       (lost),
-    .occupancy  (occupancy)
+    .clk         (clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .lane_body   (lane_body),
+    .lane_mine   (lane_mine),
+    .lane_bank   (lane_bank),
+    .lane_late   (lane_late),
+    .stamp       (cycle[5:0]),
+    .head_valid  (head_valid),
+    .head_msg    (head_msg),
+    .sweep_claim (sweep_claim),
+    .lost        (lost),
+    .occupancy   (occupancy)
   );
 
   // Banks
@@ -223,7 +232,7 @@ module tcc_slice
       .window_wrap  (window_wrap),
       .head_valid   (head_valid[b]),
       .head_msg     (head_msg[b]),
-      .issue        (issue[b]),
+      .sweep_claim  (sweep_claim[b]),
       .event_valid  (event_valid[b]),
       .event_data   (event_data[b]),
       .event_pop    (event_pop[b]),
@@ -351,10 +360,10 @@ module tcc_slice
     end
   end
 
-  // Stamp the record with the intake cycle of its first drop
+  // Stamp the record with the lane cycle of its first drop, two cycles before the drop arrives here
   always_ff @(posedge clk)
     if (drop_new != 4'd0 && (send_drop || !drop_pending))
-      drop_stamp <= cycle - 32'd1;
+      drop_stamp <= cycle - 32'd2;
 
   // Triggers, counts and high-water mark
   logic [5:0] detect_any;

@@ -28,7 +28,7 @@ module tcc_slice_bank
   // Message from the intake
   input  logic                   head_valid,
   input  logic [MSG_W-1:0]       head_msg,
-  output logic                   issue,
+  output logic                   sweep_claim,
 
   // Events
   output logic                   event_valid,
@@ -106,11 +106,12 @@ module tcc_slice_bank
 
   // Choose an update or a sweep visit
   logic       sweep_issue;
+  logic       issue;
   logic       read_enable;
   logic [6:0] read_addr;
 
-  assign sweep_issue = sweep_active & ~(u_valid & u_sweep) & ~sweep_settle & ((idle_run == 2'd3) | ~head_valid);
-  assign issue       = head_valid & ~sweep_issue;
+  assign sweep_issue = sweep_claim | (sweep_active & ~(u_valid & u_sweep) & ~sweep_settle & ~head_valid);
+  assign issue       = head_valid & ~sweep_claim;
   assign read_enable = issue | sweep_issue;
   assign read_addr   = sweep_issue ? sweep_word : head_msg[6:0];
 
@@ -461,9 +462,27 @@ module tcc_slice_bank
   end
 
   // Step the sweep a cycle after the visit, which keeps the pointer update out of the U loop
-  logic pass_end;
+  logic       pass_end;
+  logic       active_next;
+  logic [1:0] idle_next;
 
   assign pass_end = sweep_next & (sweep_word == 7'd127);
+
+  always_comb begin
+    if (pass_end)
+      active_next = sweep_again | sweep_tick;
+    else if (sweep_tick)
+      active_next = 1'b1;
+    else
+      active_next = sweep_active;
+
+    if (!sweep_active || sweep_issue)
+      idle_next = '0;
+    else if (idle_run != 2'd3)
+      idle_next = idle_run + 2'd1;
+    else
+      idle_next = idle_run;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -473,6 +492,7 @@ module tcc_slice_bank
       idle_run     <= '0;
       sweep_settle <= 1'b0;
       sweep_next   <= 1'b0;
+      sweep_claim  <= 1'b0;
     end else begin
       sweep_settle <= u_valid & u_sweep;
       sweep_next   <= u_valid & u_sweep & ~revisit;
@@ -480,18 +500,17 @@ module tcc_slice_bank
       if (sweep_next)
         sweep_word <= sweep_word + 7'd1;
 
-      if (pass_end) begin
-        sweep_active <= sweep_again | sweep_tick;
-        sweep_again  <= 1'b0;
-      end else if (sweep_tick) begin
-        sweep_active <= 1'b1;
-        sweep_again  <= sweep_active;
-      end
+      if (pass_end)
+        sweep_again <= 1'b0;
+      else if (sweep_tick)
+        sweep_again <= sweep_active;
 
-      if (!sweep_active || sweep_issue)
-        idle_run <= '0;
-      else if (idle_run != 2'd3)
-        idle_run <= idle_run + 2'd1;
+      sweep_active <= active_next;
+      idle_run     <= idle_next;
+
+      // Decide a cycle ahead that the sweep takes the next cycle by force, so the
+      // intake sees the issue of its head from registers alone
+      sweep_claim <= active_next & ~sweep_issue & ~(u_valid & u_sweep) & (idle_next == 2'd3);
     end
   end
 

@@ -10,7 +10,6 @@ module tcc_slice_intake
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic                        ready,
   input  logic [LANES-1:0]            lane_mine,
   input  logic [LANES-1:0][2:0]       lane_bank,
   input  logic [LANES-1:0]            lane_late,
@@ -20,27 +19,26 @@ module tcc_slice_intake
   // Oldest message of each bank
   output logic [BANKS-1:0]            head_valid,
   output logic [BANKS-1:0][MSG_W-1:0] head_msg,
-  input  logic [BANKS-1:0]            issue,
+  input  logic [BANKS-1:0]            sweep_claim,
 
   output logic [3:0]                  lost,
   output logic [5:0]                  occupancy
 );
 
   localparam int SLOTS = 32;
-  localparam int PICKS = 8;
 
   // Slots
-  logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][MSG_W-1:0] slot_msg;
   logic [SLOTS-1:0][4:0]       slot_next;
   logic [SLOTS-1:0]            slot_load;
-  logic [SLOTS-1:0]            slot_take;
 
-  // Free slots picked ahead, a run of pick_count positions from pick_base
-  logic [PICKS-1:0][4:0] pick_slot;
-  logic [2:0]            pick_base;
-  logic [3:0]            pick_count;
-  logic [SLOTS-1:0]      held;
+  // Free slots, in the order in which they were freed
+  logic [SLOTS-1:0][4:0] free_slot;
+  logic [4:0]            free_head;
+  logic [4:0]            free_tail;
+  logic [5:0]            free_count;
+  logic [3:0]            room;
+  logic [3:0]            accept_count;
 
   // Bank lists
   logic [BANKS-1:0][SLOTS-1:0] head;
@@ -48,70 +46,190 @@ module tcc_slice_intake
   logic [BANKS-1:0][5:0]       length;
   logic [5:0]                  queued;
 
-  // Build the message of every lane
+  // Rank the matching lanes in lane order
   logic [LANES-1:0]            match;
+  logic [LANES-1:0][2:0]       position;
+  logic [3:0]                  match_count;
   logic [LANES-1:0][MSG_W-1:0] lane_msg;
 
-  always_comb
+  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      match[i]    = ready & lane_mine[i];
+      match[i]    = lane_mine[i];
       lane_msg[i] = {stamp, lane_body[i][BODY_W-1 -: 18], i >= 4, lane_body[i][BODY_W-19:0]};
     end
-
-  // Rank the matching lanes and keep the earliest that fit
-  logic [LANES-1:0][2:0] lane_rank;
-  logic [LANES-1:0]      accept;
-  logic [3:0]            match_count;
-  logic [3:0]            accept_count;
-
-  always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_rank[i] = '0;
+      position[i] = '0;
       for (int j = 0; j < i; j++)
-        lane_rank[i] = lane_rank[i] + 3'(match[j]);
-      accept[i] = match[i] & (4'(lane_rank[i]) < pick_count);
+        position[i] = position[i] + 3'(match[j]);
     end
-    match_count = '0;
-    for (int i = 0; i < LANES; i++)
-      match_count = match_count + 4'(match[i]);
-    accept_count = (match_count < pick_count) ? match_count : pick_count;
+    match_count = 4'(position[LANES-1]) + 4'(match[LANES-1]);
   end
 
-  assign lost = match_count - accept_count;
-
-  // Find the slot that each lane writes
-  logic [LANES-1:0][4:0] lane_slot;
+  // Find the next matching lane of the same bank and direction group
+  logic [LANES-1:0][LANES-1:0] next_lane;
+  logic [LANES-1:0]            next_found;
+  logic [LANES-1:0][2:0]       next_position;
 
   always_comb
-    for (int i = 0; i < LANES; i++)
-      lane_slot[i] = pick_slot[pick_base + lane_rank[i]];
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] follow;
+      for (int j = 0; j < LANES; j++)
+        follow[j] = (j > i) & match[j] & (lane_bank[j] == lane_bank[i]) & (lane_late[j] == lane_late[i]);
+      next_position[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        next_lane[i][j]  = follow[j] & ~|(follow & LANES'((1 << j) - 1));
+        next_position[i] = next_position[i] | ({3{next_lane[i][j]}} & position[j]);
+      end
+      next_found[i] = |follow;
+    end
 
-  // Order the accepted lanes of each bank, allocating direction first, then lane order
-  logic [LANES-1:0][LANES-1:0] earlier;
-  logic [LANES-1:0][LANES-1:0] partner;
-  logic [LANES-1:0][LANES-1:0] successor;
-  logic [LANES-1:0]            has_earlier;
-  logic [LANES-1:0]            has_later;
-  logic [LANES-1:0][4:0]       later_slot;
+  // Find the first matching lane of every bank in each direction group
+  logic [BANKS-1:0][LANES-1:0] early_lane;
+  logic [BANKS-1:0][LANES-1:0] late_lane;
+  logic [BANKS-1:0]            early_found;
+  logic [BANKS-1:0]            late_found;
+  logic [BANKS-1:0][2:0]       early_position;
+  logic [BANKS-1:0][2:0]       late_position;
+
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      logic [LANES-1:0] early_match;
+      logic [LANES-1:0] late_match;
+      for (int j = 0; j < LANES; j++) begin
+        early_match[j] = match[j] & (lane_bank[j] == 3'(b)) & ~lane_late[j];
+        late_match[j]  = match[j] & (lane_bank[j] == 3'(b)) & lane_late[j];
+      end
+      early_position[b] = '0;
+      late_position[b]  = '0;
+      for (int j = 0; j < LANES; j++) begin
+        early_lane[b][j]  = early_match[j] & ~|(early_match & LANES'((1 << j) - 1));
+        late_lane[b][j]   = late_match[j] & ~|(late_match & LANES'((1 << j) - 1));
+        early_position[b] = early_position[b] | ({3{early_lane[b][j]}} & position[j]);
+        late_position[b]  = late_position[b] | ({3{late_lane[b][j]}} & position[j]);
+      end
+      early_found[b] = |early_match;
+      late_found[b]  = |late_match;
+    end
+
+  // Point every lane at its free slot, counted from the head that the intake stage leaves
+  logic [4:0]            head_after;
+  logic [LANES-1:0][4:0] slot_index;
+
+  always_comb begin
+    head_after = free_head + 5'(accept_count);
+    for (int i = 0; i < LANES; i++)
+      slot_index[i] = head_after + 5'(position[i]);
+  end
+
+  // Register the rank stage
+  logic [LANES-1:0]            rank_match;
+  logic [3:0]                  rank_total;
+  logic [LANES-1:0]            rank_late;
+  logic [LANES-1:0][2:0]       rank_bank;
+  logic [LANES-1:0][2:0]       rank_position;
+  logic [LANES-1:0][4:0]       rank_index;
+  logic [LANES-1:0][LANES-1:0] rank_next_lane;
+  logic [LANES-1:0]            rank_next_found;
+  logic [LANES-1:0][2:0]       rank_next_position;
+  logic [BANKS-1:0][LANES-1:0] rank_early_lane;
+  logic [BANKS-1:0][LANES-1:0] rank_late_lane;
+  logic [BANKS-1:0]            rank_early_found;
+  logic [BANKS-1:0]            rank_late_found;
+  logic [BANKS-1:0][2:0]       rank_early_position;
+  logic [BANKS-1:0][2:0]       rank_late_position;
+  logic [LANES-1:0][MSG_W-1:0] rank_msg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_match       <= '0;
+      rank_total       <= '0;
+      rank_early_found <= '0;
+      rank_late_found  <= '0;
+    end else begin
+      rank_match       <= match;
+      rank_total       <= match_count;
+      rank_early_found <= early_found;
+      rank_late_found  <= late_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rank_late           <= lane_late;
+    rank_bank           <= lane_bank;
+    rank_position       <= position;
+    rank_index          <= slot_index;
+    rank_next_lane      <= next_lane;
+    rank_next_found     <= next_found;
+    rank_next_position  <= next_position;
+    rank_early_lane     <= early_lane;
+    rank_late_lane      <= late_lane;
+    rank_early_position <= early_position;
+    rank_late_position  <= late_position;
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_rank
+    logic rank_clk;
+
+    tcc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (match[i]),
+      .scan_en (scan_en),
+      .gclk    (rank_clk)
+    );
+
+    logic [MSG_W-1:0] msg;
+
+    always_ff @(posedge rank_clk)
+      msg <= lane_msg[i];
+
+    assign rank_msg[i] = msg;
+  end
+
+  // Keep the earliest ranks that fit the free slots
+  logic [LANES-1:0]      accept;
+  logic [LANES-1:0]      next_taken;
+  logic [LANES-1:0]      cross_taken;
+  logic [BANKS-1:0]      early_taken;
+  logic [BANKS-1:0]      late_taken;
+
+  always_comb begin
+    accept_count = (rank_total < room) ? rank_total : room;
+    for (int b = 0; b < BANKS; b++) begin
+      early_taken[b] = rank_early_found[b] & (4'(rank_early_position[b]) < room);
+      late_taken[b]  = rank_late_found[b] & (4'(rank_late_position[b]) < room);
+    end
+    for (int i = 0; i < LANES; i++) begin
+      accept[i]      = rank_match[i] & (4'(rank_position[i]) < room);
+      next_taken[i]  = rank_next_found[i] & (4'(rank_next_position[i]) < room);
+      cross_taken[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++)
+        if (rank_bank[i] == 3'(b))
+          cross_taken[i] = ~rank_late[i] & late_taken[b];
+    end
+  end
+
+  assign lost = rank_total - accept_count;
+
+  // Read the slot of every lane and of the lane that follows it in its bank
+  logic [LANES-1:0][4:0] lane_slot;
+  logic [LANES-1:0][4:0] later_slot;
+  logic [LANES-1:0]      lane_last;
 
   always_comb begin
     for (int i = 0; i < LANES; i++)
-      for (int j = 0; j < LANES; j++) begin
-        earlier[i][j] = (j != i) & ((lane_late[i] & ~lane_late[j]) | ((lane_late[i] == lane_late[j]) & (j < i)));
-        partner[i][j] = (j != i) & accept[j] & (lane_bank[j] == lane_bank[i]);
-      end
+      lane_slot[i] = free_slot[rank_index[i]];
     for (int i = 0; i < LANES; i++) begin
-      has_earlier[i] = |(partner[i] & earlier[i]);
-      has_later[i]   = 1'b0;
-      later_slot[i]  = '0;
-      for (int j = 0; j < LANES; j++) begin
-        successor[i][j] = partner[i][j] & earlier[j][i];
-        for (int k = 0; k < LANES; k++)
-          if (k != i && k != j)
-            successor[i][j] = successor[i][j] & ~(partner[i][k] & earlier[k][i] & earlier[j][k]);
-        has_later[i]  = has_later[i] | successor[i][j];
-        later_slot[i] = later_slot[i] | ({5{successor[i][j]}} & lane_slot[j]);
-      end
+      logic [LANES-1:0] cross_lane;
+      logic [LANES-1:0] later_lane;
+      cross_lane = '0;
+      for (int b = 0; b < BANKS; b++)
+        if (rank_bank[i] == 3'(b))
+          cross_lane = rank_late[i] ? '0 : rank_late_lane[b];
+      later_lane    = next_taken[i] ? rank_next_lane[i] : cross_lane;
+      later_slot[i] = '0;
+      for (int j = 0; j < LANES; j++)
+        later_slot[i] = later_slot[i] | ({5{later_lane[j]}} & lane_slot[j]);
+      lane_last[i] = accept[i] & ~next_taken[i] & ~cross_taken[i];
     end
   end
 
@@ -123,22 +241,22 @@ module tcc_slice_intake
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      has_new[b]    = 1'b0;
+      logic [LANES-1:0] first_lane;
+      first_lane    = early_taken[b] ? rank_early_lane[b] : rank_late_lane[b];
+      has_new[b]    = early_taken[b] | late_taken[b];
       new_count[b]  = '0;
       first_slot[b] = '0;
       last_slot[b]  = '0;
-      for (int i = 0; i < LANES; i++)
-        if (accept[i] && lane_bank[i] == 3'(b)) begin
-          has_new[b]   = 1'b1;
-          new_count[b] = new_count[b] + 4'd1;
-          if (!has_earlier[i])
-            first_slot[b] = first_slot[b] | lane_slot[i];
-          if (!has_later[i])
-            last_slot[b] = last_slot[b] | lane_slot[i];
+      for (int i = 0; i < LANES; i++) begin
+        first_slot[b] = first_slot[b] | ({5{first_lane[i]}} & lane_slot[i]);
+        if (rank_bank[i] == 3'(b)) begin
+          new_count[b] = new_count[b] + 4'(accept[i]);
+          last_slot[b] = last_slot[b] | ({5{lane_last[i]}} & lane_slot[i]);
         end
+      end
     end
 
-  // Register the first intake cycle
+  // Register the intake stage
   logic [LANES-1:0]            stage_accept;
   logic [LANES-1:0][4:0]       stage_slot;
   logic [LANES-1:0][4:0]       stage_later;
@@ -174,7 +292,7 @@ module tcc_slice_intake
 
     tcc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (match[i]),
+      .enable  (rank_match[i]),
       .scan_en (scan_en),
       .gclk    (stage_clk)
     );
@@ -182,7 +300,7 @@ module tcc_slice_intake
     logic [MSG_W-1:0] msg;
 
     always_ff @(posedge stage_clk)
-      msg <= lane_msg[i];
+      msg <= rank_msg[i];
 
     assign stage_msg[i] = msg;
   end
@@ -250,25 +368,24 @@ module tcc_slice_intake
 
   // Read the head of every bank
   logic [BANKS-1:0][4:0] head_later;
-  logic [3:0]            issue_count;
+  logic [BANKS-1:0][4:0] head_slot;
 
-  always_comb begin
+  always_comb
     for (int b = 0; b < BANKS; b++) begin
       head_msg[b]   = '0;
       head_later[b] = '0;
+      head_slot[b]  = '0;
       for (int k = 0; k < SLOTS; k++) begin
         head_msg[b]   = head_msg[b] | ({MSG_W{head[b][k]}} & slot_msg[k]);
         head_later[b] = head_later[b] | ({5{head[b][k]}} & slot_next[k]);
+        head_slot[b]  = head_slot[b] | ({5{head[b][k]}} & 5'(k));
       end
     end
-    slot_take = '0;
-    for (int b = 0; b < BANKS; b++)
-      if (issue[b])
-        slot_take = slot_take | head[b];
-    issue_count = '0;
-    for (int b = 0; b < BANKS; b++)
-      issue_count = issue_count + 4'(issue[b]);
-  end
+
+  // Issue every head that the sweep does not claim, exactly as the bank decides it
+  logic [BANKS-1:0] issue;
+
+  assign issue = head_valid & ~sweep_claim;
 
   // Advance every bank list, an emptied list restarts at its first new message
   logic [BANKS-1:0]            restart;
@@ -291,14 +408,12 @@ module tcc_slice_intake
       head       <= '0;
       head_valid <= '0;
       length     <= '0;
-      queued     <= '0;
     end else begin
       head <= head_in;
       for (int b = 0; b < BANKS; b++) begin
         head_valid[b] <= stage_new[b] | ~restart[b];
         length[b]     <= length[b] + 6'(stage_count[b]) - 6'(issue[b]);
       end
-      queued <= queued + 6'(stage_total) - 6'(issue_count);
     end
   end
 
@@ -307,75 +422,70 @@ module tcc_slice_intake
       if (stage_new[b])
         tail[b] <= stage_last[b];
 
-  assign occupancy = queued;
+  // Hold the issues and the slots that they free for a cycle
+  logic [BANKS-1:0]      issue_q;
+  logic [BANKS-1:0][4:0] freed_slot;
+  logic [3:0]            total_q;
 
-  // Rank the free slots that no position holds, counted in groups of eight
-  logic [SLOTS-1:0]      pool;
-  logic [3:0][3:0]       group_count;
-  logic [3:0][5:0]       group_base;
-  logic [SLOTS-1:0][5:0] pool_rank;
-  logic [PICKS-1:0][4:0] pool_slot;
-  logic [5:0]            pool_total;
-  logic [3:0]            pool_count;
-
-  always_comb begin
-    pool = ~slot_valid & ~held;
-    for (int g = 0; g < 4; g++) begin
-      group_count[g] = '0;
-      for (int q = 0; q < 8; q++)
-        group_count[g] = group_count[g] + 4'(pool[8*g + q]);
-    end
-    group_base[0] = '0;
-    group_base[1] = 6'(group_count[0]);
-    group_base[2] = 6'(group_count[0]) + 6'(group_count[1]);
-    group_base[3] = 6'(group_count[0]) + 6'(group_count[1]) + 6'(group_count[2]);
-    for (int g = 0; g < 4; g++)
-      for (int q = 0; q < 8; q++) begin
-        pool_rank[8*g + q] = group_base[g];
-        for (int r = 0; r < q; r++)
-          pool_rank[8*g + q] = pool_rank[8*g + q] + 6'(pool[8*g + r]);
-      end
-    for (int j = 0; j < PICKS; j++) begin
-      pool_slot[j] = '0;
-      for (int k = 0; k < SLOTS; k++)
-        pool_slot[j] = pool_slot[j] | ({5{pool[k] & (pool_rank[k] == 6'(j))}} & 5'(k));
-    end
-    pool_total = group_base[3] + 6'(group_count[3]);
-    pool_count = (pool_total > 6'd8) ? 4'd8 : pool_total[3:0];
-  end
-
-  // Refill the positions behind the unused picks from the pool
-  logic [3:0] remain;
-  logic [3:0] refill;
-  logic [2:0] refill_base;
-  logic [4:0] pick_sum;
-
-  assign remain      = pick_count - accept_count;
-  assign refill      = 4'd8 - remain;
-  assign refill_base = pick_base + pick_count[2:0];
-  assign pick_sum    = 5'(remain) + 5'(pool_count);
-
-  always_ff @(posedge clk)
-    for (int p = 0; p < PICKS; p++) begin
-      logic [2:0] index;
-      index = 3'(p) - refill_base;
-      if (4'(index) < refill)
-        pick_slot[p] <= pool_slot[index];
-    end
-
-  // A picked slot stays held until its message is written, so the pool never offers it twice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      held       <= '0;
-      pick_base  <= '0;
-      pick_count <= '0;
+      issue_q <= '0;
+      total_q <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~slot_take) | slot_load;
+      issue_q <= issue;
+      total_q <= stage_total;
+    end
+  end
+
+  always_ff @(posedge clk)
+    freed_slot <= head_slot;
+
+  // Count the queue from the held issues, a cycle late, as only the high-water mark reads it
+  logic [3:0] freed_count;
+
+  always_comb begin
+    freed_count = '0;
+    for (int b = 0; b < BANKS; b++)
+      freed_count = freed_count + 4'(issue_q[b]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queued <= '0;
+    else
+      queued <= queued + 6'(total_q) - 6'(freed_count);
+  end
+
+  assign occupancy = queued;
+
+  // Append the freed slots to the free list in bank order
+  logic [BANKS-1:0][4:0] append_index;
+
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      append_index[b] = free_tail;
+      for (int c = 0; c < b; c++)
+        append_index[b] = append_index[b] + 5'(issue_q[c]);
+    end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int k = 0; k < SLOTS; k++)
-        held[k] <= (held[k] & ~slot_load[k]) | (pool[k] & (pool_rank[k] < 6'(refill)));
-      pick_base  <= pick_base + accept_count[2:0];
-      pick_count <= (pick_sum > 5'd8) ? 4'd8 : pick_sum[3:0];
+        free_slot[k] <= 5'(k);
+      free_head  <= '0;
+      free_tail  <= '0;
+      free_count <= 6'(SLOTS);
+      room       <= 4'd8;
+    end else begin
+      logic [5:0] count_in;
+      for (int b = 0; b < BANKS; b++)
+        if (issue_q[b])
+          free_slot[append_index[b]] <= freed_slot[b];
+      count_in   = free_count + 6'(freed_count) - 6'(accept_count);
+      free_head  <= free_head + 5'(accept_count);
+      free_tail  <= free_tail + 5'(freed_count);
+      free_count <= count_in;
+      room       <= (count_in > 6'd8) ? 4'd8 : count_in[3:0];
     end
   end
 
