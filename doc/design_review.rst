@@ -99,3 +99,8 @@ The last column names the testbench run, the model run (``make model``) or the c
      - high
      - At 6 or 7 banks the entry holds 5 upper tag bits and a 7-bit allocation time, and the timeouts are held to 124 ticks.
      - bank-count test of the slice at ``BANKS`` = 6, 7 and 8 (``make test-banks``)
+
+Changes since the review
+------------------------
+
+Two changes of the slice came after both rounds and have not been reviewed again. The intake queue keeps its 32 slots as linked lists, one for each bank, with a free list, and it takes two pipeline stages ahead of Q (rank, then accept). The trigger latency rose from 14 to 16 cycles of the 17 allowed. Both are covered by the testbench runs named above, with the latency measured by ``latency``, and by the bank-count test.

@@ -6,10 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set utilization 0.54
 
-# Standard cell area that repair adds between synthesis and detailed
-# placement. On the last six-bank run the placed cells came to 2.5% over
-# the synthesized cell area (6,977 um2 with scan flops).
-set repair_growth 0.025
+# Change in standard cell area from the scan netlist to detailed placement.
+# On the last run repair sized down more area than it added, and the placed
+# cells came to 2.9% under the scan netlist's 6,716 um2.
+set repair_growth -0.029
 
 # Measure the banks
 set banks {}
