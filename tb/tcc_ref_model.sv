@@ -60,11 +60,19 @@ module tcc_ref_model;
   // Streams whose order is kept: banks 0 to 31, then intake, ingest and ledger
   localparam int STREAM_INTAKE = 32;
   localparam int STREAM_INGEST = 36;
-  localparam int STREAM_LEDGER = 44;
+  localparam int STREAM_LEDGER = 37;
+
+  // Slice geometry at six banks
+  localparam int BANKS = 6;
+  localparam int TIMEOUT_CAP = 124;
 
   // Tick phase and sweep pass margins, in cycles
   localparam int PHASE_SLACK = 96;
   localparam int PASS_SLACK = 1400;
+  localparam int PASS_CYCLES = 512;
+
+  // Capture to drop, plus the four cycles a drop may take to reach EVENT_DROPS
+  localparam int DROP_SLACK = 24;
 
   typedef struct {
     int          cycle;
@@ -79,6 +87,9 @@ module tcc_ref_model;
     logic [2:0]  action;
     logic [6:0]  compare;
     bit          message;
+    bit          member;
+    bit          armed;
+    int          group;
     int          stream;
   } expect_t;
 
@@ -143,14 +154,16 @@ module tcc_ref_model;
   int       used [2][12];
   int       returned [2][12];
 
-  // Tag entries, indexed by space and tag[11:0]
+  // Tag entries, indexed by space, word, bank and slice
   logic [2:0] entry_state [16384];
-  logic [3:0] entry_upper [16384];
+  logic [4:0] entry_upper [16384];
   int         entry_time_low [16384];
   int         entry_time_high [16384];
   bit         entry_window [16384];
   int         entry_earliest [16384];
   int         entry_latest [16384];
+  int         entry_leaks_before [16384];
+  int         leaks_seen = 0;
 
   // Coarse time as the model sees it
   int coarse_time = 0;
@@ -159,6 +172,43 @@ module tcc_ref_model;
   // Expected records of every stream, in the order each stream keeps
   expect_t expected [$];
 
+  // Ingest and ledger events of one capture cycle, before they are expected
+  expect_t ingest_cycle [$];
+  expect_t ledger_cycle [$];
+
+  // Sequences shared by the events of one half-flit, and the numbers its flit-lost event may carry
+  int       group_count = 0;
+  int       current_group = 0;
+  int       group_flitseq [int];
+  bit       lost_member [longint];
+  int       lost_now [$];
+
+  // Ledger holding and event drops
+  int       ledger_free_at = 0;
+  int       drop_cycle [$];
+  int       drop_amount [$];
+  int       drops_cleared_at = -1000;
+  int unsigned class_dropped [14];
+  int unsigned class_armed [14];
+  int unsigned drop_cycles = 0;
+  int unsigned bank_drops = 0;
+
+  // Capture cycles in which the bench overloads an intake, whose losses are then counted instead
+  int          lossy_from = -1;
+  int          lossy_until = -1;
+  int          lossy_slice = -1;
+  bit          lossy_open = 0;
+  int unsigned lossy_missing = 0;
+  int unsigned window_missing = 0;
+  int unsigned intake_records = 0;
+  int unsigned intake_total = 0;
+  int unsigned intake_by_slice [4] = '{0, 0, 0, 0};
+  int          intake_first_stamp = -1;
+  int          intake_last_stamp = -1;
+  int          intake_slice_stamp [4] = '{-1, -1, -1, -1};
+  int unsigned window_drop_pulses = 0;
+  int unsigned window_model_drops = 0;
+
   // Lane stamp offset within one reset epoch
   bit stamp_known = 0;
   int stamp_offset = 0;
@@ -166,6 +216,126 @@ module tcc_ref_model;
   int stamp_last [int];
   int last_merge = 0;
   bit merge_known = 0;
+
+  function automatic bit lossy(int cycle);
+    return cycle >= lossy_from && cycle <= lossy_until;
+  endfunction
+
+  // Open the overload window on one slice, or on every slice with -1. Its event-dropped pulses
+  // are held apart from the others.
+  function automatic void open_lossy(int cycle, int slice);
+    lossy_from = cycle;
+    lossy_until = 32'h7FFF_FFFF;
+    lossy_slice = slice;
+    lossy_open = 1;
+    window_missing = 0;
+    intake_records = 0;
+    intake_total = 0;
+    for (int n = 0; n < 4; n++)
+      intake_by_slice[n] = 0;
+    intake_first_stamp = -1;
+    intake_last_stamp = -1;
+    for (int n = 0; n < 4; n++)
+      intake_slice_stamp[n] = -1;
+    window_drop_pulses = 0;
+    window_model_drops = drop_cycles;
+  endfunction
+
+  // Close the window with the counts that the design gained in it
+  function automatic void close_lossy(int cycle, int unsigned lost, int unsigned drops);
+    int unsigned bank_lost;
+    now = cycle;
+
+    // Every event of the window that never came was lost at the intake or in its bank
+    for (int i = expected.size() - 1; i >= 0; i--)
+      if (expected[i].stream < STREAM_INTAKE && lossy(expected[i].cycle)) begin
+        missing_event(expected[i]);
+        expected.delete(i);
+      end
+    window_model_drops = drop_cycles - window_model_drops;
+    drop_cycles -= window_model_drops;
+    lossy_open = 0;
+
+    class_dropped[EV_INTAKE_DROP] += lost;
+    if (lost > 0)
+      sticky[EV_INTAKE_DROP] = 1'b1;
+    if (drops > 0)
+      sticky[EV_DROP] = 1'b1;
+    if (lost > window_missing) begin
+      fail($sformatf("LOST_MESSAGES rose by %0d, but only %0d events of the window are missing", lost,
+                     window_missing));
+      bank_lost = 0;
+    end else begin
+      bank_lost = window_missing - lost;
+    end
+    $display("model: overload window %0d missing events, %0d lost at the intake, %0d records counting %0d",
+             window_missing, lost, intake_records, intake_total);
+    $display("model: overload window EVENT_DROPS rose by %0d, %0d event-dropped pulses", drops, window_drop_pulses);
+
+    // Intake-drop records count exactly the messages lost
+    if (intake_total != lost)
+      fail($sformatf("intake-drop records count %0d messages, LOST_MESSAGES rose by %0d", intake_total, lost));
+
+    // Drops are stamped with the lane cycle of a message of the window
+    if (intake_records > 0 && stamp_known
+        && (intake_first_stamp < lossy_from + stamp_offset || intake_last_stamp > lossy_until + stamp_offset))
+      fail($sformatf("intake-drop source times %0d to %0d outside the window's lane cycles %0d to %0d",
+                     intake_first_stamp, intake_last_stamp, lossy_from + stamp_offset, lossy_until + stamp_offset));
+
+    // The rest of the missing events were dropped in their bank
+    if (drops != bank_lost + window_model_drops)
+      fail($sformatf("EVENT_DROPS rose by %0d, %0d bank drops and %0d other drops expected", drops, bank_lost,
+                     window_model_drops));
+
+    // Each event-dropped pulse stands for at least one counted drop
+    if (window_drop_pulses > drops)
+      fail($sformatf("event-dropped trigger raised %0d times in the overload window for %0d drops",
+                     window_drop_pulses, drops));
+    if (trig_mask[EV_DROP] && drops > 0 && window_drop_pulses == 0)
+      fail($sformatf("%0d events dropped in the overload window but no event-dropped trigger pulse", drops));
+  endfunction
+
+  // Intake-drop record of the overload window
+  function automatic void intake_record(logic [127:0] rec);
+    int stamp;
+    intake_records++;
+    intake_total += int'(rec[53:38]);
+    intake_by_slice[rec[58:57]] += int'(rec[53:38]);
+    class_seen[EV_INTAKE_DROP]++;
+    if (trig_mask[EV_INTAKE_DROP])
+      class_armed[EV_INTAKE_DROP]++;
+    sticky[EV_INTAKE_DROP] = 1'b1;
+    stamp = int'(rec[95:64]);
+    if (lossy_slice >= 0 && int'(rec[59:57]) != lossy_slice)
+      fail($sformatf("intake-drop record from slice %0d, only slice %0d is overloaded: %s", rec[59:57], lossy_slice,
+                     describe(rec)));
+    if (rec[53:38] == 16'd0)
+      fail($sformatf("intake-drop record covers no message: %s", describe(rec)));
+    if (intake_first_stamp < 0 || stamp < intake_first_stamp)
+      intake_first_stamp = stamp;
+    if (stamp > intake_last_stamp)
+      intake_last_stamp = stamp;
+
+    // Records of one slice follow their drops in time
+    if (stamp <= intake_slice_stamp[rec[58:57]])
+      fail($sformatf("intake-drop record source time %0d not after the previous record's %0d: %s", stamp,
+                     intake_slice_stamp[rec[58:57]], describe(rec)));
+    intake_slice_stamp[rec[58:57]] = stamp;
+  endfunction
+
+  // A missing message event of an overloaded intake, lost there or in its bank
+  function automatic void missing_event(expect_t exp);
+    class_expected[exp.cls]--;
+    if (lossy(exp.cycle)) begin
+      lossy_missing++;
+      window_missing++;
+      class_dropped[exp.cls]++;
+      sticky[exp.cls] = 1'b1;
+    end else begin
+      bank_drops++;
+      count_drops(exp.cycle, 1, int'(exp.cls));
+    end
+  endfunction
 
   // Report a mismatch
   function automatic void fail(string text);
@@ -222,6 +392,32 @@ module tcc_ref_model;
     return (space == 2'd1) || (space == 2'd2);
   endfunction
 
+  // Entry of a tag, with raw banks 6 and 7 folded onto banks 0 and 1
+  function automatic int bank_of(logic [15:0] tag);
+    return (int'(tag[4:2]) >= BANKS) ? int'(tag[4:2]) - BANKS : int'(tag[4:2]);
+  endfunction
+
+  function automatic int key_of(int space, logic [15:0] tag);
+    return space * 4096 + int'(tag[11:5]) * 32 + bank_of(tag) * 4 + int'(tag[1:0]);
+  endfunction
+
+  function automatic logic [4:0] upper_of(logic [15:0] tag);
+    return {int'(tag[4:2]) >= BANKS, tag[15:12]};
+  endfunction
+
+  // Tag held by an entry
+  function automatic logic [15:0] tag_of(int key, logic [4:0] upper);
+    int index;
+    int bank;
+    index = key % 4096;
+    bank = (index / 4) % 8 + (upper[4] ? BANKS : 0);
+    return {upper[3:0], 7'(index / 32), 3'(bank), 2'(index % 4)};
+  endfunction
+
+  function automatic int timeout_used(int space);
+    return (int'(timeout[space]) > TIMEOUT_CAP) ? TIMEOUT_CAP : int'(timeout[space]);
+  endfunction
+
   // Power-up and rst_n state
   function automatic void reset_state();
     tick_period = 1024;
@@ -255,6 +451,13 @@ module tcc_ref_model;
       entry_window[k] = 0;
     end
     expected.delete();
+    ingest_cycle.delete();
+    ledger_cycle.delete();
+    group_flitseq.delete();
+    lost_member.delete();
+    ledger_free_at = 0;
+    drop_cycle.delete();
+    drop_amount.delete();
     coarse_time = 0;
     tick_count = 0;
     stamp_known = 0;
@@ -265,6 +468,8 @@ module tcc_ref_model;
     for (int c = 0; c < 14; c++) begin
       class_seen[c] = 0;
       class_expected[c] = 0;
+      class_dropped[c] = 0;
+      class_armed[c] = 0;
       pulses[c] = 0;
     end
     reset_state();
@@ -300,15 +505,17 @@ module tcc_ref_model;
   function automatic void expect_record(int stream, expect_t rec);
     note($sformatf("expect stream %0d: %s", stream, describe_expected(rec)));
     rec.stream = stream;
+    rec.armed = trig_mask[rec.cls];
     expected.push_back(rec);
     class_expected[rec.cls]++;
     sticky[rec.cls] = 1'b1;
   endfunction
 
+  // Ingest events wait for the end of the cycle, then leave downstream first and in class order
   function automatic void ingest_event(int cycle, int dir, int cls, logic [4:0] capseq,
                                        logic [8:0] flitseq, logic [6:0] compare);
     expect_t rec;
-    int k;
+    int place;
     rec = '{default: '0};
     rec.cycle = cycle;
     rec.cls = 4'(cls);
@@ -316,18 +523,48 @@ module tcc_ref_model;
     rec.dir = dir[0];
     rec.capseq = capseq;
     rec.flitseq = flitseq;
-    rec.compare = compare | 7'(1 << F_DIR);
-    case (cls)
-      EV_HDR_OVERFLOW: k = 0;
-      EV_CRC_ERR: k = 1;
-      EV_CAP_LOSS: k = 2;
-      default: k = 3;
-    endcase
-    expect_record(STREAM_INGEST + dir * 4 + k, rec);
+    rec.compare = compare | 7'((1 << F_DIR) | (1 << F_CAPSEQ));
+    rec.group = current_group;
+    rec.member = (cls == EV_FLIT_LOST);
+    place = ingest_cycle.size();
+    while (place > 0 && (ingest_cycle[place - 1].dir > rec.dir
+                         || (ingest_cycle[place - 1].dir == rec.dir && ingest_cycle[place - 1].cls > rec.cls)))
+      place--;
+    ingest_cycle.insert(place, rec);
+  endfunction
+
+  function automatic void flush_ingest();
+    foreach (ingest_cycle[i])
+      expect_record(STREAM_INGEST, ingest_cycle[i]);
+    ingest_cycle.delete();
+  endfunction
+
+  // Events that never reach the buffer still raise their trigger and STICKY bits
+  function automatic void count_drops(int cycle, int amount, int cls);
+    drop_cycle.push_back(cycle);
+    drop_amount.push_back(amount);
+    drop_cycles++;
+    class_dropped[cls] += amount;
+    sticky[cls] = 1'b1;
+    sticky[EV_DROP] = 1'b1;
+  endfunction
+
+  // Drop the newest ingest records, for a stalled buffer
+  function automatic void drop_newest_ingest(int cycle, int amount);
+    int left;
+    left = amount;
+    for (int i = expected.size() - 1; i >= 0 && left > 0; i--)
+      if (expected[i].stream == STREAM_INGEST) begin
+        class_expected[expected[i].cls]--;
+        count_drops(cycle, 1, int'(expected[i].cls));
+        expected.delete(i);
+        left--;
+      end
   endfunction
 
   function automatic void slice_event(int cycle, int cls, message_t msg);
     expect_t rec;
+    rec = '{default: '0};
     rec.cycle = cycle;
     rec.cls = 4'(cls);
     rec.src = {1'b0, msg.tag[1:0]};
@@ -340,7 +577,7 @@ module tcc_ref_model;
     rec.action = msg.action;
     rec.compare = F_ALL;
     rec.message = 1;
-    expect_record(int'(msg.tag[1:0]) * 8 + int'(msg.tag[4:2]), rec);
+    expect_record(int'(msg.tag[1:0]) * 8 + bank_of(msg.tag), rec);
   endfunction
 
   function automatic void ledger_event(int cycle, int dir, int cls, int channel, int earlier);
@@ -353,7 +590,7 @@ module tcc_ref_model;
     rec.tag = 16'(earlier);
     rec.typ = 4'(channel);
     rec.compare = 7'((1 << F_DIR) | (1 << F_TAG) | (1 << F_TYPE));
-    expect_record(STREAM_LEDGER + dir * 12 + channel, rec);
+    ledger_cycle.push_back(rec);
   endfunction
 
   // Missing list
@@ -387,8 +624,7 @@ module tcc_ref_model;
         return;
       end
     end
-    flit_lost[dir]++;
-    ingest_event(cycle, dir, EV_FLIT_LOST, capseq, 9'(number), '0);
+    lost_now.push_back(number);
   endfunction
 
   // Report numbers that the receiver has moved far past
@@ -396,8 +632,7 @@ module tcc_ref_model;
     for (int m = 0; m < 8; m++) begin
       if (miss_valid[dir][m] && (((next_number[dir] - miss_number[dir][m]) & 1023) > 128)) begin
         miss_valid[dir][m] = 0;
-        flit_lost[dir]++;
-        ingest_event(cycle, dir, EV_FLIT_LOST, capseq, 9'(miss_number[dir][m]), 7'(1 << F_FLITSEQ));
+        lost_now.push_back(miss_number[dir][m]);
       end
     end
   endfunction
@@ -450,7 +685,7 @@ module tcc_ref_model;
     end
     if (overflow) begin
       hdr_overflow[dir]++;
-      ingest_event(cycle, dir, EV_HDR_OVERFLOW, capseq, 9'(flit_number[dir]), 7'((1 << F_CAPSEQ) | (1 << F_FLITSEQ)));
+      ingest_event(cycle, dir, EV_HDR_OVERFLOW, capseq, 9'(flit_number[dir]), 7'(1 << F_FLITSEQ));
     end
     if (second) begin
       logic [15:0] field;
@@ -462,28 +697,43 @@ module tcc_ref_model;
     end
   endfunction
 
-  // Ingest of one half-flit
+  // Ingest of one half-flit: every flit found lost in it gives one event
   function automatic void ingest(int cycle, int dir, bit start, bit crc, logic [4:0] seq, logic [1023:0] data);
+    group_count++;
+    current_group = group_count;
+    lost_now.delete();
+    ingest_half(cycle, dir, start, crc, seq, data);
+    if (lost_now.size() > 0) begin
+      flit_lost[dir] += lost_now.size();
+      foreach (lost_now[i])
+        lost_member[longint'(current_group) * 1024 + lost_now[i]] = 1;
+      ingest_event(cycle, dir, EV_FLIT_LOST, seq, 9'(lost_now[0]), '0);
+    end
+  endfunction
+
+  function automatic void ingest_half(int cycle, int dir, bit start, bit crc, logic [4:0] seq, logic [1023:0] data);
+    int first_missing;
     int number;
     int distance;
     int slot;
 
     if (seq_known[dir] && (seq != 5'(prev_seq[dir] + 1))) begin
       cap_loss[dir] += int'(5'(seq - 5'(prev_seq[dir]) - 5'd1));
-      ingest_event(cycle, dir, EV_CAP_LOSS, seq, '0, 7'(1 << F_CAPSEQ));
+      ingest_event(cycle, dir, EV_CAP_LOSS, seq, '0, '0);
     end
     seq_known[dir] = 1;
     prev_seq[dir] = int'(seq);
 
     if (crc) begin
       crc_err[dir]++;
-      ingest_event(cycle, dir, EV_CRC_ERR, seq, '0, 7'(1 << F_CAPSEQ));
+      ingest_event(cycle, dir, EV_CRC_ERR, seq, '0, '0);
     end
 
     // First half
     if (start) begin
+      // A first half while the previous flit still lacks its second half is discarded
       if (expect_second[dir])
-        fail($sformatf("stimulus sent two first halves in a row on direction %0d", dir));
+        return;
       expect_second[dir] = 1;
       flit_mode[dir] = 0;
       if (crc)
@@ -500,18 +750,17 @@ module tcc_ref_model;
       end else begin
         distance = (number - next_number[dir]) & 1023;
         if (distance < 512) begin
-          for (int n = 0; n < distance; n++) begin
-            if (free_places(dir) > 0) begin
-              add_missing(cycle, dir, (next_number[dir] + n) & 1023, 0, seq);
-            end else begin
-              flit_lost[dir] += distance - n;
-              ingest_event(cycle, dir, EV_FLIT_LOST, seq, '0, '0);
-              break;
-            end
-          end
+          first_missing = next_number[dir];
           next_number[dir] = (number + 1) & 1023;
-          flit_mode[dir] = 1;
           age_missing(cycle, dir, seq);
+
+          // Which numbers of an overflowing gap are kept is open, so any of them may be named
+          if (distance > free_places(dir))
+            for (int n = 0; n < distance; n++)
+              lost_member[longint'(current_group) * 1024 + ((first_missing + n) & 1023)] = 1;
+          for (int n = 0; n < distance; n++)
+            add_missing(cycle, dir, (first_missing + n) & 1023, 0, seq);
+          flit_mode[dir] = 1;
         end else begin
           slot = find_missing(dir, number);
           if (slot < 0)
@@ -561,7 +810,7 @@ module tcc_ref_model;
     bit open_b;
     bit release_a;
 
-    key = int'(msg.space) * 4096 + int'(msg.tag[11:0]);
+    key = key_of(int'(msg.space), msg.tag);
     state = int'(entry_state[key]);
     note($sformatf("apply dir %0d space %0d tag 0x%04h type %0d action %0d to state %0d upper %0d",
                    msg.dir, msg.space, msg.tag, msg.typ, msg.action, state, entry_upper[key]));
@@ -576,9 +825,9 @@ module tcc_ref_model;
           3'd1: entry_state[key] = 3'(ST_A);
           default: entry_state[key] = 3'(ST_B);
         endcase
-        entry_upper[key] = msg.tag[15:12];
+        entry_upper[key] = upper_of(msg.tag);
         alloc_time(entry_time_low[key], entry_time_high[key]);
-      end else if (entry_upper[key] == msg.tag[15:12]) begin
+      end else if (entry_upper[key] == upper_of(msg.tag)) begin
         slice_event(cycle, EV_DUP, msg);
       end else begin
         slice_event(cycle, EV_COLLIDE, msg);
@@ -590,7 +839,7 @@ module tcc_ref_model;
     release_a = (msg.action == 3'd4);
     open_a = (state == ST_AB) || (state == ST_A) || (state == ST_LEAK_AB) || (state == ST_LEAK_A);
     open_b = (state == ST_AB) || (state == ST_B) || (state == ST_LEAK_AB) || (state == ST_LEAK_B);
-    if ((state == ST_FREE) || (entry_upper[key] != msg.tag[15:12]) || (release_a ? !open_a : !open_b)) begin
+    if ((state == ST_FREE) || (entry_upper[key] != upper_of(msg.tag)) || (release_a ? !open_a : !open_b)) begin
       slice_event(cycle, EV_ORPHAN, msg);
       return;
     end
@@ -607,7 +856,7 @@ module tcc_ref_model;
   endfunction
 
   // Mark pending entries whose leak may now be found
-  function automatic void sweep_due(int cycle, int latest_base);
+  function automatic void sweep_due(int cycle, int earliest, int latest_base);
     int state;
     int space;
     for (int key = 0; key < 16384; key++) begin
@@ -615,13 +864,14 @@ module tcc_ref_model;
       if ((state < ST_AB) || (state > ST_B))
         continue;
       space = key / 4096;
-      if (!entry_window[key] && (coarse_time - entry_time_low[key] > int'(timeout[space]))) begin
+      if (!entry_window[key] && (coarse_time - entry_time_low[key] > timeout_used(space))) begin
         entry_window[key] = 1;
-        entry_earliest[key] = cycle - PHASE_SLACK;
+        entry_earliest[key] = earliest;
+        entry_leaks_before[key] = leaks_seen;
         entry_latest[key] = 32'h7FFF_FFFF;
       end
       if (entry_window[key] && (entry_latest[key] == 32'h7FFF_FFFF)
-          && (coarse_time - entry_time_high[key] > int'(timeout[space])))
+          && (coarse_time - entry_time_high[key] > timeout_used(space)))
         entry_latest[key] = latest_base + PHASE_SLACK + PASS_SLACK;
     end
   endfunction
@@ -642,7 +892,7 @@ module tcc_ref_model;
     if (tick_count >= int'(tick_period)) begin
       tick_count = 0;
       coarse_time++;
-      sweep_due(cycle, cycle);
+      sweep_due(cycle, cycle - PHASE_SLACK, cycle);
     end
 
     // Not ready: discard
@@ -669,6 +919,7 @@ module tcc_ref_model;
     for (int d = 0; d < 2; d++)
       if (valid[d])
         ingest(cycle, d, start[d], crc[d], seq[d * 5 +: 5], data[d * 1024 +: 1024]);
+    flush_ingest();
 
     // Allocating direction of each space first
     for (int pass = 0; pass < 2; pass++) begin
@@ -701,6 +952,19 @@ module tcc_ref_model;
         balance[d][c] = value;
       end
     end
+
+    // Hold one cycle's ledger events, and drop those raised while any still wait
+    if (ledger_cycle.size() > 0) begin
+      if (cycle < ledger_free_at) begin
+        foreach (ledger_cycle[i])
+          count_drops(cycle, 1, int'(ledger_cycle[i].cls));
+      end else begin
+        ledger_free_at = cycle + ledger_cycle.size();
+        foreach (ledger_cycle[i])
+          expect_record(STREAM_LEDGER, ledger_cycle[i]);
+      end
+      ledger_cycle.delete();
+    end
   endfunction
 
   // Configuration writes, applied in the cycle they reach the clk logic
@@ -720,6 +984,7 @@ module tcc_ref_model;
         end
         records_seen = 0;
         sticky = '0;
+        drops_cleared_at = cycle;
       end
     end else if (addr == REG_STICKY) begin
       sticky = sticky & ~data[13:0];
@@ -731,7 +996,13 @@ module tcc_ref_model;
         value = int'(data[8 * s +: 8]);
         timeout[s] = (value == 0) ? 8'd1 : ((value > 252) ? 8'd252 : 8'(value));
       end
-      sweep_due(cycle, cycle + int'(tick_period));
+
+      // Visits run only in a pass, and every pass starts at a tick. Well clear of the
+      // last pass, a lower timeout can only be seen from the next tick on.
+      if (tick_count >= PASS_CYCLES + 2 * PHASE_SLACK && tick_count + 2 * PHASE_SLACK < int'(tick_period))
+        sweep_due(cycle, cycle + int'(tick_period) - tick_count - PHASE_SLACK, cycle + int'(tick_period));
+      else
+        sweep_due(cycle, cycle - PHASE_SLACK, cycle + int'(tick_period));
     end else if (addr == REG_TRIG_MASK) begin
       trig_mask = data[13:0];
     end else if ((addr >= REG_GRANT) && (addr < REG_GRANT + 12'h070)) begin
@@ -774,6 +1045,8 @@ module tcc_ref_model;
     logic [31:0] value;
     logic [31:0] care;
     int d;
+    int low;
+    int high;
     now = cycle;
     care = '1;
     value = '0;
@@ -814,8 +1087,28 @@ module tcc_ref_model;
         if ((data < discard_low[d]) || (data > discard_high[d]))
           fail($sformatf("DISCARD %0d is %0d, %0d to %0d expected", d, data, discard_low[d], discard_high[d]));
       end
-      REG_LOST_MESSAGES: value = '0;
-      REG_EVENT_DROPS: value = '0;
+      REG_LOST_MESSAGES: begin
+        care = '0;
+        if (data > lossy_missing)
+          fail($sformatf("LOST_MESSAGES is %0d, at most %0d expected", data, lossy_missing));
+      end
+      REG_EVENT_DROPS: begin
+        care = '0;
+        low = 0;
+        high = 0;
+        foreach (drop_cycle[i]) begin
+          if (drop_cycle[i] >= drops_cleared_at && drop_cycle[i] + DROP_SLACK <= cycle)
+            low += drop_amount[i];
+          if (drop_cycle[i] + DROP_SLACK >= drops_cleared_at && drop_cycle[i] <= cycle)
+            high += drop_amount[i];
+        end
+        foreach (expected[i])
+          if (expected[i].stream < STREAM_INTAKE && expected[i].cycle <= cycle)
+            high++;
+        high += 2 * lossy_missing;
+        if ((data < low) || (data > high))
+          fail($sformatf("EVENT_DROPS is %0d, %0d to %0d expected", data, low, high));
+      end
       REG_RECORDS: value = records_seen;
       REG_INTAKE_HWM: begin
         care = 32'hC0C0_C0C0;
@@ -841,12 +1134,11 @@ module tcc_ref_model;
     src = int'(rec[59:57]);
     cls = int'(rec[63:60]);
     if (src < 4)
-      return (cls == EV_INTAKE_DROP) ? STREAM_INTAKE + src : src * 8 + int'(rec[42:40]);
+      return (cls == EV_INTAKE_DROP) ? STREAM_INTAKE + src : src * 8 + bank_of(rec[53:38]);
     if (src == 4)
-      return STREAM_INGEST + int'(rec[56]) * 4
-             + ((cls == EV_HDR_OVERFLOW) ? 0 : (cls == EV_CRC_ERR) ? 1 : (cls == EV_CAP_LOSS) ? 2 : 3);
+      return STREAM_INGEST;
     if (src == 5 && rec[37:34] < 4'd12)
-      return STREAM_LEDGER + int'(rec[56]) * 12 + int'(rec[37:34]);
+      return STREAM_LEDGER;
     return -1;
   endfunction
 
@@ -886,7 +1178,7 @@ module tcc_ref_model;
   function automatic void match_leak(logic [127:0] rec);
     int key;
     int state;
-    key = int'(rec[55:54]) * 4096 + int'(rec[49:38]);
+    key = key_of(int'(rec[55:54]), rec[53:38]);
     state = int'(entry_state[key]);
     if ((rec[56] != 1'b0) || (rec[37:34] != 4'd0) || (rec[33:20] != 14'd0) || (rec[19:17] != 3'd0))
       fail($sformatf("leak record carries message fields: %s", describe(rec)));
@@ -896,13 +1188,16 @@ module tcc_ref_model;
       fail($sformatf("unexpected leak: %s (model state %0d)", describe(rec), state));
       return;
     end
-    if (rec[53:50] != entry_upper[key])
-      fail($sformatf("leak record upper tag bits differ from the entry: %s", describe(rec)));
+    if (rec[53:38] != tag_of(key, entry_upper[key]))
+      fail($sformatf("leak record tag differs from the entry's 0x%04h: %s", tag_of(key, entry_upper[key]), describe(rec)));
     if (int'(rec[59:57]) != int'(rec[39:38]))
       fail($sformatf("leak record from the wrong slice: %s", describe(rec)));
     entry_window[key] = 0;
     entry_state[key] = 3'(state + 3);
+    leaks_seen++;
     class_seen[EV_LEAK]++;
+    if (trig_mask[EV_LEAK])
+      class_armed[EV_LEAK]++;
     class_expected[EV_LEAK]++;
     sticky[EV_LEAK] = 1'b1;
   endfunction
@@ -940,6 +1235,10 @@ module tcc_ref_model;
       return;
     end
     stream = stream_of(rec);
+    if (stream >= STREAM_INTAKE && stream < STREAM_INGEST && lossy_open) begin
+      intake_record(rec);
+      return;
+    end
     if (stream < 0 || rec[63:60] == 4'd13) begin
       fail($sformatf("record of no known source: %s", describe(rec)));
       return;
@@ -955,7 +1254,7 @@ module tcc_ref_model;
       return;
     end
 
-    // Search the head group, which shares one capture cycle
+    // Search the head group, which shares one capture cycle. Ingest and ledger keep a strict order.
     head_cycle = expected[head].cycle;
     found = -1;
     for (int i = head; i < expected.size(); i++) begin
@@ -967,21 +1266,51 @@ module tcc_ref_model;
         found = i;
         break;
       end
+      if (stream >= STREAM_INGEST)
+        break;
     end
     if (found < 0) begin
-      fail($sformatf("record %s does not match the next expected %s",
-                     describe(rec), describe_expected(expected[head])));
       for (int i = head; i < expected.size(); i++)
         if (expected[i].stream == stream && fields_match(expected[i], rec)) begin
           found = i;
           break;
         end
-      if (found < 0)
-        return;
+
+      // A bank drops a message event when its event queue is full, so the events of
+      // earlier cycles that were passed over must show up in EVENT_DROPS instead
+      if (found >= 0 && stream < STREAM_INTAKE) begin
+        for (int i = found - 1; i >= head; i--)
+          if (expected[i].stream == stream && expected[i].cycle < expected[found].cycle) begin
+            note($sformatf("taken as dropped: %s", describe_expected(expected[i])));
+            missing_event(expected[i]);
+            expected.delete(i);
+            found--;
+          end
+      end else begin
+        fail($sformatf("record %s does not match the next expected %s",
+                       describe(rec), describe_expected(expected[head])));
+        if (found < 0)
+          return;
+      end
     end
     exp = expected[found];
     expected.delete(found);
     class_seen[exp.cls]++;
+    if (exp.armed)
+      class_armed[exp.cls]++;
+
+    // Events of one half-flit share their sequences, and a flit-lost event names a lost flit
+    if (exp.group != 0) begin
+      if (!group_flitseq.exists(exp.group))
+        group_flitseq[exp.group] = int'(rec[28:20]);
+      else if (group_flitseq[exp.group] != int'(rec[28:20]))
+        fail($sformatf("flit sequence %0d differs from %0d of an earlier event of the half-flit: %s",
+                       rec[28:20], group_flitseq[exp.group], describe(rec)));
+      if (exp.member && !lost_member.exists(longint'(exp.group) * 1024 + int'(rec[28:20]))
+          && !lost_member.exists(longint'(exp.group) * 1024 + 512 + int'(rec[28:20])))
+        fail($sformatf("flit-lost record carries %0d, which is none of the lost numbers: %s",
+                       rec[28:20], describe(rec)));
+    end
 
     // Lane stamp: one offset from capture for every slice
     if (exp.message) begin
@@ -1011,18 +1340,27 @@ module tcc_ref_model;
       return;
     if (!ready || in_reset || cycle <= ready_cycle)
       fail($sformatf("trig_vec %h before ready", vec));
-    for (int c = 0; c < 14; c++)
+    for (int c = 0; c < 13; c++)
       if (vec[c])
         pulses[c]++;
+    if (vec[EV_DROP] && lossy_open)
+      window_drop_pulses++;
+    else if (vec[EV_DROP])
+      pulses[EV_DROP]++;
   endfunction
 
-  // Leaks that should have been found by now
+  // Leaks that should have been found by now. The merge takes one record a cycle, so every
+  // other leak reported since this one was due, or still due, can delay it by a cycle.
   function automatic void check_leaks(int cycle);
+    int backlog = 0;
     now = cycle;
+    for (int key = 0; key < 16384; key++)
+      if (entry_window[key] && (cycle >= entry_earliest[key]))
+        backlog++;
     for (int key = 0; key < 16384; key++) begin
-      if (entry_window[key] && (cycle > entry_latest[key])) begin
-        fail($sformatf("leak of space %0d tag 0x%01h%03h not reported by cycle %0d",
-                       key / 4096, entry_upper[key], key % 4096, entry_latest[key]));
+      if (entry_window[key] && (cycle - backlog - (leaks_seen - entry_leaks_before[key]) > entry_latest[key])) begin
+        fail($sformatf("leak of space %0d tag 0x%04h not reported by cycle %0d",
+                       key / 4096, tag_of(key, entry_upper[key]), entry_latest[key]));
         entry_window[key] = 0;
       end
     end
@@ -1030,6 +1368,15 @@ module tcc_ref_model;
 
   function automatic int pending_records();
     return expected.size();
+  endfunction
+
+  // Entries still pending, leaked ones aside
+  function automatic int outstanding();
+    int count = 0;
+    for (int key = 0; key < 16384; key++)
+      if ((int'(entry_state[key]) >= ST_AB) && (int'(entry_state[key]) <= ST_B))
+        count++;
+    return count;
   endfunction
 
   function automatic int open_leaks();
@@ -1044,28 +1391,37 @@ module tcc_ref_model;
   function automatic void check_drained(int cycle);
     now = cycle;
     foreach (expected[i]) begin
-      fail($sformatf("expected record never came: %s", describe_expected(expected[i])));
-      if (i > 8)
-        break;
+      if (expected[i].stream < STREAM_INTAKE) begin
+        missing_event(expected[i]);
+      end else if (printed < print_limit) begin
+        fail($sformatf("expected record never came: %s", describe_expected(expected[i])));
+      end else begin
+        errors++;
+      end
     end
     expected.delete();
+    if (bank_drops > 0)
+      $display("model: %0d message events taken as dropped in their banks", bank_drops);
     check_leaks(cycle);
   endfunction
 
   // Trigger pulses against the records of this epoch
   function automatic void check_triggers();
     for (int c = 0; c < 13; c++) begin
-      if (pulses[c] > class_seen[c])
-        fail($sformatf("class %0d: %0d trigger pulses for %0d records", c, pulses[c], class_seen[c]));
+      if (pulses[c] > class_seen[c] + class_dropped[c])
+        fail($sformatf("class %0d: %0d trigger pulses for %0d records and %0d drops", c, pulses[c], class_seen[c],
+                       class_dropped[c]));
     end
-    if (pulses[EV_DROP] != 0)
-      fail($sformatf("event-dropped trigger raised %0d times", pulses[EV_DROP]));
+    if (pulses[EV_DROP] > drop_cycles)
+      fail($sformatf("event-dropped trigger raised %0d times for %0d drops", pulses[EV_DROP], drop_cycles));
   endfunction
 
   function automatic void check_trigger_seen(logic [13:0] mask);
     for (int c = 0; c < 13; c++)
-      if (mask[c] && class_seen[c] > 0 && pulses[c] == 0)
-        fail($sformatf("class %0d: %0d records but no trigger pulse", c, class_seen[c]));
+      if (mask[c] && class_armed[c] > 0 && pulses[c] == 0)
+        fail($sformatf("class %0d: %0d records with the trigger enabled but no trigger pulse", c, class_armed[c]));
+    if (mask[EV_DROP] && drop_cycles > 0 && pulses[EV_DROP] == 0)
+      fail($sformatf("%0d events dropped but no event-dropped trigger pulse", drop_cycles));
   endfunction
 
   function automatic void clear_trigger_counts();
@@ -1073,7 +1429,10 @@ module tcc_ref_model;
       pulses[c] = 0;
       class_seen[c] = 0;
       class_expected[c] = 0;
+      class_dropped[c] = 0;
+      class_armed[c] = 0;
     end
+    drop_cycles = 0;
   endfunction
 
   // Spread of the lane stamps of one capture cycle
@@ -1085,11 +1444,11 @@ module tcc_ref_model;
 
   // Entry view for the stimulus
   function automatic int entry(int space, int tag);
-    return int'(entry_state[space * 4096 + (tag & 4095)]);
+    return int'(entry_state[key_of(space, 16'(tag))]);
   endfunction
 
   function automatic bit entry_undecided(int space, int tag);
-    return entry_window[space * 4096 + (tag & 4095)];
+    return entry_window[key_of(space, 16'(tag))];
   endfunction
 
 endmodule

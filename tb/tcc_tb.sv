@@ -352,16 +352,23 @@ module tcc_tb;
     end
   endfunction
 
-  // Choose a tag index for an allocation
+  // Entry of a tag index, which folded tags share
+  function automatic int entry_index(int tag);
+    return model.key_of(0, 16'(tag));
+  endfunction
+
+  // Choose a tag index for an allocation whose entry is free
   function automatic int pick_index(int space, int capture);
     int index;
+    int key;
     for (int attempt = 0; attempt < 40; attempt++) begin
       index = below(3072);
       if (gen_slice >= 0)
         index = (index & ~3) | gen_slice;
       if (gen_bank >= 0)
         index = (index & ~28) | (gen_bank << 2);
-      if (busy[space][index] || reuse_after[space][index] >= capture)
+      key = entry_index(index);
+      if (busy[space][key] || reuse_after[space][key] >= capture)
         continue;
       if (!gen_dry && model.entry(space, index) != 0)
         continue;
@@ -446,7 +453,7 @@ module tcc_tb;
         foreach (busy_list[s][i]) begin
           index = busy_list[s][i];
           if (release_after[s][index] < capture - gen_min_age && (gen_slice < 0 || (index & 3) == gen_slice)
-              && !model.entry_undecided(s, index))
+              && !model.entry_undecided(s, busy_tag[s][index]))
             candidates.push_back(s * 4096 + index);
         end
       end
@@ -501,6 +508,7 @@ module tcc_tb;
       planned[typ]++;
       if (mode == 2)
         continue;
+      index = entry_index(index);
       busy[space][index] = 1;
       busy_tag[space][index] = (space == 0) ? header.tag : {4'd0, header.tag[11:0]};
       open_a[space][index] = part_a;
@@ -607,6 +615,24 @@ module tcc_tb;
     half.start = 0;
     half.crc = crc_second;
     half.data = flit[2047:1024];
+    script[dir].push_back(half);
+    directed[dir][0].delete();
+    directed[dir][1].delete();
+  endfunction
+
+  // Queue one half of a flit built from directed[dir], delivered without its partner
+  function automatic void push_lone_half(int dir, bit second, int number, bit used);
+    logic [2047:0] flit;
+    half_t half;
+    half_headers[0] = directed[dir][0];
+    half_headers[1] = directed[dir][1];
+    if (used)
+      consume(dir, int'(second), 0, 0);
+    flit = build_flit(2, number, 16'hFFFF, 0);
+    half = '{default: '0};
+    half.valid = 1;
+    half.start = !second;
+    half.data = second ? flit[2047:1024] : flit[1023:0];
     script[dir].push_back(half);
     directed[dir][0].delete();
     directed[dir][1].delete();
@@ -930,8 +956,9 @@ module tcc_tb;
       model.observe_trigger(cycle, trig_vec);
     else if (trig_vec != '0 && cycle > reset_fall + 12)
       fail($sformatf("trig_vec %h while the checker is not ready", trig_vec));
+    // Count the sampling edge as one, so an event shown from edge 15 on counts 16
     if (trig_watch_class >= 0 && trig_vec[trig_watch_class] && trig_latency < 0)
-      trig_latency = (cycle - 1) - trig_watch_from;
+      trig_latency = cycle - trig_watch_from;
 
     // AXI outputs held low in aresetn
     if (aresetn_fall >= 0 && cycle >= aresetn_fall + 2
@@ -1245,6 +1272,13 @@ module tcc_tb;
   endtask
 
   task automatic test_burst();
+    int down_release [4] = '{2, 4, 9, 11};
+    int up_release [4] = '{4, 5, 6, 7};
+    int tag;
+    int bank;
+    logic [31:0] lost [2];
+    logic [31:0] drops [2];
+    logic [1:0] resp;
     reg_write(12'h014, 32'h3FFF);
     $display("burst: uniform traffic first");
     run_traffic(400);
@@ -1260,9 +1294,80 @@ module tcc_tb;
     gen_tagged = 4;
     drain(2000);
     report_lost();
+
+    // Eight lanes at one bank for twelve cycles, in every slice in turn. Every message is an
+    // orphan release that leaves its entry free, so each one that the intake loses must be
+    // reported instead.
+    for (int slice = 0; slice < 4; slice++) begin
+      bank = (slice + 2) % 6;
+      $display("burst: 96 orphan releases at slice %0d bank %0d in twelve cycles", slice, bank);
+      wait_cycles(20);
+      reg_peek(12'h070, lost[0], resp);
+      reg_peek(12'h074, drops[0], resp);
+      model.open_lossy(cycle, slice);
+      for (int flit = 0; flit < 6; flit++) begin
+        for (int half = 0; half < 2; half++)
+          for (int lane = 0; lane < 4; lane++) begin
+            tag = (12'hE00 | (bank << 2) | slice) + 32 * ((flit * 8 + half * 4 + lane) % 16);
+            add(0, half, down_release[lane], tag);
+            add(1, half, up_release[lane], tag);
+          end
+        send(0);
+        send(1);
+      end
+      align_scripts();
+      wait_traffic();
+      model.lossy_until = cycle + 2;
+      drain(600);
+
+      // Compare the window's losses with what the design counted in it
+      reg_peek(12'h070, lost[1], resp);
+      reg_peek(12'h074, drops[1], resp);
+      $display("burst: LOST_MESSAGES %0d to %0d, EVENT_DROPS %0d to %0d", lost[0], lost[1], drops[0], drops[1]);
+      model.close_lossy(cycle, lost[1] - lost[0], drops[1] - drops[0]);
+      if (lost[1] == lost[0])
+        fail($sformatf("the overloaded intake of slice %0d lost no message", slice));
+      else if (model.intake_records == 0)
+        fail($sformatf("%0d messages lost at the intake of slice %0d but no intake-drop record", lost[1] - lost[0],
+                       slice));
+    end
+
+    // One orphan release a cycle at one bank of every slice. While a pass runs, a busy bank gives
+    // every fourth cycle to a forced visit, so over 600 cycles every slice must lose messages.
+    reg_write(12'h00C, 32'd512);
+    for (int bank = 0; bank < 6; bank++) begin
+      $display("burst: one orphan release a cycle at bank %0d of every slice for 600 cycles", bank);
+      wait_cycles(20);
+      reg_peek(12'h070, lost[0], resp);
+      reg_peek(12'h074, drops[0], resp);
+      model.open_lossy(cycle, -1);
+      for (int flit = 0; flit < 300; flit++) begin
+        for (int half = 0; half < 2; half++)
+          for (int slice = 0; slice < 4; slice++) begin
+            tag = (12'hE00 | (bank << 2) | slice) + 32 * ((flit * 2 + half) % 16);
+            add(0, half, down_release[slice], tag);
+          end
+        send(0);
+        send(1);
+      end
+      align_scripts();
+      wait_traffic();
+      model.lossy_until = cycle + 2;
+      drain(600);
+      reg_peek(12'h070, lost[1], resp);
+      reg_peek(12'h074, drops[1], resp);
+      $display("burst: LOST_MESSAGES %0d to %0d, EVENT_DROPS %0d to %0d", lost[0], lost[1], drops[0], drops[1]);
+      model.close_lossy(cycle, lost[1] - lost[0], drops[1] - drops[0]);
+      for (int slice = 0; slice < 4; slice++)
+        if (model.intake_by_slice[slice] == 0)
+          fail($sformatf("bank %0d of slice %0d took one message a cycle for 600 cycles without loss", bank, slice));
+    end
+    reg_write(12'h00C, 32'd1024);
   endtask
 
   // Trigger latency and broadcast skew
+  localparam int TRIGGER_LATENCY = 16;
+
   task automatic test_latency();
     int worst_latency;
     int worst_skew;
@@ -1292,6 +1397,9 @@ module tcc_tb;
         fail("no trigger pulse for an orphan release");
       if (trig_latency > worst_latency)
         worst_latency = trig_latency;
+      if (trig_latency >= 0 && trig_latency != TRIGGER_LATENCY)
+        fail($sformatf("orphan on slice %0d triggered after %0d cycles, %0d expected", trial / 2, trig_latency,
+                       TRIGGER_LATENCY));
     end
     trig_watch_class = -1;
 
@@ -1313,8 +1421,8 @@ module tcc_tb;
     end
     $display("FIGURE trigger_latency_cycles %0d", worst_latency);
     $display("FIGURE broadcast_skew_cycles %0d", worst_skew);
-    if (worst_latency > 17)
-      fail($sformatf("trigger latency %0d above 17", worst_latency));
+    if (worst_latency != TRIGGER_LATENCY)
+      fail($sformatf("trigger latency %0d, %0d expected", worst_latency, TRIGGER_LATENCY));
     if (worst_skew != 0)
       fail($sformatf("broadcast skew %0d cycles", worst_skew));
   endtask
@@ -1426,7 +1534,138 @@ module tcc_tb;
 
   // Flit acceptance around CRC errors and replay
   task automatic test_replay();
+    int number;
+    int held [2][6];
+    int late [2][8];
+    int alloc_type [2] = '{7, 1};
+    int replay_order [5] = '{2, 5, 0, 4, 3};
+    logic [31:0] data;
+    logic [1:0] resp;
     reg_write(12'h014, 32'h3FFF);
+
+    // The first flit after the walk is bad in its first half, so nothing can be listed as missing
+    $display("replay: CRC error on the first flit after reset");
+    add(0, 0, 7, 16'h0040);
+    push_flit(0, 1, 0, 2, take_number(0), 16'hFFFF, 0);
+    send(0);
+    send(0);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    reg_peek(12'h058, data, resp);
+    $display("replay: FLIT_LOST_DN %0d after a bad first flit", data);
+    if (data != 0)
+      fail($sformatf("FLIT_LOST_DN is %0d after a bad first flit, 0 expected", data));
+
+    // A first half that only the probe saw bad, and the link's replay of the same flit
+    $display("replay: checker behind the receiver");
+    number = take_number(0);
+    add(0, 0, 7, 16'h0040);
+    push_flit(0, 1, 0, 2, number, 16'hFFFF, 0);
+    add(0, 0, 7, 16'h0040);
+    push_flit(0, 0, 0, 2, number, 16'hFFFF, 0);
+    align_scripts();
+    add(1, 0, 6, 16'h0040);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+
+    // The next flit takes the entry before the replayed second half comes
+    $display("replay: replay overtaken by the next flit");
+    number = take_number(0);
+    add(0, 1, 7, 16'h0040);
+    push_flit(0, 0, 1, 2, number, 16'hFFFF, 0);
+    add(0, 0, 7, 16'h1040);
+    send(0);
+    add(0, 1, 7, 16'h0040);
+    push_flit(0, 0, 0, 2, number, 16'hFFFF, 0);
+    align_scripts();
+    add(1, 0, 6, 16'h0040);
+    send(1);
+    align_scripts();
+    add(1, 0, 6, 16'h1040);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+
+    // Five numbers missing at once, filled out of order, with a new gap listed in between
+    $display("replay: five flits missing at once, replayed out of order");
+    for (int d = 0; d < 2; d++) begin
+      for (int k = 0; k < 5; k++)
+        held[d][k] = take_number(d);
+      send(d);
+      add(d, 0, alloc_type[d], 16'h0E44);
+      push_flit(d, 0, 0, 2, held[d][1], 16'hFFFF, 0);
+      held[d][5] = take_number(d);
+      send(d);
+      foreach (replay_order[k]) begin
+        add(d, 0, alloc_type[d], 16'h0E40 + 4 * replay_order[k]);
+        push_flit(d, 0, 0, 2, held[d][replay_order[k]], 16'hFFFF, 0);
+      end
+    end
+    align_scripts();
+    for (int k = 0; k < 6; k++) begin
+      add(1, k / 3, 6, 16'h0E40 + 4 * k);
+      add(0, k / 3, 2, 16'h0E40 + 4 * k);
+    end
+    send(0);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+
+    // One number missing, then seven behind it, which fill the list around the first
+    $display("replay: one flit missing, then seven more behind it");
+    for (int d = 0; d < 2; d++) begin
+      held[d][0] = take_number(d);
+      send(d);
+      for (int k = 1; k < 8; k++)
+        late[d][k] = take_number(d);
+      send(d);
+      late[d][0] = held[d][0];
+      for (int k = 7; k >= 0; k--) begin
+        add(d, 0, alloc_type[d], 16'h0EC0 + 32 * ((k * 3) % 8));
+        push_flit(d, 0, 0, 2, late[d][(k * 3) % 8], 16'hFFFF, 0);
+      end
+    end
+    align_scripts();
+    for (int k = 0; k < 8; k++) begin
+      add(1, k / 4, 6, 16'h0EC0 + 32 * k);
+      add(0, k / 4, 2, 16'h0EC0 + 32 * k);
+    end
+    send(0);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+
+    // Halves out of their pairs: only the first half of the first flit and its own second half count
+    $display("replay: a first half without its second half, and a second half alone");
+    for (int d = 0; d < 2; d++) begin
+      add(d, 0, alloc_type[d], 16'h0E80);
+      push_lone_half(d, 0, take_number(d), 1);
+      add(d, 0, alloc_type[d], 16'h0E80);
+      add(d, 0, alloc_type[d], 16'h0E84);
+      push_lone_half(d, 0, take_number(d), 0);
+      push_lone_half(d, 1, 0, 1);
+      add(d, 1, alloc_type[d], 16'h0E88);
+      push_lone_half(d, 1, 0, 0);
+      push_idle(d, 2);
+      send(d);
+    end
+    align_scripts();
+    for (int k = 0; k < 3; k++) begin
+      add(1, 0, 6, 16'h0E80 + 4 * k);
+      add(0, 0, 2, 16'h0E80 + 4 * k);
+    end
+    send(0);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+
     gen_left = 100000;
     wait_cycles(300);
 
@@ -1447,7 +1686,12 @@ module tcc_tb;
 
     // Error that only the probe saw: one flit lost after 128 more
     $display("replay: CRC error seen only by the probe");
-    lose_next[0] = 1;
+    for (int n = 0; n < 2; n++) begin
+      lose_next[0] = 1;
+      lose_next[1] = 1;
+      while (lose_next[0] || lose_next[1])
+        @(posedge clk);
+    end
     wait_cycles(700);
 
     // Capture-count gap on both directions
@@ -1464,11 +1708,37 @@ module tcc_tb;
     wait_traffic();
     gen_left = 600;
     wait_traffic();
+    drain(2000);
+
+    // Release between the bad copy and the replay: an orphan now, a leak later
+    $display("replay: release between the probe's bad copy and the replay");
+    reg_write(12'h00C, 32'd512);
+    reg_write(12'h010, 32'hC8C8_C801);
+    number = take_number(0);
+    add(0, 0, 7, 16'h0040);
+    push_flit(0, 1, 0, 2, number, 16'hFFFF, 0);
+    align_scripts();
+    add(1, 0, 6, 16'h0040);
+    send(1);
+    align_scripts();
+    add(0, 0, 7, 16'h0040);
+    push_flit(0, 0, 0, 2, number, 16'hFFFF, 0);
+    align_scripts();
+    wait_traffic();
+    for (int waited = 0; waited < 4000 && model.entry(0, 16'h0040) == 2; waited++)
+      @(posedge clk);
+    drain(400);
+    add(1, 0, 6, 16'h0040);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    reg_write(12'h010, 32'hC8C8_C8C8);
   endtask
 
   // Entry hazards and message rules
   task automatic test_hazards();
     int base;
+    int tag;
     reg_write(12'h014, 32'h3FFF);
 
     // Two spaces of one index, back to back
@@ -1519,6 +1789,52 @@ module tcc_tb;
     align_scripts();
     add(1, 0, 6, 16'h2005);
     send(1);
+    align_scripts();
+    wait_traffic();
+
+    // Raw banks 0 and 6 share bank 0, so the fold bit alone tells the tags apart
+    $display("hazards: tags that differ only in the fold bit");
+    add(0, 0, 7, 16'h0C80);
+    send(0);
+    align_scripts();
+    add(0, 0, 7, 16'h0C98);
+    send(0);
+    align_scripts();
+    add(1, 0, 1, 16'h0C81);
+    add(1, 1, 1, 16'h0C99);
+    send(1);
+    align_scripts();
+    add(1, 0, 6, 16'h0C98);
+    add(1, 1, 6, 16'h0C80);
+    send(1);
+    add(0, 0, 2, 16'h0C99);
+    add(0, 1, 11, 16'h0C81);
+    send(0);
+    align_scripts();
+    wait_traffic();
+
+    // Duplicate and colliding allocations, then both parts released, in every bank of every slice
+    $display("hazards: duplicate, collision and two-part release in every bank");
+    for (int bank = 0; bank < 6; bank++)
+      for (int slice = 0; slice < 4; slice++) begin
+        tag = 12'hF80 | (bank << 2) | slice;
+        add(0, slice % 2, 5, tag);
+        add(0, slice % 2, 5, tag);
+        add(0, slice % 2, 7, tag | 16'h3000);
+        if (slice % 2 == 1) begin
+          send(0);
+          send(1);
+        end
+      end
+    align_scripts();
+    for (int bank = 0; bank < 6; bank++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        tag = 12'hF80 | (bank << 2) | slice;
+        add(1, slice / 2, 6, tag);
+        add(1, slice / 2, 7, tag);
+      end
+      send(1);
+    end
     align_scripts();
     wait_traffic();
 
@@ -1585,13 +1901,16 @@ module tcc_tb;
     align_scripts();
     wait_traffic();
 
-    // Hammer the word of 0x0C41 so the sweep meets updates in it
-    for (int i = 0; i < 700; i++) begin
+    // Hammer the word of 0x0C41 so the sweep meets updates in it. Three messages in
+    // five cycles stay below the rate that one bank takes beside forced visits.
+    for (int i = 0; i < 600; i++) begin
       add(0, 0, 0, 16'h0C41);
       send(0);
       add(1, 0, 4, 16'h0C41);
       add(1, 1, 5, 16'h0C41);
       send(1);
+      push_idle(0, 3);
+      push_idle(1, 3);
       if (i % 50 == 0) begin
         align_scripts();
         wait_traffic();
@@ -1611,9 +1930,125 @@ module tcc_tb;
     reg_write(12'h010, 32'hC8C8_C8C8);
   endtask
 
+  // Step to the clk edge between two aclk edges. The AXI outputs are stable there, and
+  // what is driven there is sampled by the next aclk edge without a race.
+  task automatic aclk_middle();
+    @(posedge clk);
+    while (aclk)
+      @(posedge clk);
+  endtask
+
+  // Take one write on AW and W, in either order, and tell the model
+  task automatic held_write_transfer(logic [11:0] addr, logic [31:0] data);
+    bit address_now;
+    bit data_now;
+    bit address_done;
+    bit data_done;
+    address_done = 0;
+    data_done = 0;
+    while (!(address_done && data_done)) begin
+      address_now = s_axi_awvalid && s_axi_awready;
+      data_now = s_axi_wvalid && s_axi_wready;
+      aclk_middle();
+      if (address_now) begin
+        s_axi_awvalid <= 1'b0;
+        address_done = 1;
+      end
+      if (data_now) begin
+        s_axi_wvalid <= 1'b0;
+        data_done = 1;
+      end
+    end
+    model.register_write(cycle, addr, data);
+  endtask
+
+  // Second read and write offered while the slave holds the first one's response
+  task automatic axi_held_responses();
+    logic [31:0] data;
+    int held;
+
+    while (axi_state != 0 || axi_queue.size() > 0)
+      @(posedge clk);
+
+    // Read TICK with RREADY low, and offer a read of TIMEOUT behind it
+    $display("sweep: second read offered while the first read's response is held");
+    aclk_middle();
+    s_axi_rready <= 1'b0;
+    s_axi_araddr <= 12'h00C;
+    s_axi_arvalid <= 1'b1;
+    while (!s_axi_arready)
+      aclk_middle();
+    aclk_middle();
+    axi_taken = cycle;
+    s_axi_araddr <= 12'h010;
+    held = 0;
+    for (int i = 0; i < 40 && held < 6; i++) begin
+      if (s_axi_arready)
+        fail("ARREADY high for a second read while the first read's response is held");
+      if (s_axi_rvalid)
+        held++;
+      aclk_middle();
+    end
+    if (!s_axi_rvalid)
+      fail("no read response within 40 aclk cycles");
+    data = s_axi_rdata;
+    model.check_read(axi_taken, 12'h00C, s_axi_rdata, s_axi_rresp, 1);
+    s_axi_rready <= 1'b1;
+
+    // The second read is taken after the first response
+    while (!s_axi_arready)
+      aclk_middle();
+    aclk_middle();
+    axi_taken = cycle;
+    s_axi_arvalid <= 1'b0;
+    while (!s_axi_rvalid)
+      aclk_middle();
+    model.check_read(axi_taken, 12'h010, s_axi_rdata, s_axi_rresp, 1);
+    aclk_middle();
+
+    // Write TRIG_MASK with BREADY low, and offer a second write of it behind the first
+    $display("sweep: second write offered while the first write's response is held");
+    s_axi_bready <= 1'b0;
+    s_axi_awaddr <= 12'h014;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wdata <= 32'h1FFF;
+    s_axi_wstrb <= 4'hF;
+    s_axi_wvalid <= 1'b1;
+    held_write_transfer(12'h014, 32'h1FFF);
+    s_axi_awvalid <= 1'b1;
+    s_axi_wdata <= 32'h3FFF;
+    s_axi_wvalid <= 1'b1;
+    held = 0;
+    for (int i = 0; i < 40 && held < 6; i++) begin
+      if (s_axi_awready || s_axi_wready)
+        fail("AWREADY or WREADY high for a second write while the first write's response is held");
+      if (s_axi_bvalid)
+        held++;
+      aclk_middle();
+    end
+    if (!s_axi_bvalid || s_axi_bresp != 2'b00)
+      fail($sformatf("write response valid %0d resp %0d, OKAY expected", s_axi_bvalid, s_axi_bresp));
+    s_axi_bready <= 1'b1;
+
+    // The second write is taken after the first response
+    aclk_middle();
+    held_write_transfer(12'h014, 32'h3FFF);
+    while (!s_axi_bvalid)
+      aclk_middle();
+    if (s_axi_bresp != 2'b00)
+      fail($sformatf("second write answered %0d, OKAY expected", s_axi_bresp));
+    aclk_middle();
+    reg_read(12'h014);
+  endtask
+
   // Tick and timeout ranges, changes in mid-traffic, many leaks at once
   task automatic test_sweep();
     int tag;
+    int half;
+    int start_time;
+    int m2s_alloc [3] = '{5, 6, 7};
+    int uqid_alloc [2] = '{0, 1};
+    int cqid_alloc [3] = '{0, 3, 2};
     reg_write(12'h014, 32'h3FFF);
     $display("sweep: register limits");
     reg_write(12'h00C, 32'd0);
@@ -1630,7 +2065,37 @@ module tcc_tb;
     axi_issue(1, 12'h018, 32'd7, 4'hF, 1, 2);
     axi_issue(1, 12'h020, 32'd7, 4'hF, 1, 1);
     axi_issue(0, 12'h204, 0, 4'h0, 1, 0);
+    axi_issue(1, 12'h00E, 32'd900, 4'hF, 1, 0);
+    axi_issue(1, 12'h00D, 32'd900, 4'hF, 1, 1);
+    axi_issue(0, 12'h011, 0, 4'h0, 1, 0);
+    axi_issue(0, 12'h042, 0, 4'h0, 1, 0);
     reg_read(12'h00C);
+    axi_held_responses();
+
+    // A lower timeout written between passes takes effect with the pass of the next tick
+    $display("sweep: timeout lowered between passes");
+    reg_write(12'h00C, 32'd1200);
+    for (int slice = 0; slice < 4; slice++)
+      add(0, 0, 7, 16'h0D80 | slice);
+    send(0);
+    align_scripts();
+    wait_traffic();
+    start_time = model.coarse_time;
+    while (model.coarse_time < start_time + 3 || model.tick_count != 800)
+      @(posedge clk);
+    reg_write(12'h010, 32'hC8C8_C801);
+    for (int waited = 0; waited < 3000 && model.open_leaks() + model.pending_records() > 0; waited += 16)
+      wait_cycles(16);
+    for (int slice = 0; slice < 4; slice++)
+      if (model.entry(0, 16'h0D80 | slice) != 5)
+        fail($sformatf("M2S tag 0x%04h not leaked after the lower timeout", 16'h0D80 | slice));
+    for (int slice = 0; slice < 4; slice++)
+      add(1, 0, 6, 16'h0D80 | slice);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    reg_write(12'h010, 32'hC8C8_C8C8);
 
     // Long-lived tags under traffic, with tick and timeout changes
     $display("sweep: tick and timeout changed in mid-traffic");
@@ -1655,8 +2120,10 @@ module tcc_tb;
     wait_cycles(300);
     gen_left = 0;
     wait_traffic();
-    for (int waited = 0; waited < 4000 && model.open_leaks() > 0; waited++)
-      @(posedge clk);
+
+    // Let every tag left by the traffic leak, so that none is due in the next step
+    for (int waited = 0; waited < 6000 && model.open_leaks() + model.outstanding() > 0; waited += 32)
+      wait_cycles(32);
     add(0, 0, 2, 16'h0E03);
     add(0, 0, 9, 16'h0E02);
     send(0);
@@ -1668,17 +2135,17 @@ module tcc_tb;
     drain(600);
 
     // One outstanding tag in one word of every bank of every slice
-    $display("sweep: 128 leaks in one word of every bank");
+    $display("sweep: 96 leaks in one word of every bank");
     reg_write(12'h010, 32'h0101_0101);
     reg_write(12'h00C, 32'd512);
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < 6; bank++) begin
       for (int slice = 0; slice < 4; slice++)
         begin
           tag = 12'hE60 | (bank << 2) | slice;
-          add(0, slice / 2, 7, tag);
-          add(0, slice / 2, 1, tag);
+          add(0, slice / 2, m2s_alloc[(bank + slice) % 3], tag);
+          add(0, slice / 2, uqid_alloc[(bank + slice) % 2], tag);
           add(1, slice / 2, 8, tag);
-          add(1, slice / 2, 2, tag);
+          add(1, slice / 2, cqid_alloc[(bank + slice + 1) % 3], tag);
         end
       send(0);
       send(1);
@@ -1688,16 +2155,29 @@ module tcc_tb;
     for (int waited = 0; waited < 5000 && (model.open_leaks() > 0 || model.entry(0, 12'hE60) < 4); waited++)
       @(posedge clk);
     drain(800);
-    for (int bank = 0; bank < 8; bank++) begin
+
+    // Release every open part, A ahead of B, one bank and slice to a half-flit
+    for (int bank = 0; bank < 6; bank++) begin
       for (int slice = 0; slice < 4; slice++) begin
         tag = 12'hE60 | (bank << 2) | slice;
-        add(1, slice / 2, 6, tag);
-        add(1, slice / 2, 4, tag);
-        add(0, slice / 2, 9, tag);
-        add(0, slice / 2, 2, tag);
+        half = slice % 2;
+        if (m2s_alloc[(bank + slice) % 3] != 6)
+          add(1, half, 6, tag);
+        if (m2s_alloc[(bank + slice) % 3] != 7)
+          add(1, half, 7, tag);
+        add(1, half, 4, tag);
+        if (uqid_alloc[(bank + slice) % 2] == 0)
+          add(1, half, 5, tag);
+        add(0, half, 9, tag);
+        if (cqid_alloc[(bank + slice + 1) % 3] != 3)
+          add(0, half, 2, tag);
+        if (cqid_alloc[(bank + slice + 1) % 3] != 2)
+          add(0, half, 4, tag);
+        if (half == 1) begin
+          send(0);
+          send(1);
+        end
       end
-      send(0);
-      send(1);
     end
     align_scripts();
     wait_traffic();
@@ -1768,6 +2248,53 @@ module tcc_tb;
     drain(400);
     read_credits();
     set_grant(0, 3, 32);
+
+    // Three ledger events in one cycle hold the ledger for two more, whose events are dropped
+    $display("events: ledger holding, drops in the two cycles after three events");
+    set_grant(0, 3, 1);
+    set_grant(0, 10, 1);
+    set_grant(1, 9, 1);
+    add(0, 0, 3, 0);
+    add(0, 0, 3, 0);
+    add(0, 0, 10, 0);
+    add(0, 0, 10, 0);
+    add(0, 1, 3, 0);
+    add(0, 1, 3, 0);
+    push_flit(0, 0, 0, 2, take_number(0), 16'hFFFF, 0);
+    add(0, 0, 3, 0);
+    add(0, 1, 3, 0);
+    push_flit(0, 0, 0, 2, take_number(0), 16'hFFFF, 0);
+    add(1, 0, 9, 0);
+    add(1, 0, 9, 0);
+    push_flit(1, 0, 0, 2, take_number(1), 16'hFFFF, 0);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    reg_read(12'h074);
+    read_credits();
+    set_grant(0, 3, 32);
+    set_grant(0, 10, 32);
+    set_grant(1, 9, 32);
+
+    // A stalled stream holds 517 records and drops the rest
+    $display("events: stalled stream, 530 CRC errors");
+    reg_peek(12'h078, value[0], resp);
+    ready_percent = 0;
+    wait_cycles(4);
+    for (int i = 0; i < 265; i++)
+      push_flit(0, 1, 1, 2, next_flit[0], 16'hFFFF, 0);
+    align_scripts();
+    wait_traffic();
+    wait_cycles(60);
+    model.drop_newest_ingest(cycle, 13);
+    reg_peek(12'h078, value[1], resp);
+    $display("events: %0d records written while the stream was stalled", value[1] - value[0]);
+    if (value[1] - value[0] != 517)
+      fail($sformatf("%0d records written with the stream stalled, 517 expected", value[1] - value[0]));
+    reg_read(12'h074);
+    ready_percent = 100;
+    drain(2000);
+    reg_read(12'h074);
 
     // Clear beside a stream of one-cycle events
     $display("events: counter clear beside CRC errors");

@@ -26,7 +26,7 @@ MODEL
 for banks in 6 7 8; do
   out="${build}/banks${banks}"
   echo "== BANKS=${banks}: build in ${out}"
-  if ! TMPDIR=/tmp verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  if ! TMPDIR=/tmp verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --top-module slice_banks_tb -GBANKS=${banks} --Mdir "${out}" -o slice_banks_tb \
       rtl/tcc_pkg.sv rtl/tcc_clock_gate.sv rtl/tcc_bank_ram.sv rtl/tcc_slice.sv rtl/tcc_slice_bank.sv \
       rtl/tcc_slice_intake.sv tb/models/fakeregfile_128x64.v "${build}/icg_cell.sv" tests/slice_banks_tb.sv \
