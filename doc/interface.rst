@@ -412,7 +412,7 @@ With the timeout held to 124 ticks, an age is always read before it wraps.
 Capacity and loss
 ~~~~~~~~~~~~~~~~~
 
-Each slice has a 32-message intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Under uniform tags a slice receives two messages a cycle and sustains three (half the bank count). A burst of all eight lanes at one slice for four cycles is held without loss. Messages that arrive when the queue is full are dropped in lane order (the earliest lanes are kept), added to the lost-message counter, and raise the intake-drop trigger. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is the intake cycle of the first of them. Drops that occur while the record waits for the slice's output are added to it. When both are waiting, the slice sends the intake-drop record and its banks' events in turn. A slot freed by an issue can take a new message two cycles later at the earliest.
+Each slice has a 32-message intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Under uniform tags a slice receives two messages a cycle and sustains three (half the bank count). A burst of all eight lanes at one slice for four cycles is held without loss. Messages that arrive when the queue is full are dropped in lane order (the earliest lanes are kept), added to the lost-message counter, and raise the intake-drop trigger. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is the intake cycle of the first of them. Its direction, space, type, sequence and action fields are zero. Drops that occur while the record waits for the slice's output are added to it. When both are waiting, the slice sends the intake-drop record and its banks' events in turn. A slot freed by an issue can take a new message two cycles later at the earliest.
 
 Each bank holds up to two events for the slice's output. Whether it has room is decided by the count at the start of the cycle, so an event that meets a full queue is dropped even when an event leaves in the same cycle.
 

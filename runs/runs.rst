@@ -116,3 +116,58 @@ Every flow run that decided something is listed here, in the order in which it w
      - 70%
      - 32,151
      - 24c1d5d with uncommitted top changes
+   * - Slice, intake stage (:doc:`slice_intake_stages`)
+     - placement
+     - -167.9
+     - -27.04
+     - -10.6
+     - 0.71%
+     - not routed
+     - 7,944
+     - 53%
+     - 44,754
+     - 659b18b
+   * - Ingest, chains end at their pins (:doc:`scan_chain_ends`)
+     - placement
+     - -3.6
+     - -0.004
+     - -10.6
+     - 0.28%
+     - not routed
+     - 3,913
+     - 52%
+     - 24,092
+     - d75478f
+   * - Top, intake-stage slice views
+     - placement
+     - +5.1
+     - 0.0
+     - -6.8
+     - 56.41%
+     - not routed
+     - 77,322 (die 422.064 x 263.790 um)
+     - 69%
+     - 21,940 own
+     - a497743, slice views of 659b18b
+   * - Slice, rank stage and free list (:doc:`slice_intake_stages`)
+     - placement
+     - -33.2
+     - -0.67
+     - -10.2
+     - not recorded
+     - not routed
+     - 8,291
+     - 52%
+     - 46,220
+     - e7bc167
+   * - Slice, outline for repair (:doc:`slice_intake_stages`)
+     - placement
+     - -14.2
+     - -0.18
+     - -9.4
+     - 0.79%
+     - not routed
+     - 8,295
+     - 54%
+     - 46,293
+     - 6c702b2
