@@ -599,7 +599,7 @@ The floorplan uses these figures from the platform's LEF files:
 Partition areas
 ~~~~~~~~~~~~~~~
 
-The outlines are derived by the floorplan scripts from the synthesized netlists, so they follow the RTL. The figures below come from the runs listed in the run table (slice and ingest at commit 659b18b, the top at a497743).
+The outlines are derived by the floorplan scripts from the synthesized netlists, so they follow the RTL. The figures below come from the runs listed in the run table (the slice at commit 6c702b2, ingest at d75478f, and the top with those views).
 
 .. list-table:: Synthesis and placement counts
    :header-rows: 1
@@ -610,31 +610,31 @@ The outlines are derived by the floorplan scripts from the synthesized netlists,
      - Placed cells
      - Macro area
    * - slice (6 banks)
-     - 46,122 (6 macros included)
-     - 6,206.5 um2
-     - 44,754
+     - 49,663 (6 macros included)
+     - 6,716.4 um2
+     - 46,293
      - 6 x 280.9 = 1,685.4 um2
    * - ingest
-     - 24,092
+     - 23,063
      - 3,806 um2
      - 24,092
      - 0
    * - top, own
      - 21,201 instances with the partitions
      - 3,036.7 um2
-     - 21,940
+     - 21,929
      - 2 x 1,404.5 = 2,809.0 um2
 
-The slice is twice the estimate of 23,000 cells. Most of the difference is the intake queue, whose 32 linked slots take eight writes and six reads a cycle (3,769 um2 of the slice's logic). ``BANKS`` is set to 6, the accepted count that comes nearest the estimate (``make bank-sizing`` synthesizes the slice at 6, 7 and 8 banks).
+The slice is twice the estimate of 23,000 cells. Most of the difference is the intake queue, whose 32 linked slots take eight writes and six reads a cycle, with two pipeline stages of eight lanes ahead of them. ``BANKS`` is set to 6, the accepted count that comes nearest the estimate. ``make bank-sizing`` synthesizes the slice at each accepted count, and gave 49,663 cells at 6 banks, 54,383 at 7 and 58,711 at 8 (commit 6c702b2, macros included).
 
-Each partition outline follows from its area at the target utilization, which counts cells, taps and macros over the core as OpenROAD reports it. The cell area is raised by the growth that repair added in the last placement (2.5% in the slice, 2.2% in ingest) before the division:
+Each partition outline follows from its area at the target utilization, which counts cells, taps and macros over the core as OpenROAD reports it. The cell area is corrected by the change that repair made in the last placement (-2.9% in the slice, +2.2% in ingest) before the division:
 
-* Slice: (6,361.7 + 1,685.4 + taps) / 0.54 gives the core area. The width is then solved so that four slices, the four channels (12 + 4 + 12 + 12 um) and the east column (three buffer macro widths) make a die 1.6 times as wide as the south band, the slice and the north channel are tall. The result is a core of 79.650 x 189.0 um and a die of 81.816 x 191.232 um.
+* Slice: (6,521.7 + 1,685.4 + taps) / 0.54 gives the core area. The width is then solved so that four slices, the four channels (12 + 4 + 12 + 12 um) and the east column (three buffer macro widths) make a die 1.6 times as wide as the south band, the slice and the north channel are tall. The result is a core of 80.406 x 191.160 um and a die of 82.584 x 193.344 um.
 * Ingest: the width is fixed at 236.04 um by the capture pin span between the keep-out margin and the east column. The height for 52% is 34.56 um with the core margin.
 
 The bank stack bounds the slice height from below. Three banks of 33.6 um abutted in a column take 100.8 um, and the 320 lane pins on M4 and M6 need 17.55 um below the stack, so the slice must be at least 122.4 um tall. The outline script stops with an error when the core is lower than that.
 
-The die is a 1.6:1 rectangle, 422.064 x 263.790 um. Its width is the sum of the four slices, the four channels and the east column. Its height is the south band (the spine above ingest, 56.064 um) plus the slices' 191.232 um plus the north channel. Cells, taps and macros fill 69% of the core at placement.
+The die is a 1.6:1 rectangle, 425.520 x 265.950 um. Its width is the sum of the four slices, the four channels and the east column. Its height is the south band (the spine above ingest, 56.064 um) plus the slices' 193.344 um plus the north channel. Cells, taps and macros fill 70% of the core at placement.
 
 Regions
 ~~~~~~~
@@ -655,51 +655,51 @@ Regions
      - 2.112 to 36.672
      - Capture registers along its south edge, lanes and events out on its north edge
    * - Spine
-     - 54.0 to 367.32
+     - 54.0 to 370.296
      - 36.672 to 56.064
      - Reset stage, broadcast register, routing to channels A and C and to the east column
    * - Slice S0 (R0)
-     - 0 to 81.816
-     - 56.064 to 247.296
+     - 0 to 82.584
+     - 56.064 to 249.408
      - ``u_slice0``
    * - Channel A
-     - 81.816 to 93.792
-     - 56.064 to 247.296
+     - 82.584 to 94.56
+     - 56.064 to 249.408
      - Broadcast to S0 and S1
    * - Slice S1 (MY)
-     - 93.792 to 175.608
-     - 56.064 to 247.296
+     - 94.56 to 177.144
+     - 56.064 to 249.408
      - ``u_slice1``
    * - Channel B
-     - 175.608 to 179.712
-     - 56.064 to 247.296
+     - 177.144 to 181.152
+     - 56.064 to 249.408
      - No bus
    * - Slice S2 (R0)
-     - 179.712 to 261.528
-     - 56.064 to 247.296
+     - 181.152 to 263.736
+     - 56.064 to 249.408
      - ``u_slice2``
    * - Channel C
-     - 261.528 to 273.504
-     - 56.064 to 247.296
+     - 263.736 to 275.712
+     - 56.064 to 249.408
      - Broadcast to S2 and S3
    * - Slice S3 (MY)
-     - 273.504 to 355.32
-     - 56.064 to 247.296
+     - 275.712 to 358.296
+     - 56.064 to 249.408
      - ``u_slice3``
    * - Channel D
-     - 355.32 to 367.32
-     - 56.064 to 247.296
+     - 358.296 to 370.296
+     - 56.064 to 249.408
      - Scan chains and the ingest links between the spine and the north channel
    * - North channel
-     - 0 to 367.32
-     - 247.296 to 263.79
+     - 0 to 370.296
+     - 249.408 to 265.95
      - North channel registers, slice events and configuration
    * - East column
-     - 367.32 to 422.064
-     - 0 to 263.79
-     - Ledger (south), event merge and buffer macros (middle, west macro MY at x = 367.32, east macro at 405.324), trigger and AXI4-Lite (north)
+     - 370.296 to 425.52
+     - 0 to 265.95
+     - Ledger (south), event merge and buffer macros (middle, west macro MY at x = 370.296, east macro at 408.78), trigger and AXI4-Lite (north)
 
-Channels A and C are 11.976 um wide, B is 4.104 um and D is 12.0 um, within the 12 um limit for plain channels. The north channel is not a plain channel, because it holds the north channel registers, and its height (16.494 um) is set by its track count. The spine is 19.392 um tall for a minimum of 17.554 um.
+Channels A and C are 11.976 um wide, B is 4.008 um and D is 12.0 um, within the 12 um limit for plain channels. The north channel is not a plain channel, because it holds the north channel registers, and its height (16.542 um) is set by its track count. The spine is 19.392 um tall for a minimum of 17.554 um.
 
 Grid alignment
 ~~~~~~~~~~~~~~
@@ -707,8 +707,8 @@ Grid alignment
 Partition pins must sit on the top's tracks. A partition uses the same track offsets as the top, so its origin must move its tracks by whole pitches:
 
 * Every partition origin has y on a 0.192 um step (the common multiple of the M4 and M6 pitches).
-* An unmirrored partition has its x origin on a 0.144 um step (M3 and M5). Ingest (54.0) and S0 and S2 (0 and 179.712) meet this.
-* A mirrored (MY) slice maps its local x to (right edge - x). Its M5 tracks land on the top's when the right edge is 0.024 um past a multiple of 0.048 um. S1 ends at 175.608 and S3 at 355.32, and both meet this.
+* An unmirrored partition has its x origin on a 0.144 um step (M3 and M5). Ingest (54.0) and S0 and S2 (0 and 181.152) meet this.
+* A mirrored (MY) slice maps its local x to (right edge - x). Its M5 tracks land on the top's when the right edge is 0.024 um past a multiple of 0.048 um. S1 ends at 177.144 and S3 at 358.296, and both meet this.
 * No right edge can put both M3 and M5, or both M5 and M7, on track, so the slices use only M5 on their north and south edges. Their inner edges use M4 and M6, whose y tracks a mirror does not move.
 
 Buses
@@ -838,7 +838,7 @@ The north channel carries 101 nets for each slice (its 100 event outputs and the
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
 
-In a slice the six banks stand in two columns of three along the west and east edges of the core, flush with its north edge, from y = 89.28 um to 190.08 um. The west column is mirrored (MY) and the east column is not, so every bank's pins face the logic between the columns. Each bank's pipeline sits beside its bank. The intake queue and scheduler sit at the south end near the lane pins.
+In a slice the six banks stand in two columns of three along the west and east edges of the core, flush with its north edge, from y = 91.44 um to 192.24 um. The west column is mirrored (MY) and the east column is not, so every bank's pins face the logic between the columns. Each bank's pipeline sits beside its bank. The intake queue and scheduler sit at the south end near the lane pins.
 
 In the east column the two buffer macros stand side by side in the middle of its height. The west macro is mirrored (MY), so the pin edges face each other across the merge logic, which is about 22 um wide. The ledger sits south of them next to the credit pins from ingest, and the trigger and AXI4-Lite registers sit north of them.
 

@@ -171,3 +171,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - 54%
      - 46,293
      - 6c702b2
+   * - Top, final slice views (:doc:`top_six_bank_views`)
+     - placement
+     - -17.4
+     - -0.03
+     - -7.0
+     - 56.58%
+     - not routed
+     - 78,671 (die 425.520 x 265.950 um)
+     - 70%
+     - 21,929 own
+     - a92a7b3 top RTL, slice views of 6c702b2

@@ -10,18 +10,35 @@ The design is not signed off. Every level has been taken through detailed placem
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS (slice) | 888.8 ps period, WNS within about 44 ps at placement | -167.9 ps | slice placement, 659b18b |
-| Clock, placed setup WNS at SS (ingest) | as above | -3.6 ps | ingest placement, d75478f |
-| Clock, placed setup WNS at SS (top) | as above | +5.1 ps | top placement, a497743 |
-| Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, 659b18b |
-| Messages lost, uniform workload and one-slice burst | 0 | 0 | bench `test=workload`, `test=burst`, 659b18b |
-| Trigger latency | at most 17 cycles | 15 cycles | bench `test=latency`, 659b18b |
-| Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, 659b18b |
-| Die aspect ratio | 1.6:1, long edges north and south | 422.064 x 263.790 um, 1.6000:1 | top floorplan, a497743 |
-| Slice utilization | 54% | 53% | slice placement, 659b18b |
+| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -14.2 ps (TNS -0.18 ns) | slice placement, 6c702b2 |
+| Clock, placed setup WNS at SS, ingest | as above | -3.6 ps (TNS -0.004 ns) | ingest placement, d75478f |
+| Clock, placed setup WNS at SS, top | as above | -17.4 ps (TNS -0.03 ns) | top placement, a92a7b3 with the slice views of 6c702b2 |
+| Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, 76b4475 |
+| Messages lost, uniform workload and one-slice burst | 0 | 0 | bench `test=workload` and `test=burst`, 76b4475 |
+| Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, 76b4475 |
+| Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, 76b4475 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff --only bench,mutants`, e7bc167 RTL with the bench of 76b4475 |
+| Die aspect ratio | 1.6:1, long edges north and south | 425.520 x 265.950 um, 1.6000:1 | top floorplan, a92a7b3 |
+| Slice utilization | 54% | 54% | slice placement, 6c702b2 |
 | Ingest utilization | 52% | 52% | ingest placement, d75478f |
-| SLVT share | at most 25% of cells | slice 0.5%, ingest 0% | placements above |
-| Static IR drop, flat timing with parasitics, DRC, LVS | see the specification | not run | |
+| SLVT share | at most 25% of cells | slice 0.02%, ingest 0% | placements above |
+| Cells per slice | about 23,000, `BANKS` 6 to 8 | 46,293 placed at `BANKS` = 6 | slice placement, 6c702b2 |
+| Static IR drop, flat timing with parasitics, hold after the clock tree, DRC, LVS | see the specification | not run | |
+
+The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
+
+## What is closed and what is open
+
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all eight runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record.
+
+Open, and listed in `signoff/pending` where they are the project's own checks:
+
+- No level has a clock tree or routing, so hold, flat timing with parasitics at both corners, IR drop, DRC and LVS have not been run, and `signoff run` has only been run with `--only` and `--early`.
+- The top's worst path (-17.4 ps) is the merge's source select, which is the next RTL change.
+- The placer's routability estimate overflows 56% of the top's tiles, most of them over the partitions, and global routing of the top has not been run to judge it.
+- The scan shift simulation and the four-state reset simulation are not written yet.
+- Two surviving mutants sit in BITag entry states that no input can reach.
+- The slice's intake was rebuilt after the design review and has not been reviewed again.
 
 ## What you need
 
@@ -37,7 +54,10 @@ The design is not signed off. Every level has been taken through detailed placem
 | `make tcc_slice-place`, `make tcc_ingest-place` | A partition from synthesis through detailed placement |
 | `make top-place` | The top level with the partitions as placed views |
 | `make check-floorplan` | The floorplan and scan check of the placed levels |
-| `make model` | The Murphi models of the messages and of the slice pipeline (about five minutes) |
+| `make model` | The Murphi models of the messages and of the slice pipeline (about four minutes) |
+| `make test-banks` | The slice's bank-count test at 6, 7 and 8 banks |
+| `make bank-sizing` | Synthesis of the slice at 6, 7 and 8 banks, with the cell count of each |
+| `make pictures` | The layout pictures of the placed levels, into `runs/` |
 
 Build results go to `build/`, which you can point at another disk by a link. A stage reruns when the content of its inputs changes.
 
