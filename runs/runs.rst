@@ -182,3 +182,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - 70%
      - 21,929 own
      - a92a7b3 top RTL, slice views of 6c702b2
+   * - Slice at 6, 7 and 8 banks (:doc:`bank_sizing`)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not placed
+     - not placed
+     - 49,663 / 54,383 / 58,711
+     - 6c702b2
