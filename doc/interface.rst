@@ -403,7 +403,7 @@ Messages to one entry are applied in capture order, which is the order in which 
 Timeout sweep
 ~~~~~~~~~~~~~
 
-The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A bank visits a word in a cycle without an update, and takes a cycle by force when three cycles in a row have gone without a visit, so a pass ends within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked and raises a leaked event. A visit also finds parity errors, which raise a parity event and free the entry.
+The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A bank visits a word in a cycle without an update once the previous visit has left U, so an idle bank visits a word every third cycle and ends a pass 381 cycles after its first visit. A busy bank takes a cycle by force when three cycles in a row have gone without a visit, so a pass ends within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked and raises a leaked event. A visit also finds parity errors, which raise a parity event and free the entry.
 
 A visit raises at most one event. It marks an entry only when its bank can queue the event. A word with more entries to report is visited again before the pass moves on, so the bound of 512 cycles holds while the merge takes events. A message whose event finds its bank's event queue full is still applied, and the event is dropped and counted in ``EVENT_DROPS``.
 
