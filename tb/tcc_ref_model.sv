@@ -163,6 +163,7 @@ module tcc_ref_model;
   int         entry_earliest [16384];
   int         entry_latest [16384];
   int         entry_leaks_before [16384];
+  int         entry_leak_stamp [16384];
   int         leaks_seen = 0;
 
   // Coarse time as the model sees it
@@ -311,6 +312,8 @@ module tcc_ref_model;
                      describe(rec)));
     if (rec[53:38] == 16'd0)
       fail($sformatf("intake-drop record covers no message: %s", describe(rec)));
+    if ((rec[56:54] != 3'd0) || (rec[37:20] != 18'd0) || (rec[19:17] != 3'd0))
+      fail($sformatf("intake-drop record carries message fields: %s", describe(rec)));
     if (intake_first_stamp < 0 || stamp < intake_first_stamp)
       intake_first_stamp = stamp;
     if (stamp > intake_last_stamp)
@@ -449,6 +452,7 @@ module tcc_ref_model;
       entry_state[k] = 3'(ST_FREE);
       entry_upper[k] = '0;
       entry_window[k] = 0;
+      entry_leak_stamp[k] = -1;
     end
     expected.delete();
     ingest_cycle.delete();
@@ -1194,6 +1198,7 @@ module tcc_ref_model;
       fail($sformatf("leak record from the wrong slice: %s", describe(rec)));
     entry_window[key] = 0;
     entry_state[key] = 3'(state + 3);
+    entry_leak_stamp[key] = int'(rec[95:64]);
     leaks_seen++;
     class_seen[EV_LEAK]++;
     if (trig_mask[EV_LEAK])
@@ -1445,6 +1450,10 @@ module tcc_ref_model;
   // Entry view for the stimulus
   function automatic int entry(int space, int tag);
     return int'(entry_state[key_of(space, 16'(tag))]);
+  endfunction
+
+  function automatic int leak_stamp(int space, int tag);
+    return entry_leak_stamp[key_of(space, 16'(tag))];
   endfunction
 
   function automatic bit entry_undecided(int space, int tag);

@@ -1253,6 +1253,11 @@ module tcc_tb;
     logic [1:0] resp;
     wait_cycles(40);
     reg_write(12'h004, 32'h1);
+
+    // Check that the clear restarts every mark from the idle queue
+    reg_peek(12'h07C, data, resp);
+    if (data != 32'd0)
+      fail($sformatf("INTAKE_HWM %08h after a clear with every intake empty", data));
     gen_slice = slice;
     gen_bank = bank;
     gen_alloc_only = 1;
@@ -1363,6 +1368,88 @@ module tcc_tb;
           fail($sformatf("bank %0d of slice %0d took one message a cycle for 600 cycles without loss", bank, slice));
     end
     reg_write(12'h00C, 32'd1024);
+    for (int slice = 0; slice < 4; slice++)
+      overload_allocations(slice);
+  endtask
+
+  // Tag of an overload message: slice, bank and word
+  function automatic int overload_tag(int slice, int bank, int word);
+    return (word << 5) | (bank << 2) | slice;
+  endfunction
+
+  // Allocate or release the M2S Tag and BITag entries of words 32 to 41 in every bank of a
+  // slice. Every loop here steps a cycle per pass, which keeps Verilator from unrolling it.
+  task automatic overload_entries(int slice, bit free);
+    for (int bank = 0; bank < 6; bank++) begin
+      for (int word = 32; word < 42; word += 2) begin
+        for (int half = 0; half < 2; half++) begin
+          if (!free && (model.entry(0, overload_tag(slice, bank, word + half)) != 0
+                        || model.entry(1, overload_tag(slice, bank, word + half)) != 0
+                        || model.entry(1, overload_tag(slice, bank, word + half + 32)) != 0))
+            fail($sformatf("overload entries of slice %0d bank %0d word %0d are not free", slice, bank, word + half));
+          add(free ? 1 : 0, half, free ? 6 : 7, overload_tag(slice, bank, word + half));
+          add(free ? 0 : 1, half, free ? 9 : 8, overload_tag(slice, bank, word + half));
+        end
+        send(0);
+        send(1);
+        @(posedge clk);
+      end
+    end
+    align_scripts();
+    wait_traffic();
+    drain(600);
+  endtask
+
+  // Overload two banks of one slice at a time with allocating lanes ahead of and behind
+  // releasing ones, while the queue has only a few free slots. Every message leaves its entry
+  // as it is and raises an event with its own tag, so a message that the intake applies twice,
+  // or loses without counting it, shows as a wrong record or a wrong count.
+  task automatic overload_allocations(int slice);
+    int pair [3][2] = '{'{3, 0}, '{1, 4}, '{2, 5}};
+    int first;
+    int second;
+    int index;
+    logic [31:0] lost [2];
+    logic [31:0] drops [2];
+    logic [1:0] resp;
+    $display("burst: duplicate allocations and orphan releases at two banks of slice %0d at a time", slice);
+    overload_entries(slice, 0);
+
+    // Send ten cycles of eight lanes at each pair of banks. Two half-flits are queued a cycle,
+    // so the lanes stay back to back.
+    wait_cycles(20);
+    reg_peek(12'h070, lost[0], resp);
+    reg_peek(12'h074, drops[0], resp);
+    model.open_lossy(cycle, slice);
+    for (int step = 0; step < 30; step++) begin
+      index = step % 10;
+      first = pair[step / 10][index % 2];
+      second = pair[step / 10][1 - index % 2];
+      add(0, index % 2, 7, overload_tag(slice, first, 32 + index));
+      add(0, index % 2, 9, overload_tag(slice, second, 64 + index));
+      add(0, index % 2, 7, overload_tag(slice, second, 32 + index));
+      add(0, index % 2, 9, overload_tag(slice, first, 64 + index));
+      add(1, index % 2, 8, overload_tag(slice, second, 32 + index));
+      add(1, index % 2, 6, overload_tag(slice, first, 32 + index) | 16'h1000);
+      add(1, index % 2, 8, overload_tag(slice, first, 32 + index));
+      add(1, index % 2, 7, overload_tag(slice, second, 32 + index) | 16'h1000);
+      if (index % 2 == 1) begin
+        send(0);
+        send(1);
+        @(posedge clk);
+      end
+    end
+    align_scripts();
+    wait_traffic();
+    model.lossy_until = cycle + 2;
+    drain(600);
+    reg_peek(12'h070, lost[1], resp);
+    reg_peek(12'h074, drops[1], resp);
+    $display("burst: LOST_MESSAGES %0d to %0d, EVENT_DROPS %0d to %0d", lost[0], lost[1], drops[0], drops[1]);
+    model.close_lossy(cycle, lost[1] - lost[0], drops[1] - drops[0]);
+    if (lost[1] == lost[0])
+      fail($sformatf("the overloaded intake of slice %0d lost no message", slice));
+    overload_entries(slice, 1);
   endtask
 
   // Trigger latency and broadcast skew
@@ -2041,6 +2128,108 @@ module tcc_tb;
     reg_read(12'h014);
   endtask
 
+  // Pace probes of every bank not yet leaked
+  function automatic int probes_unleaked();
+    int left;
+    int tag;
+    left = 0;
+    for (int unit = 0; unit < 24; unit++) begin
+      tag = ((unit % 6) << 2) | (unit / 6);
+      if (model.entry(0, 12'h500 | tag) < 4 || model.entry(0, 12'hFE0 | tag) < 4 || model.entry(0, 12'h520 | tag) < 4
+          || model.entry(0, 12'hFC0 | tag) < 4)
+        left++;
+    end
+    return left;
+  endfunction
+
+  // Allocate or release one pair of probe words in every bank, one M2S tag in each word.
+  // The loop steps a cycle per bank, which keeps Verilator from unrolling it.
+  task automatic pace_probes(int low_word, int high_word, bit free);
+    int tag;
+    int half;
+    for (int unit = 0; unit < 24; unit++) begin
+      half = unit % 2;
+      tag = ((unit % 6) << 2) | (unit / 6);
+      add(free ? 1 : 0, half, free ? 6 : 7, (low_word << 5) | tag);
+      add(free ? 1 : 0, half, free ? 7 : 6, (high_word << 5) | tag);
+      if (half == 1) begin
+        send(0);
+        send(1);
+      end
+      @(posedge clk);
+    end
+    align_scripts();
+  endtask
+
+  // Measure the sweep pace of every bank with the link idle. Words 40 and 127 are due at
+  // one tick and words 41 and 126 at the next, so two passes that start one tick apart are
+  // each seen to their last word. The model knows the tick only to within 96 cycles, so the
+  // probes start at word 40, which an idle pass reaches 120 cycles after its tick.
+  task automatic sweep_pace();
+    int tag;
+    int first;
+    int last;
+    int spread;
+    int spread_low;
+    int spread_high;
+    int gap;
+    $display("sweep: pace of a pass with the link idle");
+    reg_write(12'h00C, 32'd512);
+    reg_write(12'h010, 32'h0101_0101);
+
+    // Allocate the two pairs one tick apart
+    while (model.tick_count != 150)
+      @(posedge clk);
+    pace_probes(40, 127, 0);
+    wait_traffic();
+    while (model.tick_count != 150)
+      @(posedge clk);
+    pace_probes(41, 126, 0);
+    wait_traffic();
+    for (int waited = 0; waited < 4000 && (probes_unleaked() > 0 || model.open_leaks() > 0); waited += 16)
+      wait_cycles(16);
+    drain(400);
+
+    // Check each pass from its first visit to its last, and the start of the next pass, one
+    // bank a cycle
+    spread_low = 1 << 30;
+    spread_high = -1;
+    for (int unit = 0; unit < 24; unit++) begin
+      @(posedge clk);
+      tag = ((unit % 6) << 2) | (unit / 6);
+      for (int pair = 0; pair < 2; pair++) begin
+        first = model.leak_stamp(0, ((40 + pair) << 5) | tag);
+        last = model.leak_stamp(0, ((127 - pair) << 5) | tag);
+        spread = last - first;
+        if (first < 0 || last < 0) begin
+          fail($sformatf("slice %0d bank %0d: word %0d or word %0d never reported leaked", unit / 6, unit % 6,
+                         40 + pair, 127 - pair));
+        end else if (spread <= 0 || spread > (87 - 2 * pair) * 3 + 4) begin
+          fail($sformatf("slice %0d bank %0d: word %0d visited %0d cycles after word %0d, limit %0d", unit / 6,
+                         unit % 6, 127 - pair, spread, 40 + pair, (87 - 2 * pair) * 3 + 4));
+        end
+        if (spread < spread_low)
+          spread_low = spread;
+        if (spread > spread_high)
+          spread_high = spread;
+      end
+
+      // A pass starts at every tick, so word 41 is visited one tick and one step after word 40
+      gap = model.leak_stamp(0, 12'h520 | tag) - model.leak_stamp(0, 12'h500 | tag);
+      if (gap < 512 || gap > 512 + 3 + 6)
+        fail($sformatf("slice %0d bank %0d: word 41 visited %0d cycles after word 40, one tick of 512 expected",
+                       unit / 6, unit % 6, gap));
+    end
+    $display("sweep: first to last probe word in %0d to %0d cycles", spread_low, spread_high);
+
+    // Release both pairs late
+    pace_probes(40, 127, 1);
+    pace_probes(41, 126, 1);
+    wait_traffic();
+    drain(400);
+    reg_write(12'h010, 32'hC8C8_C8C8);
+  endtask
+
   // Tick and timeout ranges, changes in mid-traffic, many leaks at once
   task automatic test_sweep();
     int tag;
@@ -2138,6 +2327,12 @@ module tcc_tb;
     $display("sweep: 96 leaks in one word of every bank");
     reg_write(12'h010, 32'h0101_0101);
     reg_write(12'h00C, 32'd512);
+
+    // Allocate at a coarse time of 15 to 24 modulo 32. The leak is then due with the window's
+    // low bound at 16 to 25 modulo 32, where a wrong bit 4 of the bound hides it for several ticks.
+    while ((model.coarse_time % 32) < 15 || (model.coarse_time % 32) > 24 || model.tick_count != 150)
+      @(posedge clk);
+    $display("sweep: allocations at coarse time %0d", model.coarse_time);
     for (int bank = 0; bank < 6; bank++) begin
       for (int slice = 0; slice < 4; slice++)
         begin
@@ -2150,11 +2345,44 @@ module tcc_tb;
       send(0);
       send(1);
     end
+
+    // Add a two-part transaction in three spaces of every bank, released B ahead of A. The
+    // loop steps a cycle per bank, which keeps Verilator from unrolling it.
+    for (int bank = 0; bank < 6; bank++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        tag = 12'hF60 | (bank << 2) | slice;
+        add(0, slice / 2, 5, tag);
+        add(0, slice / 2, 0, tag);
+        add(1, slice / 2, 0, tag);
+      end
+      send(0);
+      send(1);
+      @(posedge clk);
+    end
     align_scripts();
     wait_traffic();
-    for (int waited = 0; waited < 5000 && (model.open_leaks() > 0 || model.entry(0, 12'hE60) < 4); waited++)
+    for (int waited = 0; waited < 5000 && (model.open_leaks() > 0 || model.entry(0, 12'hE60) < 4
+                                           || model.entry(0, 12'hF60) < 4); waited++)
       @(posedge clk);
     drain(800);
+
+    // Release part B of the two-part transactions, then part A
+    for (int part = 0; part < 2; part++) begin
+      for (int bank = 0; bank < 6; bank++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          tag = 12'hF60 | (bank << 2) | slice;
+          half = slice / 2;
+          add(1, half, (part == 0) ? 7 : 6, tag);
+          add(1, half, (part == 0) ? 5 : 4, tag);
+          add(0, half, (part == 0) ? 4 : 2, tag);
+        end
+        send(0);
+        send(1);
+        @(posedge clk);
+      end
+      align_scripts();
+      wait_traffic();
+    end
 
     // Release every open part, A ahead of B, one bank and slice to a half-flit
     for (int bank = 0; bank < 6; bank++) begin
@@ -2182,6 +2410,7 @@ module tcc_tb;
     align_scripts();
     wait_traffic();
     reg_write(12'h010, 32'hC8C8_C8C8);
+    sweep_pace();
   endtask
 
   // Event rate, one-cycle events, clear, ledger and header overflow
