@@ -13,11 +13,11 @@ The design is not signed off. Every level has been taken through detailed placem
 | Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -14.2 ps (TNS -0.18 ns) | slice placement, 6c702b2 |
 | Clock, placed setup WNS at SS, ingest | as above | -3.6 ps (TNS -0.004 ns) | ingest placement, d75478f |
 | Clock, placed setup WNS at SS, top | as above | -17.4 ps (TNS -0.03 ns) | top placement, a92a7b3 with the slice views of 6c702b2 |
-| Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, 76b4475 |
-| Messages lost, uniform workload and one-slice burst | 0 | 0 | bench `test=workload` and `test=burst`, 76b4475 |
-| Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, 76b4475 |
-| Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, 76b4475 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff --only bench,mutants`, e7bc167 RTL with the bench of 76b4475 |
+| Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, a128325 |
+| Messages lost, uniform workload and one-slice burst | 0 | 0 | bench `test=workload` and `test=burst`, a128325 |
+| Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, a128325 |
+| Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, a128325 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20, ingest passes | `signoff --only bench,mutants`, RTL of e7bc167 with the bench of a128325 |
 | Die aspect ratio | 1.6:1, long edges north and south | 425.520 x 265.950 um, 1.6000:1 | top floorplan, a92a7b3 |
 | Slice utilization | 54% | 54% | slice placement, 6c702b2 |
 | Ingest utilization | 52% | 52% | ingest placement, d75478f |
@@ -37,7 +37,7 @@ Open, and listed in `signoff/pending` where they are the project's own checks:
 - The top's worst path (-17.4 ps) is the merge's source select, which is the next RTL change.
 - The placer's routability estimate overflows 56% of the top's tiles, most of them over the partitions, and global routing of the top has not been run to judge it.
 - The scan shift simulation and the four-state reset simulation are not written yet.
-- Two surviving mutants sit in BITag entry states that no input can reach.
+- Surviving mutants: at the top, two sit in BITag entry states that no input can reach. In the slice, one holds a bank's read enable high, which by reading the RTL changes no output. One changes the timeout compare that applies only after the coarse time has wrapped, which the bench's runs are too short to reach. One changes when an intake-drop record takes its turn at the slice output, and no test catches it yet.
 - The slice's intake was rebuilt after the design review and has not been reviewed again.
 
 ## What you need
