@@ -29,8 +29,10 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 # Threads of each level's layout runs
 # A placement or route repeats exactly only at the thread count that made
 # it, so each level keeps the count of its recorded runs. FLOW_CORES
-# overrides them all.
-FLOW_CORES_tcc_slice := 8
+# overrides them all. The slice's detailed route is the longest step of the
+# build (3 h 13 min on 8 threads), and it runs beside ingest's 4 threads on
+# a 15-core machine, so the slice takes the other 11.
+FLOW_CORES_tcc_slice := 11
 FLOW_CORES_tcc_ingest := 4
 FLOW_CORES_tcc_top := 8
 level_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)),$(NUM_CORES))
@@ -66,8 +68,8 @@ $(BUILD)/flow/%/stamps/synth.done: $(BUILD)/flow/%/stamps/synth.hash
 $(BUILD)/flow/%/stamps/floorplan.hash: $(BUILD)/flow/%/stamps/synth.done FORCE
 	@$(call hash,$*,Floorplan,floorplan) \
 	    $(call results,$*)/1_2_yosys.v $(call results,$*)/1_synth.sdc \
-	    flow/$*/outline.tcl flow/$*/pins.tcl flow/scripts/floorplan_area.tcl \
-	    flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl $(wildcard flow/$*/macros.tcl)
+	    flow/$*/outline.tcl flow/$*/pins.tcl flow/scripts/pins.tcl flow/scripts/floorplan_area.tcl \
+	    flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl $(wildcard flow/$*/macros.tcl flow/$*/pdn.tcl)
 
 $(BUILD)/flow/%/stamps/floorplan.done: $(BUILD)/flow/%/stamps/floorplan.hash
 	@echo "== $*: outline"

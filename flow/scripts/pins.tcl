@@ -23,8 +23,9 @@ proc ports_matching {pattern} {
 
 # Place pins on one edge, on the layer's tracks, step tracks apart, from the
 # first track at or after start (x for north and south, y for east and west).
-# Return the coordinate of the next free slot.
-proc place_pin_row {names layer edge start step} {
+# A track whose pin would reach into one of the skip intervals ({low high}
+# along the edge) is passed over. Return the coordinate of the next free slot.
+proc place_pin_row {names layer edge start step {skip {}}} {
     lassign $::pin_track($layer) offset pitch width
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +36,10 @@ proc place_pin_row {names layer edge start step} {
     set track [expr {int(ceil(($start - $offset) / $pitch - 1e-6))}]
     foreach name $names {
         set along [expr {$offset + $track * $pitch}]
+        while {[pin_in_skip $along $width $skip]} {
+            incr track $step
+            set along [expr {$offset + $track * $pitch}]
+        }
         switch $edge {
             north { set location [list $along $top]; set size [list $width $::pin_depth] }
             south { set location [list $along 0]; set size [list $width $::pin_depth] }
@@ -45,6 +50,17 @@ proc place_pin_row {names layer edge start step} {
         incr track $step
     }
     return [expr {$offset + $track * $pitch}]
+}
+
+# Whether a pin of the given width centred at along reaches into an interval
+proc pin_in_skip {along width skip} {
+    foreach interval $skip {
+        lassign $interval low high
+        if {$along + $width / 2 > $low && $along - $width / 2 < $high} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Return the width of a row of count pins, step tracks apart.

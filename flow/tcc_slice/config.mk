@@ -37,11 +37,15 @@ export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Repair data slews to 80% of the Liberty limit of 320 ps, which sign-off
+# holds. Repaired to the limit itself, the first routed slice had 245 pins
+# over it after detailed routing, up to 394 ps, all in the intake queue.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 2
 

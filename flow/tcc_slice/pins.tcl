@@ -12,11 +12,27 @@ set bank_width [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getW
 # Lane pins on the east edge below the east bank column, M4 and M6 two
 # tracks apart. The east edge faces channel A in slice 0; the mirrored
 # copies face their own channel with the same edge.
+#
+# The grid's M6 strap pairs (flow/scripts/pdn.tcl: 0.288 um straps 0.096 um
+# apart, 5.4 um pitch, the first strap centred 0.513 um above the core's
+# edge, so a pair spans 0.672 um from 0.144 um below that centre) run out to
+# the edge as the partition's supply pins. In the first routed top, lane
+# wires that met M6 pins beside those strap ends left 14 shorts and spacing
+# markers, so M6 pins keep two tracks clear of every pair. M4 has no straps.
 set lanes [ports_matching lane_data*]
 set on_m4 [expr {round([llength $lanes] * 0.128 / (0.096 + 0.128))}]
 set lane_start [expr {$core_bottom + 2.0}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set strap_keepout 0.128
+set strap_bands {}
+for {set pair [expr {$core_bottom + 0.513 - 0.144}]} {$pair < $core_top} {set pair [expr {$pair + 5.4}]} {
+    lappend strap_bands [list [expr {$pair - $strap_keepout}] [expr {$pair + 0.672 + $strap_keepout}]]
+}
 place_pin_row [lrange $lanes 0 [expr {$on_m4 - 1}]] M4 east $lane_start 2
-place_pin_row [lrange $lanes $on_m4 end] M6 east $lane_start 2
+set lane_end [place_pin_row [lrange $lanes $on_m4 end] M6 east $lane_start 2 $strap_bands]
+if {$lane_end > $core_top} {
+    utl::error FLW 903 [format "M6 lane pins reach y %.2f, above the core's top at %.2f" $lane_end $core_top]
+}
 
 # Clock and reset on the south edge, centred, where the spine feeds them.
 # M5 alone stays on track in the mirrored copies.
@@ -36,5 +52,5 @@ if {$span > $inner_right - $inner_left} {
     utl::error FLW 902 [format "north pins need %.2f um, between the banks are %.2f um" $span [expr {$inner_right - $inner_left}]]
 }
 place_pin_row $north M5 north [expr {$middle - $span / 2}] 2
-puts [format "Pins: %d lane pins (%d on M4, %d on M6) from y %.2f, %d north pins over %.2f um" \
-    [llength $lanes] $on_m4 [expr {[llength $lanes] - $on_m4}] $lane_start [llength $north] $span]
+puts [format "Pins: %d lane pins (%d on M4, %d on M6) from y %.2f to %.2f, %d north pins over %.2f um" \
+    [llength $lanes] $on_m4 [expr {[llength $lanes] - $on_m4}] $lane_start $lane_end [llength $north] $span]
