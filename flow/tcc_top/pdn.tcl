@@ -78,10 +78,18 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 supply pins join the M8 straps above them
+# Partitions: their M6 supply pins join the M8 straps above them through
+# M7 straps every 5.4 um, where the partitions' drop analysis feeds their
+# M6 straps (3.78 um from a partition's edge and every 5.4 um on). M6 and
+# M8 both run east to west, so a direct stack between them takes an M7
+# plate as long as the straps' overlap, 80 um in a slice, against M7's
+# largest width of 0.64 um across its direction (M7.W.2, 194 markers in the
+# first routed top).
 define_pdn_grid -macro -cells {tcc_slice tcc_ingest} -name partitions -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch 0.078
+add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.78 -starts_with POWER
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 # Buffer macros: the top's M5 straps cross their M4 supply rails
 define_pdn_grid -macro -cells fakeram_256x128 -name buffers -voltage_domains CORE \
