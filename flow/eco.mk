@@ -1,29 +1,35 @@
-# Hold ECO on the routed ingest partition
+# ECOs on routed partitions
+#
+# LEVEL-eco runs the level's ECO script on its routed database into the
+# flow variant eco, then the final report and GDS there. Ingest repairs
+# hold alone; the slice repairs data slew, setup and hold. A level in
+# ECO_LEVELS (Makefile) hands its ECO database on to the top.
 
-ECO_LEVEL = tcc_ingest
-ECO_RESULTS = $(BUILD)/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/eco
-ECO_STAMPS = $(call stamps,$(ECO_LEVEL))
+ECO_SCRIPT_tcc_ingest := flow/scripts/eco_hold.tcl
+ECO_SCRIPT_tcc_slice := flow/scripts/eco_timing.tcl
+eco_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/eco
 
-.PHONY: tcc_ingest-eco
+.PHONY: tcc_ingest-eco tcc_slice-eco
 
-# Hash the base database, its parasitics, the script and the constraints
-$(ECO_STAMPS)/eco.hash: $(ECO_STAMPS)/final.done FORCE
-	@$(call hash,$(ECO_LEVEL),Finishing,eco) \
-	    $(call results,$(ECO_LEVEL))/6_final.odb $(call results,$(ECO_LEVEL))/6_final.spef \
-	    flow/scripts/eco_hold.tcl flow/scripts/flow.sdc constraints/$(ECO_LEVEL).func.sdc
+# Hash the base database, its parasitics, the scripts and the constraints
+$(BUILD)/flow/%/stamps/eco.hash: $(BUILD)/flow/%/stamps/final.done FORCE
+	@$(call hash,$*,Finishing,eco) \
+	    $(call results,$*)/6_final.odb $(call results,$*)/6_final.spef \
+	    $(ECO_SCRIPT_$*) flow/scripts/eco_read.tcl flow/scripts/eco_route.tcl \
+	    flow/scripts/flow.sdc constraints/$*.func.sdc
 
-# Run the ECO into the variant eco, then its final report and GDS
+# Run the ECO, then its final report and GDS
 # The report step writes the netlist and parasitics, and the constraints are
 # the ones that the ECO wrote.
-$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
-	@echo "== $(ECO_LEVEL): hold ECO"
-	rm -f $(ECO_RESULTS)/6_*
-	$(call orfs,$(ECO_LEVEL)) FLOW_VARIANT=eco ECO_BASE=$(call results,$(ECO_LEVEL)) \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
-	@echo "== $(ECO_LEVEL): ECO final report and GDS"
-	$(call orfs,$(ECO_LEVEL)) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+$(BUILD)/flow/%/stamps/eco.done: $(BUILD)/flow/%/stamps/eco.hash
+	@echo "== $*: ECO"
+	rm -f $(call eco_results,$*)/6_*
+	$(call orfs,$*) FLOW_VARIANT=eco ECO_BASE=$(call results,$*) \
+	    RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=6_0_eco run
+	@echo "== $*: ECO final report and GDS"
+	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	touch $@
 
-tcc_ingest-eco: $(ECO_STAMPS)/eco.done
-	@ls -l $(ECO_RESULTS)/6_final.*
+tcc_ingest-eco tcc_slice-eco: %-eco: $(BUILD)/flow/%/stamps/eco.done
+	@ls -l $(call eco_results,$*)/6_final.*
