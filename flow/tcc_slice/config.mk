@@ -59,6 +59,17 @@ include $(PROJECT_DIR)/flow/scripts/backend.mk
 # routed, but detailed routing then took over six hours on 4 threads, where
 # ingest at a quarter took 44 minutes. The lower layers keep more room for
 # the detailed router, and M5 and M6 give the global router what it needs.
+# With M5 at 10%, the first route met its capacity after 6 extra passes,
+# but the incremental route after timing repair stopped (GRT-0232) with 15
+# gcells one track over in the vertical direction, at the lane pins in the
+# south-east corner (x 76 to 81 um, y 0 to 12 um), where M3 was 61% used
+# and M5 38%. M5 now gives the router all its tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_layers.tcl
 export GRT_ADJUSTMENT = 0.25
-export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.10
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.20 M5 0.00 M6 0.10
+
+# Finishing
+# Margins of the timing ECO on the routed slice (make tcc_slice-eco)
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

@@ -73,6 +73,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 # to its defaults, it clustered them four at a time over up to 472 um with
 # unbuffered wires, and the top's registers spread over 235 ps.
 export CTS_ARGS += -macro_clustering_size 8 -macro_clustering_max_diameter 60
+export CTS_ARGS += -obstruction_aware -sink_clustering_size 16 -sink_clustering_max_diameter 40
 # Double spacing stays on the trunk only. On every level of the tree it
 # left the leaf nets in the crowded spine no room, and they detoured.
 export CTS_ARGS := $(subst -apply_ndr full,-apply_ndr root_only,$(CTS_ARGS))
