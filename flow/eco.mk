@@ -2,11 +2,14 @@
 #
 # LEVEL-eco runs the level's ECO script on its routed database into the
 # flow variant eco, then the final report and GDS there. Ingest repairs
-# hold alone; the slice repairs data slew, setup and hold. A level in
-# ECO_LEVELS (Makefile) hands its ECO database on to the top.
+# hold alone; the slice adds useful skew at clock gates, then repairs data
+# slew, setup and hold. A level in ECO_LEVELS (Makefile) hands its ECO
+# database on to the top.
 
 ECO_SCRIPT_tcc_ingest := flow/scripts/eco_hold.tcl
 ECO_SCRIPT_tcc_slice := flow/scripts/eco_timing.tcl
+# Scripts that a level's ECO script sources, besides eco_read and eco_route
+ECO_SOURCES_tcc_slice := flow/scripts/eco_gate_skew.tcl
 eco_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/eco
 
 .PHONY: tcc_ingest-eco tcc_slice-eco
@@ -15,7 +18,7 @@ eco_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/eco
 $(BUILD)/flow/%/stamps/eco.hash: $(BUILD)/flow/%/stamps/final.done FORCE
 	@$(call hash,$*,Finishing,eco) \
 	    $(call results,$*)/6_final.odb $(call results,$*)/6_final.spef \
-	    $(ECO_SCRIPT_$*) flow/scripts/eco_read.tcl flow/scripts/eco_route.tcl \
+	    $(ECO_SCRIPT_$*) $(ECO_SOURCES_$*) flow/scripts/eco_read.tcl flow/scripts/eco_route.tcl \
 	    flow/scripts/flow.sdc constraints/$*.func.sdc
 
 # Run the ECO, then its final report and GDS

@@ -1,4 +1,4 @@
-# Timing ECO on a routed partition: data slew, setup and hold
+# Timing ECO on a routed partition: clock-gate skew, data slew, setup and hold
 #
 # The margins come from the level's flow settings: ECO_SLEW_MARGIN (percent
 # of the Liberty limit), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps).
@@ -9,7 +9,10 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Slews first, since a repaired driver changes the delays that setup and
+# Useful skew at the clock gates whose enables miss setup
+source $::env(PROJECT_DIR)/flow/scripts/eco_gate_skew.tcl
+
+# Slews next, since a repaired driver changes the delays that setup and
 # hold repair read
 puts "ECO: data slews over [expr {100 - $::env(ECO_SLEW_MARGIN)}]% of their limits"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose

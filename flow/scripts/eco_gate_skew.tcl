@@ -1,0 +1,70 @@
+# ECO step: useful skew at clock gates
+#
+# A clock gate hangs on the tree ahead of its registers by its own delay
+# and its subtree, so a path into its enable has that much less of the
+# cycle. In the slice such paths run from a bank RAM's read data to the
+# bank's event gates. Where an enable misses setup, buffers go in ahead of
+# the gate's clock pin one at a time, delaying the gate and its registers
+# together. A buffer stays only if the setup TNS of the slow corner falls
+# and the fast corner's worst hold stays at or above the lower of its value
+# before and the hold margin; otherwise it is taken out again. TNS counts
+# negative, so it falls when its value rises.
+#
+# Sourced after eco_read.tcl, with ECO_HOLD_MARGIN (ps) set. Reads the
+# corners WC and BC.
+
+set gate_skew_cell BUFx2_ASAP7_75t_R
+set gate_skew_limit 4
+
+proc gate_skew_figures {} {
+    return [list [sta::total_negative_slack -scene WC -max] [sta::worst_slack -scene BC -min]]
+}
+
+# Clock gates whose enable misses setup, worst first
+set gate_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "ENA"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} continue
+    lappend gate_ends [list [get_full_name $cell] [get_property $path slack]]
+}
+puts "ECO: [llength $gate_ends] clock gates miss setup at their enables"
+
+set skew_buffers 0
+foreach entry $gate_ends {
+    lassign $entry gate slack
+    set inst [sta::sta_to_db_inst [get_cells $gate]]
+    set clock_iterm [$inst findITerm CLK]
+    lassign [$clock_iterm getAvgXY] found x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    for {set step 1} {$step <= $gate_skew_limit} {incr step} {
+        lassign [gate_skew_figures] tns_before hold_before
+        set name eco_gate_skew_[incr skew_buffers]
+        set in_net [$clock_iterm getNet]
+        insert_buffer -load_pins [list $gate/CLK] -buffer_cell $gate_skew_cell \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_out
+        set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+        lassign [gate_skew_figures] tns_after hold_after
+        set enable [get_property [lindex [find_timing_paths -to [get_pins $gate/ENA] -path_delay max] 0] slack]
+        if {$tns_after > $tns_before && $hold_after >= min($hold_before, $::env(ECO_HOLD_MARGIN))} {
+            puts [format "ECO: %s clock delayed by %d buffers, enable slack %.1f ps, setup TNS %.1f to %.1f ps" \
+                $gate $step $enable $tns_before $tns_after]
+            if {$enable >= 0} break
+            continue
+        }
+        # Take the buffer out again
+        puts [format "ECO: %s clock not delayed: setup TNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            $gate $tns_before $tns_after $hold_before $hold_after]
+        set out_net [$clock_iterm getNet]
+        $clock_iterm connect $in_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        incr skew_buffers -1
+        lassign [gate_skew_figures] tns_undone hold_undone
+        puts [format "ECO: after taking it out, setup TNS %.1f ps, hold %.1f ps" $tns_undone $hold_undone]
+        break
+    }
+}
+puts "ECO: $skew_buffers buffers of useful skew ahead of clock gates"
