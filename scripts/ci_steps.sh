@@ -139,7 +139,7 @@ bench_lane=$!
 synth_lane=$!
 
 # Run the slice flow through global placement
-if step flow-tcc_slice env NUM_CORES="${flow_cores}" make ci-flow; then
+if step flow-tcc_slice env NUM_CORES="${flow_cores}" FLOW_CORES="${flow_cores}" make ci-flow; then
 
   # Check constraints and taps of the placed slice
   step early-tcc_slice verdict "${flow_cores}" build/ci/early-tcc_slice signoff/tcc_slice.toml --early "${placed_slice}"
