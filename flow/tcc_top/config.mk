@@ -73,7 +73,18 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 # to its defaults, it clustered them four at a time over up to 472 um with
 # unbuffered wires, and the top's registers spread over 235 ps.
 export CTS_ARGS += -macro_clustering_size 8 -macro_clustering_max_diameter 60
-export CTS_ARGS += -obstruction_aware -sink_clustering_size 16 -sink_clustering_max_diameter 40
+# Leaf clusters of at most 16 sinks within 40 um. With the defaults the
+# top's registers behind the tree spread from 440 to 681 ps in a trial top;
+# with these, 460 to 640 ps (the tree builder is obstruction-aware by
+# default in this version).
+export CTS_ARGS += -sink_clustering_size 16 -sink_clustering_max_diameter 40
+# Timing repair leaves the clock gates uncloned. In the first routed top
+# and in a trial top at global route, the worst setup path ended on the
+# enable of a copy of the ledger's held-event gate (-86.2 and -132.0 ps),
+# whose enable net ran to it with up to 553 ps of slew. That copy comes
+# from the tree builder, which has no switch against it; without repair's
+# own clones the same trial read -116.2 ps, TNS -1.06 ns against -1.59.
+export SKIP_GATE_CLONING = 1
 # Double spacing stays on the trunk only. On every level of the tree it
 # left the leaf nets in the crowded spine no room, and they detoured.
 export CTS_ARGS := $(subst -apply_ndr full,-apply_ndr root_only,$(CTS_ARGS))

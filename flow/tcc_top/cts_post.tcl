@@ -170,5 +170,15 @@ dict for {branch loads} $delay_points {
 puts "Added $added delay buffers to balance the branches at $target ps"
 detailed_placement
 
+# Useful skew at the clock gates
+# The tree builder hangs the clock gates on a macro tree of their own, and
+# clones some of them. In a trial top the worst setup path after repair at
+# global route ended on the enable of such a clone (-116.2 ps). The ECO
+# step that serves the slice delays each gate whose enable misses setup,
+# while setup TNS falls and hold keeps the flow's margin.
+estimate_parasitics -placement
+set ::env(ECO_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN)
+source $::env(PROJECT_DIR)/flow/scripts/eco_gate_skew.tcl
+
 # Hang the SRAMs on the register tree and repair, as in the partitions
 source $::env(PROJECT_DIR)/flow/scripts/cts_post.tcl
