@@ -75,7 +75,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_ARGS += -macro_clustering_size 8 -macro_clustering_max_diameter 60
 # Leaf clusters of at most 16 sinks within 40 um. With the defaults the
 # top's registers behind the tree spread from 440 to 681 ps in a trial top;
-# with these, 460 to 640 ps (the tree builder is obstruction-aware by
+# with these, 460 to 635 ps (the tree builder is obstruction-aware by
 # default in this version).
 export CTS_ARGS += -sink_clustering_size 16 -sink_clustering_max_diameter 40
 # Timing repair leaves the clock gates uncloned. In the first routed top
