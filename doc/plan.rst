@@ -799,7 +799,7 @@ Pin assignment
 
 Spread evenly over the 235.9 um span, the capture pins would take one of every 4.76 M5 tracks and one of every 3.57 M7 tracks. At a pitch of 0.192 um on both layers each group of 1,032 pins takes 516 x 0.192 = 99.1 um, and the two groups leave 37.7 um between them for ``clk`` and ``rst_n``. Ingest's M5 pins lie straight under the die's M5 pins. No M3 track lines up with an M7 track, so each M7 pin drops to its M3 pin with a jog of less than one M3 pitch in the 4 um strip below ingest.
 
-The slice's M4 lane pins end below the bank stack, because the banks obstruct M4. The M6 lane pins may run beside the first bank, because the banks leave M5 and M6 free.
+The slice's M4 lane pins end below the bank stack, because the banks obstruct M4. The M6 lane pins may run beside the first bank, because the banks leave M5 and M6 free. The slice's M6 straps run out to its edges as its supply pins, so the M6 lane pins keep two tracks (0.128 um) clear of every strap pair. In the first routed top, lane wires that met M6 pins beside those strap ends left 14 shorts and spacing markers west of slice 1.
 
 Track counts
 ~~~~~~~~~~~~
@@ -853,6 +853,8 @@ Clock nets are routed on M4 to M6 in the partitions and on M4 to M7 at the top, 
 
 At the top, the tree builder would put the partitions' clock pins on a macro tree of their own and read their insertion delay from the views. In the first trial it ran that macro tree 440 ps long and then delayed the top's registers to 912 ps to match it. The flow therefore takes the partitions' clock pins off the clock net before the tree is built, as it does for the SRAMs. Once the register trees stand, each partition gets a branch of its own from a buffer above ingest at the clock port, with a BUFx12f beside its pin and repeaters every 60 um. The branches are then balanced at the slow corner: the mean arrival at the top's ``clk`` registers, the mean arrival at its ``aclk`` registers and each partition's pin arrival plus the mean insertion delay of its slow view are brought to the latest of them with BUFx2 delay buffers, within 8 ps. In the trial with the views of the first partition databases the target was 475 ps, the top's ``clk`` registers, and 38 delay buffers were added (18 of them on ``aclk``). Hold repair then needed 48 buffers.
 
+The tree builder hangs the top's clock gates on a macro tree of their own, at 306 to 545 ps on their clock pins in a trial top, so a path into a gate's enable has that much less of the cycle than one into its registers, and it copies some gates itself. After the branches are balanced, the flow delays each gate whose enable misses setup with BUFx2 buffers ahead of its clock pin, one at a time, as long as setup TNS at the slow corner falls and hold at the fast corner keeps its margin (the step that the slice's ECO also runs). Repair clones no gates. Leaf clusters hold at most 16 sinks within 40 um.
+
 ``aclk`` enters on the north edge with the AXI4-Lite pins. Its tree serves only the east column, and its insertion delay must match the ``clk`` arrival at the east column registers, because transfers between the two clocks have one ``clk`` period. The scan clocks use the same trees.
 
 Clock pin slew must stay at or below 60 ps at the typical corner. Flat timing across both levels, with extracted parasitics at both corners, is the measure of the tree.
@@ -860,7 +862,7 @@ Clock pin slew must stay at or below 60 ps at the typical corner. Flat timing ac
 Power grid
 ----------
 
-Each partition carries its own grid up to M6: M1 and M2 rails, M5 straps every 5.4 um per rail, and M6 straps every 5.4 um per rail, which are also its supply pins. The M5 straps continue over every bank and land on its M4 supply pins. The top builds its grid on M8 and M9 and keeps it out of the keep-out zone. Its M8 straps are 0.48 um wide and lie over every M6 strap of a partition, VDD over VDD and VSS over VSS, so they repeat every 5.4 um per rail. The two are joined along their length through V7, a short M7 stub and V6. The M8 straps stay under 0.5 um, because wider M8 needs 0.5 um of spacing beside a long parallel run. The M9 straps are 1.2 um wide and repeat every 10.8 um per rail.
+Each partition carries its own grid up to M6: M1 and M2 rails, M5 straps every 5.4 um per rail, and M6 straps every 5.4 um per rail, which are also its supply pins. Over each bank the M5 straps come every 1.08 um per rail, a fifth of the core pitch, and land on its M4 supply pins. With the core pitch alone, one or two straps of each rail crossed a bank 8.36 um wide and carried its whole current, and the first routed slice dropped 1.26% at a bank against 0.5%. The top builds its grid on M8 and M9 and keeps it out of the keep-out zone. Its M8 straps are 0.48 um wide and lie over every M6 strap of a partition, VDD over VDD and VSS over VSS, so they repeat every 5.4 um per rail. The two are joined through M7 straps 0.288 um wide that cross every partition every 5.4 um per rail, with V6 below and V7 above. M6 and M8 both run east to west, so a direct stack between them needed an M7 plate as long as the two straps' overlap, against M7's largest width of 0.64 um across its direction (M7.W.2). The M8 straps stay under 0.5 um, because wider M8 needs 0.5 um of spacing beside a long parallel run. The M9 straps are 1.2 um wide and repeat every 10.8 um per rail.
 
 The block is fed from bumps above it. The plan assumes that the package places the VDD bumps and the VSS bumps each on a grid of at most 50 um, offset from each other by half a pitch, with none over the keep-out. Each bump is fed as points across its 16 x 16 um pad, and the IR analysis uses those feed points, never every strap. Inside a partition the feed points lie on the M6 straps that the top joins from above, every 5.4 um along each of them.
 
