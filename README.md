@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database. Ingest's ECO database passes every check of `signoff run` (SIGNOFF PASS at 1ce5850). The slice is routed with no violations and streamed to GDS, and its first full `signoff run` fails on setup and hold in and around its intake queue, on slew there and on IR drop at its RAMs (runs/slice_first_signoff.rst). The top is routed on the partitions' final views and through a full `signoff run`, which fails on timing, slew, clock skew, 14 routing markers beside slice 1 and a VSS rail on the die's edge (runs/top_first_routed.rst), and flat timing of all three levels misses setup by 74 ps. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database. Ingest's ECO database passes every check of `signoff run` (SIGNOFF PASS at 1ce5850). The slice is routed with no violations and streamed to GDS, and its first full `signoff run` fails on setup and hold in and around its intake queue, on slew there and on IR drop at its RAMs (runs/slice_first_signoff.rst). The top is routed on the partitions' final views and through a full `signoff run`, which fails on timing, slew, clock skew, 14 routing markers beside slice 1 and a VSS rail on the die's edge (runs/top_first_routed.rst), and flat timing of all three levels misses setup by 74 ps. Since those runs, the slice's M6 lane pins keep clear of its strap ends, its banks have M5 straps every 1.08 um, its ECO stage (`make tcc_slice-eco`) exists, and the top joins the partitions through M7 straps and delays its clock gates for setup; the records below name the runs that have measured each change and say which have not. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -45,12 +45,12 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 5cb564d in 85 minutes on 4 cores beside other runs, against an aim of 20 minutes, mostly in the three function lanes with coverage.
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d).
 
 Open, and listed in `signoff/pending`:
 
-- The slice misses setup by 33.4 ps and hold by 10.6 ps, breaks the slew limits at 245 data pins and 82 clock pins in its intake queue, and drops 1.26% against 0.5% at its RAMs. The timing and slew misses call for an ECO stage on the routed slice, and the drop for a denser grid over the RAMs.
-- The top misses setup by 79.3 ps at SS and hold by 30.1 ps at FF, and its own registers spread over 213 ps where the branch balancing sees only their mean. Its detailed route left 14 markers on M6 west of slice 1, where lane wires meet the slice's VDD straps, and its lowest VSS rail lay on the die's edge with no via, so its final report stopped and its GDS was streamed by the flow's GDS step alone. The floorplan now drops that row, and a second run with it had reached detailed routing when this was written. The ports have no buffers, which the sign-off command counts as a miss.
+- The slice misses setup by 33.4 ps and hold by 10.6 ps, breaks the slew limits at 245 data pins and 82 clock pins in its intake queue, and drops 1.26% against 0.5% at its RAMs (1ce5850). The denser grid over the RAMs, a slew margin of 20% in repair and the ECO stage are in the flow; the slice's run with them is recorded in runs/slice_second_route.rst, and the ECO has run only on the slice's global-route database with estimated wires (runs/top_trial_clock_gates.rst names the figures of its gate step), not yet on a routed slice.
+- The top misses setup by 79.3 ps at SS and hold by 30.1 ps at FF, and its own registers spread over 213 ps where the branch balancing sees only their mean. Its detailed route left 14 markers on M6 west of slice 1, where lane wires meet the slice's VDD straps, and its lowest VSS rail lay on the die's edge with no via, so its final report stopped and its GDS was streamed by the flow's GDS step alone. The floorplan now drops that row, the slice's lane pins now keep clear of its straps, the M7.W.2 markers came from M7 plates along the partitions' straps, which M7 straps now replace, and the clock gates are delayed for setup after the tree; four trial runs to global route measured these (runs/top_trial_clock_gates.rst: setup -57.8 ps at global route with all of them, -116.2 ps without the gate delay, on the slice's views from before its route), but the top has not been routed again with them. The ports have no buffers, which the sign-off command counts as a miss.
 - Flat timing of the three final netlists misses setup by 74.0 ps at SS and hold by 30.4 ps at FF in func mode, and hold by up to 184.8 ps in shift mode (`make flat-timing`, runs/top_first_routed.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
 - The slice's intake was rebuilt after the design review and has not been reviewed again.
@@ -74,6 +74,7 @@ Open, and listed in `signoff/pending`:
 | `make bank-sizing` | Synthesis of the slice at 6, 7 and 8 banks, with the cell count of each |
 | `make tcc_slice-final`, `make tcc_ingest-final` | A partition through clock tree, routing, the final report and its GDS (`-cts`, `-grt` and `-route` stop earlier) |
 | `make tcc_ingest-eco` | The hold ECO on ingest's routed database, into the variant `eco`, with its final report and GDS |
+| `make tcc_slice-eco` | The slice's ECO on its routed database: delay for clock gates whose enables miss setup, then data slew, setup and hold repair, into the variant `eco`, with its final report and GDS (not yet the slice's hand-off database) |
 | `make handoff` | The hand-off views of every level into `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | Every level to GDS, then `signoff run` on each level and the project's own checks below |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation through every chain, and the four-state reset simulation (`-negative` targets show each failing on a broken netlist) |
