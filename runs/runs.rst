@@ -358,3 +358,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - 1ce5850
+   * - Top, trial D: M7 partition straps, leaf clusters, clock-gate delay (:doc:`top_trial_clock_gates`)
+     - global route
+     - -57.8
+     - -0.22
+     - +9.9 (inside its 10 ps margin)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1ce5850 RTL, a02c406 flow, slice views of 4_cts, ingest views before its ECO
+   * - Slice, new lane pins, bank grid, slew margin (:doc:`slice_second_route`)
+     - detailed route; final report and GDS
+     - -39.4 (global route)
+     - -1.16 (global route)
+     - -8.3 (global route, inside its 10 ps margin)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1ce5850 RTL, 955b369 flow

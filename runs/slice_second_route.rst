@@ -57,7 +57,7 @@ Detailed routing
      - 598, 415, 336, 194, 144
      - 56, 20, 15, 14, 14
    * - later
-     - 82, 47, 13, 12, 9, 9 after the thirteenth pass, 4 hours in; still running when this was written
+     - 82, 47, 13, 12, 9, 9 and 0 after the fifteenth pass: 4 h 30 min on 11 threads (5.6 cores busy on average), 22 GB at the peak
      - 3, 1, 1 and 0
 
 After the fifth pass the 598 markers lay almost all at x = 30 to 40 um, y = 70 to 90 um, in the intake queue, on M2 to M5 (201 end-of-line keep-out, 188 spacing, 112 shorts), where the first run's last markers also were. The passes there took about 15 to 20 minutes each.
