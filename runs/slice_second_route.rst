@@ -61,3 +61,22 @@ Detailed routing
      - 3, 1, 1 and 0
 
 After the fifth pass the 598 markers lay almost all at x = 30 to 40 um, y = 70 to 90 um, in the intake queue, on M2 to M5 (201 end-of-line keep-out, 188 spacing, 112 shorts), where the first run's last markers also were. The passes there took about 15 to 20 minutes each.
+
+Sign-off
+--------
+
+``signoff run signoff/tcc_slice.toml -j 4 --record`` was started on the final database. Its timing, electrical, clock and routing groups had reported when this was written; ir, drc, power, bench, mutants and coverage had not, so the drop over the banks with the new grid is not known yet.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 941 s
+           fail slew/func/SS: 11 pins over; worst g_bank[5].u_bank/u_msg[29]$_DFF_P_/D 0.3361 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed, 941 s
+           fail setup/func/SS: -0.047279 ns (at least 0), lane_data[170] to lane_bank[14]$_DFF_P_/D; 205 of 12056 endpoints miss, by 2.12 ns in all
+           fail hold/func/TT: -0.001001 ns (at least 0), lane_data[120] to lane_mine[3]$_DFF_P_/D; 1 of 12056 endpoints miss
+           fail hold/func/FF: -0.005103 ns (at least 0), lane_data[120] to lane_mine[3]$_DFF_P_/D; 20 of 12056 endpoints miss, by 0.04266 ns in all
+   OPEN  clocks       8 of 10 items passed, 1237 s
+           fail slew/func/TT: 83.148 ps (at most 60), g_bank[1].u_bank/detect[0]$_SDFF_PN0_/CLK; 57 of 5560 pins over
+   PASS  routing      6 of 6 items passed, 1585 s
+
+Against the first routed slice, the slew margin took the data slews from 245 pins over the limit (worst 394 ps) to 11 (336 ps), and hold at FF from -10.6 ps at 92 endpoints to -5.1 ps at 20. Setup is worse, -47.3 ps against -33.4 ps, now on the lane inputs into ``lane_bank`` rather than in the intake queue. Placement, grid, LVS, structure, design, crossings, equivalence, macros, parasitics, corners and the constraint checks passed.
