@@ -19,15 +19,15 @@ tcc_slice,bench_broadcast_skew_cycles,0
 tcc_slice,bench_halfflit_rate,1
 tcc_slice,bench_lost_messages,0
 tcc_slice,bench_trigger_latency_cycles,16
-tcc_slice,cell_area_um2,7021.09
+tcc_slice,cell_area_um2,7098.87
 tcc_slice,core_area_um2,15370.4
 tcc_slice,die_area_um2,15967.1
 tcc_slice,excepted_endpoints,0
 tcc_slice,exceptions,2
-tcc_slice,hold_slack_ns,-0.010551
+tcc_slice,hold_slack_ns,-0.005103
 tcc_slice,period_ns,0.8888
-tcc_slice,power_mw,58.521
-tcc_slice,setup_slack_ns,-0.033418
+tcc_slice,power_mw,58.6032
+tcc_slice,setup_slack_ns,-0.047279
 tcc_slice,synth_cells,49657
 tcc_slice,timed_endpoints,24314
-tcc_slice,wire_length_um,480178
+tcc_slice,wire_length_um,483397

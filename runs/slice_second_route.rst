@@ -79,4 +79,12 @@ Sign-off
            fail slew/func/TT: 83.148 ps (at most 60), g_bank[1].u_bank/detect[0]$_SDFF_PN0_/CLK; 57 of 5560 pins over
    PASS  routing      6 of 6 items passed, 1585 s
 
-Against the first routed slice, the slew margin took the data slews from 245 pins over the limit (worst 394 ps) to 11 (336 ps), and hold at FF from -10.6 ps at 92 endpoints to -5.1 ps at 20. Setup is worse, -47.3 ps against -33.4 ps, now on the lane inputs into ``lane_bank`` rather than in the intake queue. Placement, grid, LVS, structure, design, crossings, equivalence, macros, parasitics, corners and the constraint checks passed.
+Against the first routed slice, the slew margin took the data slews from 245 pins over the limit (worst 394 ps) to 11 (336 ps), and hold at FF from -10.6 ps at 92 endpoints to -5.1 ps at 20. Setup is worse, -47.3 ps against -33.4 ps, now on the lane inputs into ``lane_bank`` rather than in the intake queue. Placement, grid, LVS, structure, design, crossings, equivalence, macros, parasitics, corners and the constraint checks passed. Later it reported the drop:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 3786 s
+           fail drop/VDD: 0.56543 % (at most 0.5), 3.96 mV at hold18325 (81.243, 9.99)
+           fail drop/VSS: 0.72329 % (at most 0.5), 5.06 mV at clkload73 (80.568, 9.72)
+
+With eight M5 strap pairs over each bank the worst drop left the banks (1.19% and 1.26% at bank 3's RAM in the first slice) for the south-east corner by the lane pins, where the cells crowd the east edge. Power, gate simulation and DRC passed.
