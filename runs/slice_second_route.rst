@@ -65,7 +65,7 @@ After the fifth pass the 598 markers lay almost all at x = 30 to 40 um, y = 70 t
 Sign-off
 --------
 
-``signoff run signoff/tcc_slice.toml -j 4 --record`` was started on the final database. Its timing, electrical, clock and routing groups had reported when this was written; ir, drc, power, bench, mutants and coverage had not, so the drop over the banks with the new grid is not known yet.
+``signoff run signoff/tcc_slice.toml -j 4 --record`` was started on the final database. Its timing, electrical, clock and routing groups reported first, then power, gate simulation, DRC and the drop; bench, mutants, coverage and the record had not reported when this was written, so the run has no verdict here and its rows are not in runs/signoff.csv.
 
 .. code-block:: text
 
