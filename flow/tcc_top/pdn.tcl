@@ -85,8 +85,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # plate as long as the straps' overlap, 80 um in a slice, against M7's
 # largest width of 0.64 um across its direction (M7.W.2, 194 markers in the
 # first routed top).
+#
+# The top's M5 straps stop 1 um short of each partition. In the second
+# routed top, the M6 landings of the M5 to M8 stacks on the strap 0.18 um
+# west of slice 1 (54 nm wide, one under each M8 strap) stood where lane
+# wires leave the slice's M6 pins, and left 3 shorts and spacing markers.
+# The next strap out stands at least 0.87 um from a partition's edge.
 define_pdn_grid -macro -cells {tcc_slice tcc_ingest} -name partitions -voltage_domains CORE \
-  -grid_over_boundary
+  -halo {1 1 1 1} -grid_over_boundary
 add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.78 -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
