@@ -8,18 +8,23 @@
 
 ECO_SCRIPT_tcc_ingest := flow/scripts/eco_hold.tcl
 ECO_SCRIPT_tcc_slice := flow/scripts/eco_timing.tcl
+ECO_SCRIPT_tcc_top := flow/scripts/eco_timing.tcl
 # Scripts that a level's ECO script sources, besides eco_read and eco_route
-ECO_SOURCES_tcc_slice := flow/scripts/eco_gate_skew.tcl
+ECO_SOURCES_tcc_slice := flow/scripts/eco_clock_slew.tcl flow/scripts/eco_gate_skew.tcl
+ECO_SOURCES_tcc_top := $(ECO_SOURCES_tcc_slice)
+# Clock slew aim at the slow corner, in ps (see eco_clock_slew.tcl)
+ECO_CLOCK_SLEW_tcc_slice := 62
+ECO_CLOCK_SLEW_tcc_top := 62
 eco_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/eco
 
-.PHONY: tcc_ingest-eco tcc_slice-eco
+.PHONY: tcc_ingest-eco tcc_slice-eco tcc_top-eco
 
 # Hash the base database, its parasitics, the scripts and the constraints
 $(BUILD)/flow/%/stamps/eco.hash: $(BUILD)/flow/%/stamps/final.done FORCE
 	@$(call hash,$*,Finishing,eco) \
 	    $(call results,$*)/6_final.odb $(call results,$*)/6_final.spef \
 	    $(ECO_SCRIPT_$*) $(ECO_SOURCES_$*) flow/scripts/eco_read.tcl flow/scripts/eco_route.tcl \
-	    flow/scripts/flow.sdc constraints/$*.func.sdc
+	    flow/scripts/flow.sdc constraints/$*.func.sdc $(if $(ECO_CLOCK_SLEW_$*),flow/eco.mk)
 
 # Run the ECO, then its final report and GDS
 # The report step writes the netlist and parasitics, and the constraints are
@@ -27,12 +32,12 @@ $(BUILD)/flow/%/stamps/eco.hash: $(BUILD)/flow/%/stamps/final.done FORCE
 $(BUILD)/flow/%/stamps/eco.done: $(BUILD)/flow/%/stamps/eco.hash
 	@echo "== $*: ECO"
 	rm -f $(call eco_results,$*)/6_*
-	$(call orfs,$*) FLOW_VARIANT=eco ECO_BASE=$(call results,$*) \
+	$(call orfs,$*) FLOW_VARIANT=eco ECO_BASE=$(call results,$*) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_$*) \
 	    RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=6_0_eco run
 	@echo "== $*: ECO final report and GDS"
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
 	touch $@
 
-tcc_ingest-eco tcc_slice-eco: %-eco: $(BUILD)/flow/%/stamps/eco.done
+tcc_ingest-eco tcc_slice-eco tcc_top-eco: %-eco: $(BUILD)/flow/%/stamps/eco.done
 	@ls -l $(call eco_results,$*)/6_final.*

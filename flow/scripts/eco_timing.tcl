@@ -1,13 +1,18 @@
-# Timing ECO on a routed partition: clock-gate skew, data slew, setup and hold
+# Timing ECO on a routed partition: clock slew, clock-gate skew, data slew,
+# setup and hold
 #
 # The margins come from the level's flow settings: ECO_SLEW_MARGIN (percent
-# of the Liberty limit), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps).
+# of the Liberty limit), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps). The
+# clock slew aim, ECO_CLOCK_SLEW (ps at the slow corner), comes from eco.mk.
 
 source $::env(PROJECT_DIR)/flow/scripts/eco_read.tcl
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Clock slew first, since it moves the clock arrivals that the later steps read
+source $::env(PROJECT_DIR)/flow/scripts/eco_clock_slew.tcl
 
 # Useful skew at the clock gates whose enables miss setup
 source $::env(PROJECT_DIR)/flow/scripts/eco_gate_skew.tcl

@@ -91,6 +91,10 @@ export CTS_ARGS := $(subst -apply_ndr full,-apply_ndr root_only,$(CTS_ARGS))
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
+# Margins of the timing ECO on the routed top (make tcc_top-eco)
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 # Stream the routed partitions into the top's GDS
 PARTITION_ROOT ?= $(PROJECT_DIR)/build/flow
 export ADDITIONAL_GDS = $(PARTITION_ROOT)/tcc_slice/results/asap7/tcc_slice/base/6_final.gds \
