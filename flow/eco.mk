@@ -15,6 +15,9 @@ ECO_SOURCES_tcc_top := $(ECO_SOURCES_tcc_slice)
 # Clock slew aim at the slow corner, in ps (see eco_clock_slew.tcl)
 ECO_CLOCK_SLEW_tcc_slice := 62
 ECO_CLOCK_SLEW_tcc_top := 62
+# Options of the ECO's global route (see eco_route.tcl)
+ECO_GRT_ARGS_tcc_slice := -allow_congestion -congestion_iterations 10
+ECO_GRT_ARGS_tcc_top := $(ECO_GRT_ARGS_tcc_slice)
 eco_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/eco
 
 .PHONY: tcc_ingest-eco tcc_slice-eco tcc_top-eco
@@ -33,6 +36,7 @@ $(BUILD)/flow/%/stamps/eco.done: $(BUILD)/flow/%/stamps/eco.hash
 	@echo "== $*: ECO"
 	rm -f $(call eco_results,$*)/6_*
 	$(call orfs,$*) FLOW_VARIANT=eco ECO_BASE=$(call results,$*) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_$*) \
+	    ECO_GRT_ARGS="$(ECO_GRT_ARGS_$*)" \
 	    RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=6_0_eco run
 	@echo "== $*: ECO final report and GDS"
 	$(call orfs,$*) FLOW_VARIANT=eco do-6_report do-gds

@@ -75,7 +75,12 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to reroute"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# ECO_GRT_ARGS adds options to the global route. In the slice, with 13,347
+# nets to route again among the routed intake queue, the incremental route
+# was still ripping up after an hour, so there it may end with overflow
+# after a set number of passes and leave the rest to the detailed router.
+set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
 
 # Take the tree's non-default rule off its nets while they are routed again
 # The router reads the routed clock wires against the doubled spacing and
