@@ -17,7 +17,13 @@
 # and more than 10 um from its driver then gets a buffer of its own at its
 # pin, shared with the net's other slow sinks within 5 um. Placed at the
 # start, that step put 81 buffers on single intake flops instead, and cost
-# 6 ps of setup and 4 of hold. eco_route.tcl legalizes and routes them.
+# 6 ps of setup and 4 of hold. In the second routed top, gated branches
+# reached sinks 93 to 145 um from their last buffer (the tree builder left
+# the ledger's head registers, 48 sinks, at 241 um of wire each on
+# average), with up to 476 ps of slew. So where such a buffer stands more
+# than 40 um from the driver, repeaters every 40 um or less along the
+# straight line between them carry the edge. eco_route.tcl legalizes and
+# routes them.
 #
 # The nets that a new buffer splits lose their extracted wires until the
 # ECO's global route, so the last count here reads low on them.
@@ -30,6 +36,8 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 # net's other slow sinks this near it share that buffer.
 set far 10.0
 set near 5.0
+# The longest stretch of clock wire left to one buffer, in um
+set reach 40.0
 
 # The clock pins over the aim, as {pin slew} pairs
 proc tcc_slow_clock_pins {names aim} {
@@ -135,10 +143,23 @@ dict for {net_name pins} $by_net {
         set name eco_clock_buf_$isolated
         insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $cx $cy] \
             -buffer_name $name -net_name eco_clock_net_$isolated
-        incr isolated
+        set distance [expr {(abs($cx * $units - $dx) + abs($cy * $units - $dy)) / $units}]
         puts [format "ECO: clock buffer %s at (%.1f, %.1f) um for %s, %.1f um from %s" $name $cx $cy \
-            [join [lmap pin $loads {get_full_name $pin}]] \
-            [expr {(abs($cx * $units - $dx) + abs($cy * $units - $dy)) / $units}] [get_full_name $driver]]
+            [join [lmap pin $loads {get_full_name $pin}]] $distance [get_full_name $driver]]
+        # Repeaters from the buffer back towards the driver
+        set repeaters [expr {int(ceil($distance / $reach)) - 1}]
+        set input [get_pins $name/A]
+        for {set k $repeaters} {$k >= 1} {incr k -1} {
+            set fraction [expr {double($k) / ($repeaters + 1)}]
+            set rx [expr {($dx + ($cx * $units - $dx) * $fraction) / $units}]
+            set ry [expr {($dy + ($cy * $units - $dy) * $fraction) / $units}]
+            set repeater ${name}_r$k
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $input] -location [list $rx $ry] \
+                -buffer_name $repeater -net_name eco_clock_net_${isolated}_r$k
+            set input [get_pins $repeater/A]
+            puts [format "ECO: clock repeater %s at (%.1f, %.1f) um" $repeater $rx $ry]
+        }
+        incr isolated
     }
 }
 puts "ECO: $isolated clock buffers at far slow sinks"
