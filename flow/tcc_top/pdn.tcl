@@ -84,7 +84,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # M8 both run east to west, so a direct stack between them takes an M7
 # plate as long as the straps' overlap, 80 um in a slice, against M7's
 # largest width of 0.64 um across its direction (M7.W.2, 194 markers in the
-# first routed top).
+# first routed top). With straps of 0.288 um every 5.4 um, the second routed
+# top dropped 2.82% on VDD and 2.97% on VSS at sign-off, worst inside slice
+# 0, against 1.74% on VDD with the plates; the straps are now 0.544 um wide
+# (the widest step of M7's width table under 0.64 um) every 2.7 um, for
+# about four times the cuts between M6 and M8.
 #
 # The top's M5 straps stop 1 um short of each partition. In the second
 # routed top, the M6 landings of the M5 to M8 stacks on the strap 0.18 um
@@ -93,7 +97,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The next strap out stands at least 0.87 um from a partition's edge.
 define_pdn_grid -macro -cells {tcc_slice tcc_ingest} -name partitions -voltage_domains CORE \
   -halo {1 1 1 1} -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.78 -starts_with POWER
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 3.78 -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
