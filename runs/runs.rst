@@ -380,3 +380,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - 1ce5850 RTL, 955b369 flow
+   * - Top, second routed run, slice's second route as views (:doc:`top_second_route`)
+     - final, extracted
+     - -28.7 (sign-off)
+     - -0.10
+     - -213.3 (sign-off, FF)
+     - 0
+     - 3 (router); sign-off routing 3 markers, drc 2 M6.S.1
+     - 4,343.9 cells (sign-off)
+     - not recorded
+     - 21,666 synthesized
+     - 1ce5850 RTL, db54529 flow
+   * - Slice, first timing ECO on the routed slice (:doc:`slice_eco_trial`)
+     - ECO, extracted; not adopted
+     - -99.6 (sign-off)
+     - -4.13
+     - -78.4 (sign-off, FF)
+     - ended with overflow after 10 passes (allowed)
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - 570 new or resized
+     - 1ce5850 RTL, 6fa81e6 flow

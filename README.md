@@ -74,7 +74,7 @@ Open, and listed in `signoff/pending`:
 | `make bank-sizing` | Synthesis of the slice at 6, 7 and 8 banks, with the cell count of each |
 | `make tcc_slice-final`, `make tcc_ingest-final` | A partition through clock tree, routing, the final report and its GDS (`-cts`, `-grt` and `-route` stop earlier) |
 | `make tcc_ingest-eco` | The hold ECO on ingest's routed database, into the variant `eco`, with its final report and GDS |
-| `make tcc_slice-eco` | The slice's ECO on its routed database: delay for clock gates whose enables miss setup, then data slew, setup and hold repair, into the variant `eco`, with its final report and GDS (not yet the slice's hand-off database) |
+| `make tcc_slice-eco`, `make tcc_top-eco` | The timing ECO on a routed database: larger clock buffers and buffers at far clock sinks, delay for clock gates whose enables miss setup, then data slew, setup and hold repair, into the variant `eco`, with its final report and GDS. Neither is a hand-off database: the slice's first ECO left it worse than its base (runs/slice_eco_trial.rst) |
 | `make handoff` | The hand-off views of every level into `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | Every level to GDS, then `signoff run` on each level and the project's own checks below |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation through every chain, and the four-state reset simulation (`-negative` targets show each failing on a broken netlist) |
