@@ -402,3 +402,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - 570 new or resized
      - 1ce5850 RTL, 6fa81e6 flow
+   * - Top, third routed run, 1 um grid halo at the partitions (:doc:`top_third_route`)
+     - final, extracted
+     - -92.6 (sign-off)
+     - -0.62
+     - -318.7 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing passed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1ce5850 RTL, 5554120 flow

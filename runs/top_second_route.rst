@@ -53,7 +53,7 @@ Sign-off
 The clock tree
 --------------
 
-The hold misses and the clock slew come from a few gated branches whose registers are spread over the top. The tree step's log gives each clock net's sinks and average sink wire length:
+The hold misses and the clock slew come from a few gated branches whose registers are spread over the top. This run's tree log was overwritten by the third run, which differs from it only in the grid. The third run's log gives each clock net's sinks and average sink wire length:
 
 .. code-block:: text
 
@@ -62,6 +62,6 @@ The hold misses and the clock slew come from a few gated branches whose register
    101.84 um   68 sinks  0 leaf buffers  aclk_regs
     94.92 um  117 sinks  0 leaf buffers  u_merge.gclk
 
-The tree builder's clock-net repair put 23 buffers on 19 such nets (``wire6254`` to ``wire6268``). On the routed database with its SPEF, 62 clock pins read over 100 ps at the slow corner. The worst is the ledger's head gate (476 ps, 99 um from its leaf buffer), then AXI and ledger registers 93 to 145 um from their last buffer. The estimate after the tree (clock wires at M5's resistance) saw none of this, and repair there balanced hold against it.
+There, the tree builder's clock-net repair put 23 buffers on 19 such nets. On this run's routed database with its SPEF, 62 clock pins read over 100 ps at the slow corner. The worst is the ledger's head gate (476 ps, 99 um from its leaf buffer), then AXI and ledger registers 93 to 145 um from their last buffer. The estimate after the tree (clock wires at M5's resistance) saw none of this, and repair there balanced hold against it.
 
 The ECO's clock step was tried on this database and its SPEF (77aa5c6, timing only, nothing routed). Sizing and buffers at far sinks with repeaters every 40 um left 16 of 106 clock pins over its aim (worst 70.7 ps, on a leaf that also drives a RAM). After the gate step and repair, the estimate read setup +5.4 ps and hold -4.5 ps, from -28.7 and -213.3 ps. New nets had no extracted wires there, and the slice's ECO showed how far such an estimate can miss (runs/slice_eco_trial.rst).

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database. Ingest's ECO database passes every check of `signoff run` (SIGNOFF PASS at 1ce5850). The slice is routed with no violations and streamed to GDS, and its first full `signoff run` fails on setup and hold in and around its intake queue, on slew there and on IR drop at its RAMs (runs/slice_first_signoff.rst). The top is routed on the partitions' final views and through a full `signoff run`, which fails on timing, slew, clock skew, 14 routing markers beside slice 1 and a VSS rail on the die's edge (runs/top_first_routed.rst), and flat timing of all three levels misses setup by 74 ps. Since those runs, the slice's M6 lane pins keep clear of its strap ends, its banks have M5 straps every 1.08 um, its ECO stage (`make tcc_slice-eco`) exists, and the top joins the partitions through M7 straps and delays its clock gates for setup; the records below name the runs that have measured each change and say which have not. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850). The slice is routed with no violations and streamed to GDS, and its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on IR drop (runs/slice_second_route.rst). The top is routed with no violations on the partitions' final views, and its sign-off fails on timing, slew, clock slew, port skew and IR drop. The timing misses come from gated branches of its clock tree that reach registers over long unbuffered wires (runs/top_third_route.rst, runs/top_second_route.rst). The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -36,10 +36,10 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Slice, DRC, LVS, routing | no class of error beyond a stock block's | pass | same run |
 | Slice, slew | 320 ps data, 60 ps clock | 394 ps at 245 data pins (SS), 83 ps at 82 clock pins (TT), all in the intake queue | same run |
 | Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 401 to 614 ps at SS (mean 516), partitions' registers 0.9 to 40.8 ps before that mean; port skew 74.0 ps against 44.4 | `make clock-report` and `signoff run`, top final, 1ce5850 (runs/top_first_routed.rst) |
-| Top, global and detailed route | no overflow, no violations | 0 overflow; 14 markers left on M6 beside slice 1 | `make tcc_top-final`, 1ce5850 |
-| Top, setup and hold, extracted | 0 ps slack or more | setup -79.3 ps at SS (27 endpoints), hold -30.1 ps at FF (134), shift hold -143.6 ps | `signoff run`, top final, 1ce5850 |
-| Top, static IR drop | at most 2.5% | VDD 1.74%; VSS not measured, its lowest rail is cut off | same run |
-| Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -74.0 ps at SS, hold -30.4 ps at FF in func mode, -184.8 ps at SS in shift mode | `make flat-timing`, 1ce5850 (runs/top_first_routed.rst) |
+| Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations after 26 passes; sign-off routing and LVS pass | `make tcc_top-final`, third routed top, 5554120 flow (runs/top_third_route.rst) |
+| Top, setup and hold, extracted | 0 ps slack or more | setup -92.6 ps at SS (22 endpoints), hold -318.7 ps at FF (210), clock slew 538 ps; the second routed top read -28.7 and -213.3 ps | `signoff run`, third routed top, 5554120 flow (runs/top_third_route.rst, runs/top_second_route.rst) |
+| Top, static IR drop | at most 2.5% | VDD 2.82% in slice 0, VSS 8.65% at a cell of the lowest row (second routed top: 2.82% and 2.97%) | same run |
+| Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -92.6 ps at SS, hold -327.3 ps at SS and -318.7 ps at FF in func mode, -55.0 ps at FF in shift mode | `make flat-timing`, third routed top (runs/top_third_route.rst) |
 
 The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
 
@@ -49,9 +49,9 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 
 Open, and listed in `signoff/pending`:
 
-- The slice misses setup by 33.4 ps and hold by 10.6 ps, breaks the slew limits at 245 data pins and 82 clock pins in its intake queue, and drops 1.26% against 0.5% at its RAMs (1ce5850). The denser grid over the RAMs, a slew margin of 20% in repair and the ECO stage are in the flow; the slice's run with them is recorded in runs/slice_second_route.rst, and the ECO has run only on the slice's global-route database with estimated wires (runs/top_trial_clock_gates.rst names the figures of its gate step), not yet on a routed slice.
-- The top misses setup by 79.3 ps at SS and hold by 30.1 ps at FF, and its own registers spread over 213 ps where the branch balancing sees only their mean. Its detailed route left 14 markers on M6 west of slice 1, where lane wires meet the slice's VDD straps, and its lowest VSS rail lay on the die's edge with no via, so its final report stopped and its GDS was streamed by the flow's GDS step alone. The floorplan now drops that row, the slice's lane pins now keep clear of its straps, the M7.W.2 markers came from M7 plates along the partitions' straps, which M7 straps now replace, and the clock gates are delayed for setup after the tree; four trial runs to global route measured these (runs/top_trial_clock_gates.rst: setup -57.8 ps at global route with all of them, -116.2 ps without the gate delay, on the slice's views from before its route), but the top has not been routed again with them. The ports have no buffers, which the sign-off command counts as a miss.
-- Flat timing of the three final netlists misses setup by 74.0 ps at SS and hold by 30.4 ps at FF in func mode, and hold by up to 184.8 ps in shift mode (`make flat-timing`, runs/top_first_routed.rst).
+- The slice (second routed slice, runs/slice_second_route.rst) misses setup by 47.3 ps and hold by 5.1 ps at FF, breaks the slew limit at 11 data pins and the clock slew limit at 57 clock pins, and drops 0.57% on VDD and 0.72% on VSS against 0.5%. Its first timing ECO on the routed database left it worse (setup -99.6 ps, runs/slice_eco_trial.rst), so its base database stays the hand-off. Its clock slew comes from the RAM clock pins (25 fF each) that the clock hook hangs on register leaves 13 to 26 um away.
+- The top is routed clean (third routed top, 5554120: no routing marker, no LVS short, VSS in one piece, no M7.W.2 since the second), but misses setup by 92.6 ps and hold by 318.7 ps, with clock slew up to 538 ps. The cause lies in its clock tree: a few gated branches (the ledger's and ingest queue's head registers, the AXI registers, the merge unit) reach registers spread over the die through 95 to 241 um of wire with no leaf buffer, which the estimate after the tree does not see (runs/top_second_route.rst). Its drop is 2.82% on VDD and 8.65% on VSS against 2.5%; wider M7 straps at half the pitch are in the grid (ebe031f) but not yet routed. A timing ECO on the top (`make tcc_top-eco`) was running on the third database when this was written. The ports have no buffers, which the sign-off command counts as a miss.
+- Flat timing of the three final netlists misses setup by 92.6 ps at SS and hold by 327.3 ps in func mode, and hold by 55.0 ps in shift mode (`make flat-timing`, runs/top_third_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
 - The slice's intake was rebuilt after the design review and has not been reviewed again.
 
