@@ -55,4 +55,10 @@ Its worst paths equal the sign-off's, which times the partitions by their views.
 Timing ECO on this database
 ---------------------------
 
-``eco_timing.tcl`` (77aa5c6, 8 threads) was run on this database by the commands of ``flow/eco.mk``, outside make, since the grid change of ebe031f would otherwise have rebuilt the top first. With the SPEF of both corners loaded, it read setup -92.6 ps and hold -327.3 ps before repair. After the clock step, 4 gate buffers and repair, its estimate (new nets unrouted) read setup -11.0 ps and hold -133.8 ps (TNS -0.72 ns). The ECO changed 1,518 cells and routed 15,162 nets again. The detailed router stopped once with DRT-1231 on ``u_tick.tick_count[10]``, whose net the script then routed again. The route had not finished when this was written, and nothing of it has been signed off.
+``eco_timing.tcl`` (77aa5c6, 8 threads) was run on this database by the commands of ``flow/eco.mk``, outside make, since the grid change of ebe031f would otherwise have rebuilt the top first. With the SPEF of both corners loaded, it read setup -92.6 ps and hold -327.3 ps before repair. After the clock step, 4 gate buffers and repair, its estimate (new nets unrouted) read setup -11.0 ps and hold -133.8 ps (TNS -0.72 ns). The ECO changed 1,518 cells and routed 15,162 nets again. The detailed router stopped twice with DRT-1231, the first time on ``u_tick.tick_count[10]``, and each time the script routed that pin's net again. The third route held 1,317 violations from its tenth pass to its sixty-fourth and last, and the script stopped with its error (``ECO: the router left 1317 violations``). No database was written, and nothing was signed off. Of the 1,317 markers:
+
+- 490 are end-of-line keep-out, 348 spacing and 206 shorts.
+- 479 involve VSS or VDD, and 1,062 lie on M2 and M3.
+- They gather at x = 240 to 280 um, y = 240 to 280 um, where the ledger's head registers lie under the north edge, and at x = 320 um, y = 20 um.
+
+Where the new buffers stand against the supply straps there was not read. The top's timing needs the tree fixed first (runs/top_second_route.rst): an ECO that moves 1,518 cells and routes 15,162 nets again is no small repair.

@@ -50,7 +50,7 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 Open, and listed in `signoff/pending`:
 
 - The slice (second routed slice, runs/slice_second_route.rst) misses setup by 47.3 ps and hold by 5.1 ps at FF, breaks the slew limit at 11 data pins and the clock slew limit at 57 clock pins, and drops 0.57% on VDD and 0.72% on VSS against 0.5%. Its first timing ECO on the routed database left it worse (setup -99.6 ps, runs/slice_eco_trial.rst), so its base database stays the hand-off. Its clock slew comes from the RAM clock pins (25 fF each) that the clock hook hangs on register leaves 13 to 26 um away.
-- The top is routed clean (third routed top, 5554120: no routing marker, no LVS short, VSS in one piece, no M7.W.2 since the second), but misses setup by 92.6 ps and hold by 318.7 ps, with clock slew up to 538 ps. The cause lies in its clock tree: a few gated branches (the ledger's and ingest queue's head registers, the AXI registers, the merge unit) reach registers spread over the die through 95 to 241 um of wire with no leaf buffer, which the estimate after the tree does not see (runs/top_second_route.rst). Its drop is 2.82% on VDD and 8.65% on VSS against 2.5%; wider M7 straps at half the pitch are in the grid (ebe031f) but not yet routed. A timing ECO on the top (`make tcc_top-eco`) was running on the third database when this was written. The ports have no buffers, which the sign-off command counts as a miss.
+- The top is routed clean (third routed top, 5554120: no routing marker, no LVS short, VSS in one piece, no M7.W.2 since the second), but misses setup by 92.6 ps and hold by 318.7 ps, with clock slew up to 538 ps. The cause lies in its clock tree: a few gated branches (the ledger's and ingest queue's head registers, the AXI registers, the merge unit) reach registers spread over the die through 95 to 241 um of wire with no leaf buffer, which the estimate after the tree does not see (runs/top_second_route.rst). Its drop is 2.82% on VDD and 8.65% on VSS against 2.5%; wider M7 straps at half the pitch are in the grid (ebe031f) but not yet routed. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst). The ports have no buffers, which the sign-off command counts as a miss.
 - Flat timing of the three final netlists misses setup by 92.6 ps at SS and hold by 327.3 ps in func mode, and hold by 55.0 ps in shift mode (`make flat-timing`, runs/top_third_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
 - The slice's intake was rebuilt after the design review and has not been reviewed again.
