@@ -50,7 +50,24 @@ Flat timing
    fast   func        109.0          0.0         0     -318.7    -10115.5       389
    fast   shift       424.1          0.0         0      -55.0      -641.7       107
 
-Its worst paths equal the sign-off's, which times the partitions by their views.
+Its worst slacks equal the sign-off's, which times the partitions by their views.
+
+``make clock-report`` on the same databases, slow corner:
+
+.. code-block:: text
+
+   Level      Clock    Root   Regs     Min    Mean     Max  Target   Skew SRAMs SRAMmin SRAMmax  Ports  Spread  Limit
+   tcc_top    clk      25.7   5131   422.5   511.3   943.6       -  521.1     2   598.0   598.1   2070    88.8   44.4  over
+   tcc_top    aclk     28.3    130   416.2   436.9   447.6       -   31.3     0       -       -    127    20.7   88.9
+   u_ingest   clk     281.6   5860   202.7   223.7   240.9   250.0   38.2     0       -       -   1694    15.7   44.4
+   u_slice0   clk     203.4   5560   241.5   281.4   313.5   250.0   72.0     6   303.6   323.0    462    17.8   44.4
+
+   Partition        Pin      Tree      Mean  Top target Top - target
+   u_ingest       281.6     223.7     505.4       531.6         5.3
+   u_slice0       203.4     281.4     484.8       453.4        83.5
+   u_slice3       225.3     281.3     506.6       475.3        61.6
+
+The top's own registers spread from 422.5 to 943.6 ps. The slices' registers sit 62 to 84 ps ahead of the top's target, since the routed slice's mean insertion (281.4 ps) is 31 ps over the 250 ps that the plan gives it.
 
 Timing ECO on this database
 ---------------------------

@@ -29,13 +29,13 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Ingest, static IR drop | at most 0.5% inside a partition | 0.48% (3.35 mV), fed at every M6 strap (1.11% and 1.15% fed at every second one, 6b7c62e) | same run |
 | Ingest, DRC and LVS | no class of error beyond a stock block's | pass (LVS traces metal and vias to the cells' pins) | same run |
 | Ingest utilization, placed | 52% | 51.68% at detailed placement (58.4% once routed, with the tree, repair and hold buffers) | `make check-floorplan`, 9d98c7c |
-| Clock insertion delay, partitions | 250 ps mean at SS (plan, Clock tree) | ingest 228 ps mean (207 to 245), slice 241 ps mean (200 to 302) | `make clock-report`, final databases, 1ce5850 (runs/top_first_routed.rst) |
+| Clock insertion delay, partitions | 250 ps mean at SS (plan, Clock tree) | ingest 223.7 ps mean (202.7 to 240.9), slice 281.4 ps mean (241.5 to 313.5) | `make clock-report`, ingest ECO and second routed slice databases, with the third routed top (runs/top_third_route.rst) |
 | Slice, detailed route | no violations | 0 after 14 passes (30,246 after the first), 3 h 13 min on 8 threads | `make tcc_slice-final`, 1ce5850 (runs/slice_first_signoff.rst) |
 | Slice, setup and hold at SS and FF, extracted | 0 ps slack or more | setup -33.4 ps (44 endpoints, intake queue), hold -10.6 ps at FF (92 endpoints, lane inputs) | `signoff run`, slice final, 1ce5850 (runs/slice_first_signoff.rst) |
 | Slice, static IR drop | at most 0.5% inside a partition | 1.19% VDD, 1.26% VSS, worst at bank 3's RAM | same run |
 | Slice, DRC, LVS, routing | no class of error beyond a stock block's | pass | same run |
 | Slice, slew | 320 ps data, 60 ps clock | 394 ps at 245 data pins (SS), 83 ps at 82 clock pins (TT), all in the intake queue | same run |
-| Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 401 to 614 ps at SS (mean 516), partitions' registers 0.9 to 40.8 ps before that mean; port skew 74.0 ps against 44.4 | `make clock-report` and `signoff run`, top final, 1ce5850 (runs/top_first_routed.rst) |
+| Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 422.5 to 943.6 ps at SS (mean 511.3); the slices' registers 61.6 to 83.5 ps and ingest's 5.3 ps ahead of the top's target; port skew 79.9 ps against 44.4 | `make clock-report` and `signoff run`, third routed top, 5554120 flow (runs/top_third_route.rst) |
 | Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations after 26 passes; sign-off routing and LVS pass | `make tcc_top-final`, third routed top, 5554120 flow (runs/top_third_route.rst) |
 | Top, setup and hold, extracted | 0 ps slack or more | setup -92.6 ps at SS (22 endpoints), hold -318.7 ps at FF (210), clock slew 538 ps; the second routed top read -28.7 and -213.3 ps | `signoff run`, third routed top, 5554120 flow (runs/top_third_route.rst, runs/top_second_route.rst) |
 | Top, static IR drop | at most 2.5% | VDD 2.82% in slice 0, VSS 8.65% at a cell of the lowest row (second routed top: 2.82% and 2.97%) | same run |
