@@ -406,10 +406,10 @@ Every flow run that decided something is listed here, in the order in which it w
      - final, extracted
      - -92.6 (sign-off)
      - -0.62
-     - -318.7 (sign-off, FF)
+     - -318.7 (sign-off, FF; -327.3 at SS)
      - 0
-     - 0 (router); sign-off routing passed
-     - not recorded
+     - 0 (router); sign-off routing and drc passed
+     - 4,360.5 cells (sign-off)
      - not recorded
      - not recorded
      - 1ce5850 RTL, 5554120 flow

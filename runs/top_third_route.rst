@@ -13,7 +13,7 @@ The detailed route reached 0 violations after 26 passes, in 61 minutes and 18.2 
 Sign-off
 --------
 
-``signoff run signoff/tcc_top.toml -j 4 --record`` ran on the final database. When this was written its DRC, mutants and record had not reported. The groups that had reported:
+``signoff run signoff/tcc_top.toml -j 4 --record`` ran on the final database: SIGNOFF FAIL, its figures in runs/signoff.csv (setup -92.6 ps, hold -327.3 ps over all corners, 256.1 mW). DRC (233 of 1,161 windows) and mutants pass, apart from pending rows for the old M6 and M7 markers, now removed. The levels check found no run of ingest's own on its GDS, since ingest's rerun ended after this run had started, and the slice's run open. The groups:
 
 - Pass: placement, size, structure, design, crossings, equiv, parasitics, corners, macros, coverage, power, bench, exceptions, constrained, sdc, gate simulation, rtl.
 - LVS: no shorts. Its only failure is the pending row for the old short, which is now removed.
