@@ -864,9 +864,9 @@ Clock pin slew must stay at or below 60 ps at the typical corner. Flat timing ac
 Power grid
 ----------
 
-Each partition carries its own grid up to M6: M1 and M2 rails, M5 straps every 5.4 um per rail, and M6 straps every 5.4 um per rail, which are also its supply pins. Over each bank the M5 straps come every 1.08 um per rail, a fifth of the core pitch, and land on its M4 supply pins. With the core pitch alone, one or two straps of each rail crossed a bank 8.36 um wide and carried its whole current, and the first routed slice dropped 1.26% at a bank against 0.5%. The top builds its grid on M8 and M9 and keeps it out of the keep-out zone. Its M8 straps are 0.48 um wide and lie over every M6 strap of a partition, VDD over VDD and VSS over VSS, so they repeat every 5.4 um per rail. The two are joined through M7 straps 0.544 um wide that cross every partition every 2.7 um per rail, with V6 below and V7 above (0.288 um every 5.4 um up to the third routed top, which dropped 2.82% on VDD inside slice 0). The top's M5 straps keep 1 um from each slice and from ingest's east, west and north edges; under ingest they run up to its edge, so that they reach every rail of the three rows below it. M6 and M8 both run east to west, so a direct stack between them needed an M7 plate as long as the two straps' overlap, against M7's largest width of 0.64 um across its direction (M7.W.2). The M8 straps stay under 0.5 um, because wider M8 needs 0.5 um of spacing beside a long parallel run. The M9 straps are 1.2 um wide and repeat every 10.8 um per rail.
+Each partition carries its own grid up to M6: M1 and M2 rails, M5 straps every 5.4 um per rail, and M6 straps every 5.4 um per rail, which are also its supply pins. Over each bank the M5 straps come every 1.08 um per rail, a fifth of the core pitch, and land on its M4 supply pins. With the core pitch alone, one or two straps of each rail crossed a bank 8.36 um wide and carried its whole current, and the first routed slice dropped 1.26% at a bank against 0.5%. The top builds its grid on M8 and M9 and keeps it out of the keep-out zone. Its M8 straps are 0.48 um wide and come in pairs, one of each rail 64 nm apart, every 2.7 um: every second pair lies over an M6 pair of a partition, VDD over VDD and VSS over VSS, and the others midway between them. Up to the fifth routed top there was one pair every 5.4 um. The two are joined through M7 straps 0.544 um wide that cross every partition every 2.7 um per rail, with V6 below and V7 above (0.288 um every 5.4 um up to the third routed top, which dropped 2.82% on VDD inside slice 0). The top's M5 straps keep 1 um from each slice and from ingest's east, west and north edges; under ingest they run up to its edge, so that they reach every rail of the three rows below it. M6 and M8 both run east to west, so a direct stack between them needed an M7 plate as long as the two straps' overlap, against M7's largest width of 0.64 um across its direction (M7.W.2). The M8 straps stay under 0.5 um, because wider M8 needs 0.5 um of spacing beside a long parallel run, and because the stacks from the top's M5 straps up to M8 land on M6 and M7, whose width table ends at 0.544 um (with 1.6 um M8 straps the grid builder left the strip between the keep-out and slice 0 unconnected, PDN-0179). The M9 straps are 3 um wide and repeat every 10.8 um per rail (1.2 um up to the fifth routed top); from 1 um wide, M9 needs 1 um of spacing beside a long parallel run, and they keep 2.4 um.
 
-The block is fed from bumps above it. The plan assumes that the package places the VDD bumps and the VSS bumps each on a grid of at most 50 um, offset from each other by half a pitch, with none over the keep-out. Each bump is fed as points across its 16 x 16 um pad, and the IR analysis uses those feed points, never every strap. Inside a partition the feed points lie on the M6 straps that the top joins from above, every 2.7 um along each of them, where the top's M7 straps cross them.
+The block is fed from bumps above it. The plan assumes that the package places the VDD bumps and the VSS bumps each on a grid of 50 um, in common rows 50 um apart from y = 25 um, alternating along each row every 25 um (VDD from x = 25 um, VSS from x = 50 um), with none whose pad reaches the keep-out and its margin. Up to the fifth routed top the analysis offset the VSS rows by half a pitch in y as well; the nearest VSS row then lay at y = 50 um, north of ingest's outline (2.1 to 36.7 um), and the drop on VSS peaked inside ingest at 6.14% (runs/top_fifth_route.rst). Each bump is fed as points across its 16 x 16 um pad, and the IR analysis uses those feed points, never every strap. Inside a partition the feed points lie on the M6 straps that the top joins from above, every 2.7 um along each of them, where the top's M7 straps cross them.
 
 The static IR drop must stay within 3% of the 0.70 V supply (21 mV) on each rail, divided as 2.5% (17.5 mV) for the top and 0.5% (3.5 mV) inside a partition, because the drops of the two levels add. Macro power is 1.5 mW for each bank and 2.5 mW for each buffer macro. Logic power is assumed to be 0.3 uW per cell at 1.125 GHz (estimate).
 
@@ -901,7 +901,7 @@ The static IR drop must stay within 3% of the 0.70 V supply (21 mV) on each rail
 
 The estimate below keeps a density of 1.86 W/mm2, the figure of the first plan, which lies above the slice's 1.43 W/mm2, so it is conservative.
 
-The drop is estimated over the densest region, a slice, with the layer resistances of the sign-off kit (M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square, V6 and V7 8.2 ohm per cut). The top's M9 straps give 0.401 x 10.8 / 1.2 = 3.6 ohm per square, and its M8 straps 0.401 x 5.4 / 0.48 = 4.5, so the mesh is taken at the higher figure of 4.5 ohm per square. A bump serves 50 x 50 um, or 6.7 mA per rail at 2.66 A/mm2 (1.86 W/mm2 at 0.70 V).
+The drop is estimated over the densest region, a slice, with the layer resistances of the sign-off kit (M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square, V6 and V7 8.2 ohm per cut). The estimate below was made for the first grid, whose M9 straps gave 0.401 x 10.8 / 1.2 = 3.6 ohm per square and M8 straps 0.401 x 5.4 / 0.48 = 4.5, so the mesh was taken at the higher figure of 4.5 ohm per square. The present grid gives 0.401 x 10.8 / 3.0 = 1.4 on M9 and 0.401 x 2.7 / 0.48 = 2.3 on M8. A bump serves 50 x 50 um, or 6.7 mA per rail at 2.66 A/mm2 (1.86 W/mm2 at 0.70 V).
 
 .. list-table:: Static IR drop per rail, estimate
    :header-rows: 1
@@ -936,6 +936,8 @@ The drop is estimated over the densest region, a slice, with the layer resistanc
      - 3.5
 
 The mesh figure uses V = (R j / 2)(Rc\ :sup:`2` ln(Rc / r0) - (Rc\ :sup:`2` - r0\ :sup:`2`) / 2) with R = 4.5 ohm per square, j = 2.66 uA/um2, Rc = 28.2 um and r0 = 9.0 um. With a single feed point per bump the log term grows, which is why every bump is fed across its pad.
+
+The sign-off command's drop analysis of the fifth routed top counted 58.6 mW for each slice and 22.9 mW for ingest, from the bench's activity, against the 22.4 and 7.2 mW above: 3.7 W/mm2 in a slice, twice the density of the estimate. That run dropped 2.60% on VDD and 6.14% on VSS against the estimate's 0.54%. The same analysis of that database with the bumps of the present plan read 3.64% on VSS (all other inputs as signed off), and with M8's and M9's resistance scaled to the present grid's strap widths and counts (not the new grid itself), 2.30% on VSS and 1.60% on VDD.
 
 Inside a partition the M5 straps carry the current between the fed M6 straps, so the spacing of the fed straps sets most of the drop. On ingest's routed database the sign-off command read 1.11% (VDD) with only every second M6 strap fed, worst along the north edge beyond the last fed strap, and 0.48% (VDD) and 0.46% (VSS) with every strap fed.
 

@@ -48,16 +48,19 @@ proc partition_points {net_name} {
     return $points
 }
 
-# Top: VDD bumps every 50 um from (25, 25), VSS bumps offset by half a
-# pitch, none whose pad reaches the keep-out and its margin. Each bump
+# Top: VDD bumps every 50 um from (25, 25), VSS bumps in the same rows,
+# offset by half a pitch along them (from (50, 25)), none whose pad reaches
+# the keep-out and its margin. With the VSS rows offset by half a pitch in
+# y as well, the nearest VSS row lay at y = 50 um, north of ingest (2.1 to
+# 36.7 um), and the fifth routed top dropped 6.14% on VSS there. Each bump
 # feeds the M9 straps of its net under its 16 x 16 um pad at three points.
 # The straps of one rail stand 10.8 um apart, so a smaller pad can miss.
-proc bump_points {net_name first} {
+proc bump_points {net_name first_x first_y} {
     set boxes [strap_boxes $net_name M9]
     set points {}
     set bumps 0
-    for {set bump_x $first} {$bump_x + 8 <= $::die_width} {set bump_x [expr {$bump_x + 50}]} {
-        for {set bump_y $first} {$bump_y + 8 <= $::die_height} {set bump_y [expr {$bump_y + 50}]} {
+    for {set bump_x $first_x} {$bump_x + 8 <= $::die_width} {set bump_x [expr {$bump_x + 50}]} {
+        for {set bump_y $first_y} {$bump_y + 8 <= $::die_height} {set bump_y [expr {$bump_y + 50}]} {
             if {$bump_x - 8 < 50 && $bump_y - 8 < 50} continue
             set fed 0
             foreach box $boxes {
@@ -82,7 +85,7 @@ proc bump_points {net_name first} {
 
 # Write the points
 if {$level eq "tcc_top"} {
-    set sources [dict create VDD [bump_points VDD 25] VSS [bump_points VSS 50]]
+    set sources [dict create VDD [bump_points VDD 25 25] VSS [bump_points VSS 50 25]]
 } else {
     set sources [dict create VDD [partition_points VDD] VSS [partition_points VSS]]
 }

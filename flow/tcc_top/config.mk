@@ -57,6 +57,11 @@ export PLACE_DENSITY = 0.55
 # other input meets a register beside its pin, so port buffers would only
 # crowd the strip under ingest.
 export DONT_BUFFER_PORTS = 1
+# Repair data slews to 80% of the Liberty limit of 320 ps, as in the slice.
+# Repaired to the limit itself, the fifth routed top had 132 pins over it
+# at sign-off (SS), up to 438 ps, most of them on the lanes that the spine
+# registers send up channels A and C to all four slices (x 82 to 276 um).
+export SLEW_MARGIN = 20
 
 # Scan: the top's own flops take chains 12 to 15, after those of the partitions
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
@@ -69,6 +74,9 @@ include $(PROJECT_DIR)/flow/scripts/backend.mk
 # The partitions' clock pins get branches of their own after the tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+# Timing repair after the tree reads the top's flow constraints, which also
+# time hold on the scan ports (see the file)
+export TCC_FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 # The tree builder puts the clock gates on a macro tree of their own. Left
 # to its defaults, it clustered them four at a time over up to 472 um with
 # unbuffered wires, and the top's registers spread over 235 ps.

@@ -37,12 +37,19 @@ proc strap_centres {inst net} {
 set vdd [strap_centres $slice VDD]
 set vss [strap_centres $slice VSS]
 
-# Lay an M8 strap over every partition strap, VDD over VDD and VSS over
-# VSS, so that the top feeds every M6 strap of each partition. Fed at every
-# second pair alone, ingest dropped 1.1% at its north edge. The straps of a
-# pair stand 64 nm apart and stay under 0.5 um wide, where M8 needs only its
-# minimum spacing beside a long parallel run.
-set pitch [expr {[lindex $vdd 1] - [lindex $vdd 0]}]
+# Lay an M8 strap pair over every partition strap pair, VDD over VDD and
+# VSS over VSS, so that the top feeds every M6 strap of each partition, and
+# a second pair midway between them. Fed at every second pair alone, ingest
+# dropped 1.1% at its north edge. The straps of a pair stand 64 nm apart
+# and stay under 0.5 um wide, where M8 needs only its minimum spacing beside
+# a long parallel run; from 0.5 um it needs 0.5 um, and a stack from M5
+# lands on M6 and M7 no wider than their width table's 0.544 um. With one
+# pair every 5.4 um, the fifth routed top dropped 2.60% on VDD in slice 0
+# and 6.14% on VSS at ingest. The drop analysis of that database, with the
+# VSS bumps in the rows of the VDD bumps (plan, power grid), read 3.64% on
+# VSS; with M8's and M9's resistance scaled for a second pair and 3 um M9
+# straps, 2.30% on VSS and 1.60% on VDD.
+set pitch [expr {([lindex $vdd 1] - [lindex $vdd 0]) / 2}]
 set vdd_centre [lindex $vdd 0]
 set vss_centre [lindex $vss 0]
 foreach centre $vss {
@@ -70,7 +77,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 lassign $m8 m8_width m8_spacing m8_pitch m8_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
   -nets $m8_nets
-add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing [expr {$m8_pitch - 1.2}] -pitch [expr {2 * $m8_pitch}] -offset 1.0
+# M9 straps 3 um wide, one of each rail every 10.8 um: from 1.0 um wide, M9
+# needs 1.0 um of spacing beside a long parallel run, and these keep 2.4.
+# pdngen measures their offset to the centre line.
+add_pdn_stripe -grid top -layer M9 -width 3.0 -spacing 2.4 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The stacks up to M8 and the M8 to M9 arrays need wider cut pitches than

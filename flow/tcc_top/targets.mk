@@ -10,9 +10,10 @@ PARTITIONS := tcc_slice tcc_ingest
 
 # Partition views
 #
-# The views are written from the routed partitions, and again whenever a
-# partition database is newer. Point VIEW_ROOT at another build to take
-# the partitions from there.
+# The views are written from the routed partitions, and again whenever the
+# content of a partition database, the view script or the partition's
+# constraints changes (a fresh checkout with an old build keeps them). Point
+# VIEW_ROOT at another build to take the partitions from there.
 VIEW_ROOT ?= $(BUILD)/flow
 VIEW_STAGES := 6_final 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 2_floorplan 2_1_floorplan
 view_results = $(VIEW_ROOT)/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
@@ -21,8 +22,11 @@ view_run = $(call orfs,tcc_top) VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_RESULTS=$(
 	RUN_SCRIPT=$(CURDIR)/flow/tcc_top/views.tcl RUN_LOG_NAME_STEM=0_views_$(1)_$(2) run
 
 define view_rules
+$(TOP_STAMPS)/views_$(1).hash: $(call final_stamp,$(1)) FORCE
+	@$(call hash,tcc_top,Views,views_$(1)) $(call view_sources,$(1)) flow/tcc_top/views.tcl constraints/$(1).func.sdc
+
 $(TOP_VIEWS)/$(1).lef $(TOP_VIEWS)/$(1)_slow.lib $(TOP_VIEWS)/$(1)_fast.lib $(TOP_VIEWS)/$(1)_typical.lib &: \
-	    $(call final_stamp,$(1)) $(call view_sources,$(1)) flow/tcc_top/views.tcl constraints/$(1).func.sdc
+	    $(TOP_STAMPS)/views_$(1).hash
 	@echo "== tcc_top: $(1) views, slow corner"
 	$(call view_run,$(1),WC)
 	@echo "== tcc_top: $(1) views, fast corner"
