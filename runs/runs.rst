@@ -446,3 +446,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - 1ce5850 RTL, 41b9a14 flow
+   * - Top, sixth routed run, denser top grid, scan ports' hold timed (:doc:`top_sixth_route`)
+     - global route
+     - +0.1 (after repair)
+     - 0.0
+     - -25.9 (after repair, one endpoint)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1ce5850 RTL, 94fa62d flow
+   * - Top, sixth routed run (:doc:`top_sixth_route`); full sign-off, SIGNOFF FAIL
+     - final, extracted
+     - -27.3 (sign-off)
+     - -0.09
+     - -6.4 (sign-off, FF, both modes)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 79,442
+     - 70%
+     - not recorded
+     - 1ce5850 RTL, 94fa62d flow

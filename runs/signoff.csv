@@ -35,16 +35,16 @@ tcc_top,bench_broadcast_skew_cycles,0
 tcc_top,bench_halfflit_rate,1
 tcc_top,bench_lost_messages,0
 tcc_top,bench_trigger_latency_cycles,16
-tcc_top,cell_area_um2,4361.72
+tcc_top,cell_area_um2,4343.8
 tcc_top,core_area_um2,113167
 tcc_top,die_area_um2,113167
 tcc_top,excepted_endpoints,70
 tcc_top,exceptions,12
-tcc_top,hold_slack_ns,-0.286102
+tcc_top,hold_slack_ns,-0.006512
 tcc_top,max_delays_ns,13.1108
 tcc_top,period_ns,0.8888
-tcc_top,power_mw,279.006
-tcc_top,setup_slack_ns,-0.032808
+tcc_top,power_mw,278.46
+tcc_top,setup_slack_ns,-0.027337
 tcc_top,synth_cells,21666
-tcc_top,timed_endpoints,27222
-tcc_top,wire_length_um,398711
+tcc_top,timed_endpoints,27224
+tcc_top,wire_length_um,392173

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice is routed with no violations and streamed to GDS, and its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on IR drop (runs/slice_second_route.rst). The top is routed with no violations on the partitions' final views, and its sign-off fails on timing, slew, clock slew, port skew and IR drop. The timing misses come from its clock tree: the tree builder put the whole trunk into the channel between slices 2 and 3, and the wires from there to the registers east of slice 3 go round the slice, which no top wire can cross from east to west (runs/top_fourth_route.rst). The flow now keeps the tree out of the channels (41b9a14). The fifth routed top, made with it, reads setup -25.6 ps and hold -10.7 ps in func mode at sign-off (timing only), against -32.8 and -279.8 ps, but its tree step left two registers without a clock, so it is no hand-off; the flow of 41d5af2 fixes the cause and stops on such a pin (runs/top_fifth_route.rst). The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice is routed with no violations and streamed to GDS, and its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on IR drop (runs/slice_second_route.rst). The top is routed with no violations on the partitions' final views (sixth routed top, flow of 94fa62d), and its full sign-off passes DRC, LVS and routing but fails on setup (-27.3 ps), hold (-6.4 ps), data and clock slew, unbuffered ports and the VSS drop (2.52% against 2.5%) (runs/top_sixth_route.rst). Its earlier hold misses came from its clock tree, which the tree builder had put into the channel between slices 2 and 3 (runs/top_fourth_route.rst); the flow has kept the tree out of the channels since 41b9a14. The slice's flow has changed since its routed database was made (a leaf buffer for each RAM and useful skew at the clock gates, 40fff80; core M5 straps every 2.7 um, b9cc052), and has not been routed since, so `make` now rebuilds the slice, and then the top, with it. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -35,23 +35,23 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Slice, static IR drop | at most 0.5% inside a partition | 0.565% VDD, 0.723% VSS, worst at the south-east corner by the lane pins; fed every 2.7 um where the top's M7 straps now cross the M6 straps, 0.532% and 0.675% (`signoff run --only ir`, c266397) | same run |
 | Slice, DRC, LVS, routing | no class of error beyond a stock block's | pass | same run |
 | Slice, slew | 320 ps data, 60 ps clock | 336 ps at 11 data pins (SS), 83.1 ps at 57 clock pins (TT), on the flops of the register leaves that also carry the RAM clock pins | same run |
-| Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 391.6 to 667.5 ps at SS (mean 469.0), 21 to 44 ps after each slice's pin plus 250 ps and 35 ps before ingest's; port skew passes (third routed top: 422.5 to 943.6 ps, port skew 79.9 ps against 44.4) | `make clock-report` and `signoff run --only timing,ir,levels`, fifth routed top, 41b9a14 flow, two registers without a clock (runs/top_fifth_route.rst) |
-| Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations after 23 passes (49 minutes); sign-off routing and LVS pass | `make tcc_top-final`, fourth routed top, ebe031f flow (runs/top_fourth_route.rst) |
-| Top, setup and hold, extracted | 0 ps slack or more | setup -32.8 ps at SS (6 endpoints), hold -279.8 ps at FF (162) and -283.6 ps at SS, clock slew 521 ps; the third routed top read -92.6 and -318.7 ps. A trial of the tree with the channels between slices closed (41b9a14) ended global routing at setup +0.5 ps and hold +10.0 ps after repair, against -56.9 and -278.9 ps on the same placement | `signoff run`, fourth routed top, ebe031f flow; trial at global route (runs/top_fourth_route.rst) |
-| Top, static IR drop | at most 2.5% | VDD 2.60% in slice 0, VSS 8.86% at a hold buffer in the rows under ingest (third routed top: 2.82% and 8.65%) | same run |
-| Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -25.6 ps at SS, hold -4.1 ps at SS and -10.7 ps at FF in func mode, -9.3 ps at FF in shift mode; two of the top's registers have no clock in this database (the third routed top read -92.6 and -327.3 ps) | `make flat-timing`, fifth routed top, 41b9a14 flow (runs/top_fifth_route.rst) |
+| Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 412.1 to 655.2 ps at SS (mean 476.5), 28 to 51 ps after each slice's pin plus 250 ps and 30 ps before ingest's; port skew passes at every corner | `make clock-report` and `signoff run --record`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
+| Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations (59 minutes on 8 threads); sign-off DRC, routing and LVS pass | `make tcc_top-final`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
+| Top, setup and hold, extracted | 0 ps slack or more | setup -27.3 ps at SS (8 endpoints), hold -6.4 ps at FF (9) in both modes, clock slew 202.3 ps at 82 pins, data slew over at 11 pins; the fourth routed top read -32.8 and -279.8 ps | `signoff run --record`, sixth routed top, 94fa62d flow |
+| Top, static IR drop | at most 2.5% | VDD 1.33%, VSS 2.52% at ingest's middle, with a second M8 pair every 5.4 um, 3 um M9 straps and the VSS bumps in the VDD rows (fourth routed top: 2.60% and 8.86%) | same run |
+| Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -44.7 ps at SS (u_regs.timeout[5] into slice 0), hold -3.2 ps at SS and -6.4 ps at FF in both modes; the fifth routed top read -25.6 and -10.7 ps | `make flat-timing`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 
 The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d).
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d).
 
 Open, and listed in `signoff/pending`:
 
 - The slice (second routed slice, runs/slice_second_route.rst) misses setup by 47.3 ps and hold by 5.1 ps at FF, breaks the slew limit at 11 data pins and the clock slew limit at 57 clock pins, and drops 0.57% on VDD and 0.72% on VSS against 0.5% (0.53% and 0.68% with the feed points every 2.7 um, c266397). Its first timing ECO on the routed database left it worse (setup -99.6 ps, runs/slice_eco_trial.rst), so its base database stays the hand-off. Its clock slew comes from the RAM clock pins (25 fF each) that the clock hook hangs on register leaves 13 to 26 um away. The slice's tree hook now gives each RAM a leaf buffer of its own and useful skew at the clock gates (40fff80); tried at the tree step on the second slice's placement, its repair ended at setup -31.0 ps and hold -18.4 ps, against -46.1 and -9.8 ps with the old hook. The slice has not been routed with it.
-- The top is routed clean (fourth routed top, ebe031f: no routing marker, no LVS short), but misses setup by 32.8 ps and hold by 283.6 ps, with clock slew up to 521 ps. The cause lies in its clock tree: the tree builder legalised its trunk (the register tree's root and levels 0 to 4, the gate tree, the ledger's head gate) into channel C, and wires from there to the loads east of slice 3 go round the slice's end, with up to 135 ps of wire delay and 400 ps of slew on single nets (runs/top_fourth_route.rst). The flow of 41b9a14 closes the channels to the tree while it is built and legalised. The fifth routed top, made with it, read setup -25.6 ps, hold -10.7 ps at FF in func mode and -141.3 ps from a scan input in shift mode, clock slew 163.7 ps at 63 pins, no pulse-width or port-skew miss, and drops of 2.60% on VDD and 6.14% on VSS (now inside ingest's outline, whose south edge is 50 um from the nearest row of VSS bumps), in a timing and drop run of the sign-off command; but the tree builder dropped two registers from a gated branch whose four sinks the hook had moved onto one point, and they have no clock to GDS (runs/top_fifth_route.rst). The flow of 41d5af2 spreads the moved registers and checks every clock pin after the tree; the top has to be routed again from its tree. In the fourth run its drop was 2.60% on VDD (in slice 0) and 8.86% on VSS (the three rows under ingest, whose top rail reached the grid only at ingest's ends because of the grid halo; the halo is off that side since 41b9a14) against 2.5%. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst). The ports have no buffers, which the sign-off command counts as a miss.
-- Flat timing of the three final netlists (fifth routed top) misses setup by 25.6 ps at SS and hold by 10.7 ps at FF in func mode and by 9.3 ps in shift mode (`make flat-timing`, runs/top_fifth_route.rst).
+- The top (sixth routed top, runs/top_sixth_route.rst) misses setup by 27.3 ps at SS and hold by 6.4 ps at FF, breaks the clock slew limit at 82 pins (202.3 ps, on nets that repair of long wires buffered after the tree and on the gated trees of the ingest queue and the ledger, whose registers lie far apart) and the data slew limit at 11, and drops 2.52% on VSS at ingest's middle, between two VSS bumps 25 um to either side (VDD passes at 1.33%). Rerunning that run's drop script with M8's resistance scaled for a third pair every 5.4 um read 2.03%. The ports have no buffers, which the sign-off command counts as a miss (1,576 ports), since the capture ports run straight into ingest's pins 2 um away. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst).
+- Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
 - The slice's intake was rebuilt after the design review and has not been reviewed again.
 
