@@ -864,7 +864,7 @@ Clock pin slew must stay at or below 60 ps at the typical corner. Flat timing ac
 Power grid
 ----------
 
-Each partition carries its own grid up to M6: M1 and M2 rails, M5 straps every 5.4 um per rail, and M6 straps every 5.4 um per rail, which are also its supply pins. Over each bank the M5 straps come every 1.08 um per rail, a fifth of the core pitch, and land on its M4 supply pins. With the core pitch alone, one or two straps of each rail crossed a bank 8.36 um wide and carried its whole current, and the first routed slice dropped 1.26% at a bank against 0.5%. The top builds its grid on M8 and M9 and keeps it out of the keep-out zone. Its M8 straps are 0.48 um wide and come in pairs, one of each rail 64 nm apart, every 2.7 um: every second pair lies over an M6 pair of a partition, VDD over VDD and VSS over VSS, and the others midway between them. Up to the fifth routed top there was one pair every 5.4 um. The two are joined through M7 straps 0.544 um wide that cross every partition every 2.7 um per rail, with V6 below and V7 above (0.288 um every 5.4 um up to the third routed top, which dropped 2.82% on VDD inside slice 0). The top's M5 straps keep 1 um from each slice and from ingest's east, west and north edges; under ingest they run up to its edge, so that they reach every rail of the three rows below it. M6 and M8 both run east to west, so a direct stack between them needed an M7 plate as long as the two straps' overlap, against M7's largest width of 0.64 um across its direction (M7.W.2). The M8 straps stay under 0.5 um, because wider M8 needs 0.5 um of spacing beside a long parallel run, and because the stacks from the top's M5 straps up to M8 land on M6 and M7, whose width table ends at 0.544 um (with 1.6 um M8 straps the grid builder left the strip between the keep-out and slice 0 unconnected, PDN-0179). The M9 straps are 3 um wide and repeat every 10.8 um per rail (1.2 um up to the fifth routed top); from 1 um wide, M9 needs 1 um of spacing beside a long parallel run, and they keep 2.4 um.
+Each partition carries its own grid up to M6: M1 and M2 rails, M5 straps every 5.4 um per rail (every 2.7 um in the slice, whose drop lay mostly in the M2 rails between straps), and M6 straps every 5.4 um per rail, which are also its supply pins. Over each bank the M5 straps come every 1.08 um per rail, a fifth of the core pitch, and land on its M4 supply pins. With the core pitch alone, one or two straps of each rail crossed a bank 8.36 um wide and carried its whole current, and the first routed slice dropped 1.26% at a bank against 0.5%. The top builds its grid on M8 and M9 and keeps it out of the keep-out zone. Its M8 straps are 0.48 um wide and come in pairs, one of each rail 64 nm apart, every 2.7 um: every second pair lies over an M6 pair of a partition, VDD over VDD and VSS over VSS, and the others midway between them. Up to the fifth routed top there was one pair every 5.4 um. The two are joined through M7 straps 0.544 um wide that cross every partition every 2.7 um per rail, with V6 below and V7 above (0.288 um every 5.4 um up to the third routed top, which dropped 2.82% on VDD inside slice 0). The top's M5 straps keep 1 um from each slice and from ingest's east, west and north edges; under ingest they run up to its edge, so that they reach every rail of the three rows below it. M6 and M8 both run east to west, so a direct stack between them needed an M7 plate as long as the two straps' overlap, against M7's largest width of 0.64 um across its direction (M7.W.2). The M8 straps stay under 0.5 um, because wider M8 needs 0.5 um of spacing beside a long parallel run, and because the stacks from the top's M5 straps up to M8 land on M6 and M7, whose width table ends at 0.544 um (with 1.6 um M8 straps the grid builder left the strip between the keep-out and slice 0 unconnected, PDN-0179). The M9 straps are 3 um wide and repeat every 10.8 um per rail (1.2 um up to the fifth routed top); from 1 um wide, M9 needs 1 um of spacing beside a long parallel run, and they keep 2.4 um.
 
 The block is fed from bumps above it. The plan assumes that the package places the VDD bumps and the VSS bumps each on a grid of 50 um, in common rows 50 um apart from y = 25 um, alternating along each row every 25 um (VDD from x = 25 um, VSS from x = 50 um), with none whose pad reaches the keep-out and its margin. Up to the fifth routed top the analysis offset the VSS rows by half a pitch in y as well; the nearest VSS row then lay at y = 50 um, north of ingest's outline (2.1 to 36.7 um), and the drop on VSS peaked inside ingest at 6.14% (runs/top_fifth_route.rst). Each bump is fed as points across its 16 x 16 um pad, and the IR analysis uses those feed points, never every strap. Inside a partition the feed points lie on the M6 straps that the top joins from above, every 2.7 um along each of them, where the top's M7 straps cross them.
 
@@ -937,7 +937,7 @@ The drop is estimated over the densest region, a slice, with the layer resistanc
 
 The mesh figure uses V = (R j / 2)(Rc\ :sup:`2` ln(Rc / r0) - (Rc\ :sup:`2` - r0\ :sup:`2`) / 2) with R = 4.5 ohm per square, j = 2.66 uA/um2, Rc = 28.2 um and r0 = 9.0 um. With a single feed point per bump the log term grows, which is why every bump is fed across its pad.
 
-The sign-off command's drop analysis of the fifth routed top counted 58.6 mW for each slice and 22.9 mW for ingest, from the bench's activity, against the 22.4 and 7.2 mW above: 3.7 W/mm2 in a slice, twice the density of the estimate. That run dropped 2.60% on VDD and 6.14% on VSS against the estimate's 0.54%. The same analysis of that database with the bumps of the present plan read 3.64% on VSS (all other inputs as signed off), and with M8's and M9's resistance scaled to the present grid's strap widths and counts (not the new grid itself), 2.30% on VSS and 1.60% on VDD.
+The sign-off command's drop analysis of the fifth routed top counted 58.6 mW for each slice and 22.9 mW for ingest, from the bench's activity, against the 22.4 and 7.2 mW above: 3.7 W/mm2 in a slice, twice the density of the estimate. That run dropped 2.60% on VDD and 6.14% on VSS against the estimate's 0.54%. The same analysis of that database with the bumps of the present plan read 3.64% on VSS (all other inputs as signed off), and with M8's and M9's resistance scaled to the present grid's strap widths and counts (not the new grid itself), 2.30% on VSS and 1.60% on VDD. The sixth routed top, built with the present grid, read 1.33% on VDD and 2.52% on VSS at ingest's middle, where the nearest VSS bumps stand 25 um to either side (runs/top_sixth_route.rst).
 
 Inside a partition the M5 straps carry the current between the fed M6 straps, so the spacing of the fed straps sets most of the drop. On ingest's routed database the sign-off command read 1.11% (VDD) with only every second M6 strap fed, worst along the north edge beyond the last fed strap, and 0.48% (VDD) and 0.46% (VSS) with every strap fed.
 

@@ -79,7 +79,7 @@ Open, and listed in `signoff/pending`:
 | `make signoff` | Every level to GDS, then `signoff run` on each level and the project's own checks below |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation through every chain, and the four-state reset simulation (`-negative` targets show each failing on a broken netlist) |
 | `make flat-timing`, `make clock-report` | Flat timing of the assembled design with extracted parasitics at both corners and in both modes, and the clock tree report of every level |
-| `CHECK_DB=FILE.odb openroad -exit flow/tcc_top/cts_check_clocks.tcl` | The check, also run by the top's tree hook, that every register and clock gate has a clock net; it fails on the fifth routed top's tree database (two open clock pins) |
+| `CHECK_DB=FILE.odb openroad -exit flow/tcc_top/cts_check_clocks.tcl` | The check, also run by the top's tree hook, that every register and clock gate has a clock net; it failed on the fifth routed top's tree database (two open clock pins) |
 | `make check-targets-negative` | The floorplan check failing on bad copies of the databases, one item at a time |
 | `make ir-sources` | The supply feed points for each level's drop analysis, written into `signoff/` |
 | `make pictures` | The layout pictures of the placed levels, into `runs/` (`PICTURE_STAGE=6_final` for the routed ones) |
