@@ -43,7 +43,7 @@ The drop is 1.33% on VDD (2.60% in the fourth and fifth runs) and 2.52% on VSS (
 Clock slew
 ----------
 
-Timing the sign-off command's typical-corner parasitics in a session of its own lists 84 register clock pins over 60 ps on eight nets. Three of them (``net6349``, ``net6351``, ``net6352``, 34 pins, up to 202.3 ps at ``u_ledger.event_balance``) are driven by buffers named ``wire*``, which repair of long wires puts on nets after the tree; the others are leaves of the gated trees of ``u_ingest_queue.head_gclk`` (23 pins) and ``u_ledger.head_gclk`` (5), one leaf of the register tree (18) and one of ``aclk`` (4). The ingest queue's gated registers lie far apart: in the fifth run one leaf of ``head_gclk`` reached registers from x = 264 to 359 um along the north channel. Neither cause was changed in this run.
+Timing the sign-off command's typical-corner parasitics in a session of its own lists 84 register clock pins over 60 ps on eight nets. Three of them (``net6349``, ``net6351``, ``net6352``, 34 pins, up to 202.3 ps at ``u_ledger.event_balance``) are driven by repeaters named ``wire*`` (BUFx12f and BUFx16f) that the tree step's repair of clock nets (``-repair_clock_nets``) put on three leaves of the ledger's gated tree, ``u_ledger.head_gclk``: they are in the tree database and not in the placed one. The others are leaves of the gated trees of ``u_ingest_queue.head_gclk`` (23 pins) and ``u_ledger.head_gclk`` (5), one leaf of the register tree (18) and one of ``aclk`` (4). The ingest queue's gated registers lie far apart: in the fifth run one leaf of ``head_gclk`` reached registers from x = 264 to 359 um along the north channel. Neither cause was changed in this run.
 
 Flat timing
 -----------
