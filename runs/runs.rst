@@ -468,3 +468,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - 70%
      - not recorded
      - 1ce5850 RTL, 94fa62d flow
+   * - Top, trial of a third M8 pair and 4 um M9 straps (:doc:`top_grid_trial`), flow variant try7
+     - detailed route
+     - +0.1 (global route, after repair)
+     - 0.0
+     - +10.0 (global route, after repair, 442 hold buffers)
+     - 0
+     - 322 (router, all on M5 under ingest)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1ce5850 RTL, 94fa62d flow with a scratch grid script

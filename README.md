@@ -50,7 +50,7 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 Open, and listed in `signoff/pending`:
 
 - The slice (second routed slice, runs/slice_second_route.rst) misses setup by 47.3 ps and hold by 5.1 ps at FF, breaks the slew limit at 11 data pins and the clock slew limit at 57 clock pins, and drops 0.57% on VDD and 0.72% on VSS against 0.5% (0.53% and 0.68% with the feed points every 2.7 um, c266397). Its first timing ECO on the routed database left it worse (setup -99.6 ps, runs/slice_eco_trial.rst), so its base database stays the hand-off. Its clock slew comes from the RAM clock pins (25 fF each) that the clock hook hangs on register leaves 13 to 26 um away. The slice's tree hook now gives each RAM a leaf buffer of its own and useful skew at the clock gates (40fff80); tried at the tree step on the second slice's placement, its repair ended at setup -31.0 ps and hold -18.4 ps, against -46.1 and -9.8 ps with the old hook. The slice has not been routed with it.
-- The top (sixth routed top, runs/top_sixth_route.rst) misses setup by 27.3 ps at SS and hold by 6.4 ps at FF, breaks the clock slew limit at 82 pins (202.3 ps, behind repeaters that the tree step's clock-net repair put on leaves of the ledger's gated tree, and on the gated trees of the ingest queue and the ledger, whose registers lie far apart) and the data slew limit at 11, and drops 2.52% on VSS at ingest's middle, between two VSS bumps 25 um to either side (VDD passes at 1.33%). Rerunning that run's drop script with M8's resistance scaled for a third pair every 5.4 um read 2.03%. The ports have no buffers, which the sign-off command counts as a miss (1,576 ports), since the capture ports run straight into ingest's pins 2 um away. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst).
+- The top (sixth routed top, runs/top_sixth_route.rst) misses setup by 27.3 ps at SS and hold by 6.4 ps at FF, breaks the clock slew limit at 82 pins (202.3 ps, behind repeaters that the tree step's clock-net repair put on leaves of the ledger's gated tree, and on the gated trees of the ingest queue and the ledger, whose registers lie far apart) and the data slew limit at 11, and drops 2.52% on VSS at ingest's middle, between two VSS bumps 25 um to either side (VDD passes at 1.33%). A trial with a third M8 pair every 5.4 um and 4 um M9 straps dropped 1.20% on VDD and 1.71% on VSS, but its detailed route ended with 322 violations on M5 in the strip under ingest, where the extra stacks land (runs/top_grid_trial.rst). The ports have no buffers, which the sign-off command counts as a miss (1,576 ports), since the capture ports run straight into ingest's pins 2 um away. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
 - The slice's intake was rebuilt after the design review and has not been reviewed again.
