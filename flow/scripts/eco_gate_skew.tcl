@@ -68,3 +68,75 @@ foreach entry $gate_ends {
     }
 }
 puts "ECO: $skew_buffers buffers of useful skew ahead of clock gates"
+
+# Useful skew at input port registers
+# The port budgets count from the mean clock arrival of all registers,
+# but the registers behind the clock gates sit deeper in the tree than
+# the free ones. In the second routed slice the lane registers on the free
+# tree were clocked 50 ps ahead of that mean, which the 222.2 ps port
+# segment could not spare (setup -47.3 ps at lane_bank). Registers that
+# miss setup from an input port are grouped by their clock net, and each
+# group gets buffers ahead of its clock pins under the same rule as the
+# gates above.
+set port_groups [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $start]] eq ""} continue
+    set end [get_property $path endpoint]
+    set cell [get_cells -of_objects $end]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend port_groups $net [list [get_full_name $clock_pin] [get_property $path slack]]
+}
+puts "ECO: [dict size $port_groups] clock nets hold input port registers that miss setup"
+
+set port_buffers 0
+dict for {net entries} $port_groups {
+    set pins [lsort -unique [lmap entry $entries {lindex $entry 0}]]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set first_iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+    for {set step 1} {$step <= $gate_skew_limit} {incr step} {
+        lassign [gate_skew_figures] tns_before hold_before
+        set name eco_port_skew_[incr port_buffers]
+        set in_net [$first_iterm getNet]
+        insert_buffer -load_pins $pins -buffer_cell $gate_skew_cell -location $location \
+            -buffer_name $name -net_name ${name}_out
+        set buffer [[[$first_iterm getNet] getFirstOutput] getInst]
+        lassign [gate_skew_figures] tns_after hold_after
+        set data_pins [get_pins [lmap pin $pins {regsub {/CLK$} $pin /D}]]
+        set worst [get_property [lindex [find_timing_paths -to $data_pins -path_delay max] 0] slack]
+        set group_hold [get_property [lindex [find_timing_paths -to $data_pins -path_delay min -scenes BC] 0] slack]
+        # Hold at the delayed registers themselves may fall to -25 ps, which
+        # the hold repair that follows mends with delay on the input paths.
+        set hold_kept [expr {$hold_after >= min($hold_before, $::env(ECO_HOLD_MARGIN)) || \
+            ($group_hold >= -25.0 && $hold_after >= $group_hold)}]
+        if {$tns_after > $tns_before && $hold_kept} {
+            puts [format "ECO: %d port registers on %s delayed by %d buffers, worst slack %.1f ps, setup TNS %.1f to %.1f ps" \
+                [llength $pins] $net $step $worst $tns_before $tns_after]
+            if {$worst >= 0} break
+            continue
+        }
+
+        # Take the buffer out again
+        puts [format "ECO: port registers on %s not delayed: setup TNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            $net $tns_before $tns_after $hold_before $hold_after]
+        set out_net [$first_iterm getNet]
+        foreach pin $pins {
+            [sta::sta_to_db_pin [get_pins $pin]] connect $in_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        incr port_buffers -1
+        break
+    }
+}
+puts "ECO: $port_buffers buffers of useful skew ahead of input port registers"

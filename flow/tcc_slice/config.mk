@@ -67,9 +67,20 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/tcc_slice/cts_post.tcl
 # gcells one track over in the vertical direction, at the lane pins in the
 # south-east corner (x 76 to 81 um, y 0 to 12 um), where M3 was 61% used
 # and M5 38%. M5 now gives the router all its tracks.
+# The second routed slice still took 4 h 30 min of detailed routing on 11
+# threads. After the fourth pass its markers lay at x = 30 to 40 um,
+# y = 70 to 90 um, over the intake's slot read multiplexers (366 OAI22 and
+# 104 OR4 cells gathering slot data from 20 um away on average), and the
+# passes there ran on one or two threads. Its global route had M2 and M3
+# 57% and 59% used and M6 14%. Holding back more of M2 to M4 and none of
+# M6 moves the long legs up: on that slice's tree database the global route
+# then used M2 at 57% of a smaller capacity (147,016 against 170,161 gcell
+# tracks of demand), M3 at 229,000 against 266,000 and M6 at 76,000
+# against 48,000, with no overflow after 3 extra passes. Holding back 5%
+# more on each of M2 to M4 overflowed.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_layers.tcl
 export GRT_ADJUSTMENT = 0.25
-export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.30 M4 0.20 M5 0.00 M6 0.10
+export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.40 M4 0.25 M5 0.00 M6 0.00
 
 # Finishing
 # Margins of the timing ECO on the routed slice (make tcc_slice-eco)
