@@ -4,15 +4,16 @@
 
 REPORT_DIR ?= $(BUILD)/hf
 FLAT_ROOT ?= $(BUILD)/flow
-flat_results = $(FLAT_ROOT)/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
 
-# Routed netlists and parasitics of every level
-FLAT_TOP_NETLIST ?= $(call flat_results,tcc_top)/6_final.v
-FLAT_SLICE_NETLIST ?= $(call flat_results,tcc_slice)/6_final.v
-FLAT_INGEST_NETLIST ?= $(call flat_results,tcc_ingest)/6_final.v
-FLAT_TOP_SPEF ?= $(call flat_results,tcc_top)/6_final.spef
-FLAT_SLICE_SPEF ?= $(call flat_results,tcc_slice)/6_final.spef
-FLAT_INGEST_SPEF ?= $(call flat_results,tcc_ingest)/6_final.spef
+# Netlists and parasitics of every level, from the hand-off
+# Each SPEF default names the corner of the recipe's loop (the shell variable
+# corner, slow or fast), so that each corner reads its own file.
+FLAT_TOP_NETLIST ?= $(HANDOFF)/tcc_top/tcc_top.v
+FLAT_SLICE_NETLIST ?= $(HANDOFF)/tcc_slice/tcc_slice.v
+FLAT_INGEST_NETLIST ?= $(HANDOFF)/tcc_ingest/tcc_ingest.v
+FLAT_TOP_SPEF ?= $(HANDOFF)/tcc_top/tcc_top_$$corner.spef
+FLAT_SLICE_SPEF ?= $(HANDOFF)/tcc_slice/tcc_slice_$$corner.spef
+FLAT_INGEST_SPEF ?= $(HANDOFF)/tcc_ingest/tcc_ingest_$$corner.spef
 
 # Set FLAT_PARASITICS=none to time the netlists without wires. Such a run
 # never passes.
@@ -81,7 +82,7 @@ NEGATIVE_DIR = $(REPORT_DIR)/negative
 
 flat-timing-negative:
 	@mkdir -p $(NEGATIVE_DIR)
-	@platform=$$($(call orfs_print,tcc_top,PLATFORM_DIR)); \
+	@corner=slow; platform=$$($(call orfs_print,tcc_top,PLATFORM_DIR)); \
 	libs="$$($(call orfs_print,tcc_top,WC_NLDM_LIB_FILES)) $(sram_libs)"; \
 	session="FLAT_CORNER=slow FLAT_MODE=func FLAT_OUT=$(NEGATIVE_DIR) FLAT_SDC=$(CURDIR)/constraints/tcc_top.func.sdc \
 	    sta -threads $(NUM_CORES) -no_init -no_splash -exit scripts/flat_timing.tcl"; \
