@@ -25,13 +25,19 @@ if [ -z "${NUM_CORES:-}" ]; then
   fi
 fi
 
-# Share the cores out between three lanes. The slice flow runs one thread
-# for most of its stages, so it gets a third, and the synthesis lane one.
-flow_cores=$((NUM_CORES / 3 > 0 ? NUM_CORES / 3 : 1))
-bench_cores=$((NUM_CORES - flow_cores - 1 > 0 ? NUM_CORES - flow_cores - 1 : 1))
+# Share the cores out between the lanes: the slice flow, the synthesis and
+# early checks of ingest and the top, and one function lane per level
 synth_cores=1
-echo "=== ${NUM_CORES} cores: ${flow_cores} for the slice flow, ${bench_cores} for the function checks," \
-  "${synth_cores} for synthesis of ingest and the top"
+flow_cores=$((NUM_CORES / 6 > 0 ? NUM_CORES / 6 : 1))
+
+# Give each function lane -j 12, or every core where there are fewer.
+# signoff reserves four cores for each of a level's three testbench builds
+# and starts no other tool while none is free, so below -j 9 a build waits
+# for another to end. A build spends most of its time on one compiler thread
+# (the bench's main process), so the three lanes still fit on the machine.
+function_cores=$((NUM_CORES < 12 ? NUM_CORES : 12))
+echo "=== ${NUM_CORES} cores: ${flow_cores} for the slice flow, ${synth_cores} for synthesis of ingest and the top," \
+  "and -j ${function_cores} for the function checks of each level"
 
 # Run one step and count it
 step() {
@@ -68,7 +74,9 @@ job() {
   local start=$SECONDS
   echo "=== ${name}: started in the background at $((SECONDS - begin)) s, log build/ci/jobs/${name}.log"
   "$@" > "build/ci/jobs/${name}.log" 2>&1
-  echo "$? $((SECONDS - start))" > "build/ci/jobs/${name}.status"
+  local status=$?
+  echo "${status} $((SECONDS - start))" > "build/ci/jobs/${name}.status"
+  echo "=== ${name}: ended with exit ${status} at $((SECONDS - begin)) s"
 }
 
 # Print the log of a background command and return its status. A command
@@ -122,14 +130,13 @@ early_on_netlist() {
   verdict "${synth_cores}" "build/ci/early-${level}" "signoff/${level}.toml" --early "${netlist}"
 }
 
-# Start the function checks of every level, mutants and coverage included, in one lane
-(
-  for level in tcc_slice tcc_ingest tcc_top; do
-    job "function-${level}" verdict "${bench_cores}" "build/ci/function-${level}" "signoff/${level}.toml" \
-      --only lock,design,bench,mutants,coverage
-  done
-) &
-bench_lane=$!
+# Start the function checks of every level side by side, mutants and coverage included
+function_lanes=()
+for level in tcc_slice tcc_ingest tcc_top; do
+  job "function-${level}" verdict "${function_cores}" "build/ci/function-${level}" "signoff/${level}.toml" \
+    --only lock,design,bench,mutants,coverage &
+  function_lanes+=($!)
+done
 
 # Start the early checks of the levels that CI does not place in another
 (
@@ -158,7 +165,7 @@ fi
 
 # Collect the background checks
 echo "=== waiting for the background checks at $((SECONDS - begin)) s"
-wait "${bench_lane}" "${synth_lane}"
+wait "${function_lanes[@]}" "${synth_lane}"
 for name in function-tcc_slice function-tcc_ingest function-tcc_top early-tcc_ingest early-tcc_top; do
   step "${name}" collect "${name}"
 done
