@@ -100,7 +100,7 @@ $(BUILD)/flow/%/stamps/place.done: $(BUILD)/flow/%/stamps/place.hash
 $(BUILD)/flow/%/stamps/cts.hash: $(BUILD)/flow/%/stamps/place.done FORCE
 	@$(call hash,$*,Clock tree,cts) $(call stamps,$*)/place.hash flow/scripts/backend.mk \
 	    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/flow.sdc constraints/$*.func.sdc \
-	    $(wildcard flow/$*/cts_*.tcl flow/$*/flow.sdc) \
+	    $(wildcard flow/$*/cts_*.tcl flow/$*/capture_*.tcl flow/$*/flow.sdc) \
 	    $$(grep -ho 'flow/scripts/eco_gate_skew\.tcl' /dev/null $(wildcard flow/$*/cts_*.tcl) | sort -u)
 
 $(BUILD)/flow/%/stamps/cts.done: $(BUILD)/flow/%/stamps/cts.hash

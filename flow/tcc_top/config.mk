@@ -45,6 +45,7 @@ export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
@@ -53,18 +54,20 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Placement
 export PLACE_DENSITY = 0.55
-# The capture ports run straight into ingest's pins 2 um away, and every
-# other input meets a register beside its pin, so port buffers would only
-# crowd the strip under ingest.
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer beside its pin. The capture ports' buffers stand
+# in the rows under ingest (see the tap cell hook).
+export DONT_BUFFER_PORTS = 0
 # Repair data slews to 80% of the Liberty limit of 320 ps, as in the slice.
 # Repaired to the limit itself, the fifth routed top had 132 pins over it
 # at sign-off (SS), up to 438 ps, most of them on the lanes that the spine
 # registers send up channels A and C to all four slices (x 82 to 276 um).
 export SLEW_MARGIN = 20
 
-# Scan: the top's own flops take chains 12 to 15, after those of the partitions
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+# Scan: the top's own flops take chains 12 to 15, after those of the
+# partitions. The hook after global placement stitches them and fences the
+# capture buffers into the rows under ingest, again before legalizing.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/capture_fence.tcl
 export SCAN_CHAINS = clk 3 aclk 1
 export SCAN_FIRST_CHAIN = 12
 export SCAN_ASYNC_PORTS = rst_n aresetn

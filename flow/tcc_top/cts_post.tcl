@@ -209,3 +209,11 @@ source $::env(PROJECT_DIR)/flow/scripts/eco_gate_skew.tcl
 
 # Hang the SRAMs on the register tree and repair, as in the partitions
 source $::env(PROJECT_DIR)/flow/scripts/cts_post.tcl
+
+# Close the capture strip
+# Hold repair above may have put buffers on the capture nets, which join
+# the strip's cells before they are locked there.
+source $::env(LEVEL_DIR)/capture_fence.tcl
+detailed_placement
+check_placement -verbose
+source $::env(LEVEL_DIR)/capture_lock.tcl

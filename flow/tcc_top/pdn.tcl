@@ -77,10 +77,15 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 lassign $m8 m8_width m8_spacing m8_pitch m8_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
   -nets $m8_nets
-# M9 straps 3 um wide, one of each rail every 10.8 um: from 1.0 um wide, M9
-# needs 1.0 um of spacing beside a long parallel run, and these keep 2.4.
-# pdngen measures their offset to the centre line.
-add_pdn_stripe -grid top -layer M9 -width 3.0 -spacing 2.4 -pitch 10.8 -offset 2.0
+# M9 straps 4 um wide, one of each rail every 10.8 um: from 1.0 um wide, M9
+# needs 1.0 um of spacing beside a long parallel run, and these keep 1.4.
+# pdngen measures their offset to the centre line, so the first strap
+# starts 0.5 um inside the die. With 3 um straps the sixth routed top
+# dropped 2.52% on VSS, and its drop script with M9's resistance scaled to
+# 4 um straps read 2.43%. The grid trial with 4 um straps and a third M8
+# pair read 1.71%, but that M8 pair's stacks left 322 routing markers in
+# the strip under ingest, so M8 keeps two pairs every 5.4 um.
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.4 -pitch 10.8 -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The stacks up to M8 and the M8 to M9 arrays need wider cut pitches than

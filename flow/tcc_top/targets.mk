@@ -83,7 +83,7 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.done FORCE
 	@$(call hash,tcc_top,Floorplan,floorplan) \
 	    $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_VIEWS)/tcc_slice.lef $(TOP_VIEWS)/tcc_ingest.lef \
 	    flow/tcc_top/outline.tcl flow/tcc_top/floorplan.tcl flow/tcc_top/macros.tcl flow/tcc_top/pins.tcl \
-	    flow/tcc_top/pdn.tcl
+	    flow/tcc_top/pdn.tcl flow/tcc_top/tapcell.tcl
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash
 	@echo "== tcc_top: outline"
@@ -97,7 +97,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 
 # Placement
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done FORCE
-	@$(call hash,tcc_top,Placement,place) $(TOP_STAMPS)/floorplan.hash
+	@$(call hash,tcc_top,Placement,place) $(TOP_STAMPS)/floorplan.hash \
+	    flow/scripts/scan_stitch.tcl flow/tcc_top/place_post.tcl flow/tcc_top/capture_fence.tcl
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	@echo "== tcc_top: placement"

@@ -46,6 +46,18 @@ if {$stage in {6_final 4_cts}} {
 }
 source $::env(PROJECT_DIR)/constraints/$level.func.sdc
 
+# Characterize the inputs at the slew that the view allows them
+# The model gives each input one setup and one hold time, not a table
+# against slew, and without a limit at a partition pin the top's repair
+# leaves long nets there. In the sixth routed top, slice 0's
+# cfg_timeout[5] was driven at 549 ps: flat timing read -44.7 ps where the
+# top, with the view's setup time of -139 ps taken at an ideal slew, read
+# +67.7 ps. Setup times are now taken at 100 ps, hold times still at an
+# ideal slew, and the view holds its inputs to 100 ps, which the top's
+# repair keeps.
+set pin_slew 100
+set_input_transition -max $pin_slew [all_inputs -no_clocks]
+
 # Read the extracted wires of a routed partition, or estimate them
 source $::env(SET_RC_TCL)
 if {$stage eq "6_final"} {
@@ -56,6 +68,20 @@ if {$stage eq "6_final"} {
 
 # Write the timing model, and the abstract once
 write_timing_model -library_name ${level}_$name -cell_name $level $out/${level}_$name.lib
+
+# Hold every data input to that slew
+set channel [open $out/${level}_$name.lib]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n(\s+)pin\("[^"]+"\) \{\n\s+direction : input;\n)(?!\s+clock : true)} $text \
+  "\\1\\2  max_transition : $pin_slew;\n" text]
+if {!$limited} {
+  error "no data input found in $out/${level}_$name.lib"
+}
+set channel [open $out/${level}_$name.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "Limited $limited inputs of $level to $pin_slew ps"
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

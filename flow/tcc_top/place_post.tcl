@@ -1,0 +1,4 @@
+# Top placement completion
+
+source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+source $::env(LEVEL_DIR)/capture_fence.tcl
