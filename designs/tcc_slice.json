@@ -56,7 +56,11 @@
       "+test=replay",
       "+test=hazards",
       "+test=sweep",
-      "+test=events"
+      "+test=events",
+      "+test=intake_burst",
+      "+test=intake_reuse",
+      "+test=intake_drop",
+      "+test=sweep_bound"
     ]
   },
   "macros": [

@@ -68,7 +68,8 @@
       "+test=replay",
       "+test=hazards",
       "+test=sweep",
-      "+test=events"
+      "+test=events",
+      "+test=reset_release"
     ]
   },
   "macros": [

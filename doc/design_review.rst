@@ -1,7 +1,7 @@
 Ustaritz-TCC design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. Rows 1 to 11 are the faults of that review. A second review of the plan found the faults in rows 12 to 17. Each row gives the failing case and the fix as it now stands in the interface specification and the design plan. The table eases no requirement.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. Rows 1 to 11 are the faults of that review. A second review of the plan found the faults in rows 12 to 17. The slice's intake queue was rebuilt after both, and rows 18 to 22 come from a review of the rebuilt queue by a reviewer who had no part in it and was given only the requirements, the design plan and the interface specification. Each row gives the failing case and the fix as it now stands in the interface specification and the design plan, or says that the fault is open and why. The table eases no requirement.
 
 The last column names the testbench run, the model run (``make model``) or the check that covers the row.
 
@@ -99,10 +99,35 @@ The last column names the testbench run, the model run (``make model``) or the c
      - high
      - At 6 or 7 banks the entry holds 5 upper tag bits and a 7-bit allocation time, and the timeouts are held to 124 ticks.
      - bank-count test of the slice at ``BANKS`` = 6, 7 and 8 (``make test-banks``)
+   * - 18
+     - Slice 0 is empty and a sweep pass runs in bank 0. All eight lanes carry allocations for bank 0 of slice 0 for four cycles, and lanes 0 and 4 then carry one message each for banks 2 and 3, then for banks 4 and 5. Bank 0 still holds 29 messages, and 2 or 3 of the last four are dropped, depending on the phase of the bank's sweep visits. With three messages for bank 0 in the cycle before the burst, lanes 6 and 7 of its last cycle are dropped. The burst alone, from an empty queue with nothing after it, is held.
+     - high
+     - Open. The requirements allow no loss for four cycles of all eight lanes at one slice, and on a running link such a burst meets traffic before and after it. Under the queue rule now stated in the interface specification, the review's cases need 35 slots. Enlarging the queue is an RTL change that has not been made, and the bound on the traffic around the burst is still to be agreed for the requirements.
+     - ``intake_burst``, which fails and stays listed as open
+   * - 19
+     - Slice 0 is empty and no sweep pass runs. After the four-cycle burst at bank 0, lanes 0 and 4 carry one message each in the next two cycles. The specification said only that a freed slot takes a new message two cycles later at the earliest, and left undefined when a bank takes a new message, when the queue is full and what ``INTAKE_HWM`` counts, so the drops, the intake-drop records and the mark could not be predicted. The design drops lane 4 in both cycles, because a bank takes a message two cycles after its accept cycle, not one.
+     - medium
+     - The interface specification states the accept cycle, the earliest issue two cycles after it, the free slots of each accept cycle, and the high-water mark as the largest count held after a cycle's issues, which a clear restarts from the present count. The design plan gives the same timing for the Q stage.
+     - ``intake_reuse``
+   * - 20
+     - In the same case the intake-drop record could carry either the lane cycle or the drop cycle as its source time, two cycles apart. The drop had no path in the trigger latency table, so its ``trig_vec`` bit could come 13 or 16 cycles after the capture, and a drop in the cycle in which a waiting record is sent could be added to it or start a new one.
+     - medium
+     - The record carries the lane cycle of its first drop, as a message event does. Class 6 reaches ``trig_vec`` in 16 cycles, through four registers from the accept stage. A record is sent two cycles after its first drop at the earliest, and the drops of the accept cycle before the sending cycle start a new record, so with the slice's output free every cycle with drops gives one record.
+     - ``intake_drop``
+   * - 21
+     - ``rst_n`` is held low for ten cycles while slice 0 holds a burst, and a good half-flit follows at every edge from the first edge *r* that samples ``rst_n`` high. No figure tied *r* to the partitions' release, to the time base or to ready, so ``DISCARD_DN``, the first accepted half-flit and every record time could not be predicted.
+     - medium
+     - The interface specification gives the release at edge r + 5, the start of the time base there, the source time e + 1 - r of a message event, the half-flits at r to r + 5 as ignored and uncounted, those at r + 6 to r + 135 as discarded and counted, and the one at r + 136 as the first that can be used. The design plan gives the release timeline through the ingest stage that applies ``cfg_ready``.
+     - ``reset_release``
+   * - 22
+     - A visit raises one event, so a word with more entries to report is visited again. With both entries of all 128 words of an idle bank due, the last report came 765 cycles after the first, against the 512 cycles that the specification gives for any pass. With 3,072 entries due together at a timeout of 124 ticks and a tick of 512 cycles, the merge's one record a cycle stretched the pass past the wrap of the 7-bit time, and 1,579 of the entries were never reported leaked.
+     - medium
+     - Open. The bound of 512 cycles and the read of every age before it wraps stand as required, and the design misses them. Keeping them needs an RTL change of the sweep that has not been made: a visit would mark every due entry of its word at once and count the events that find no room as dropped, or the timeouts would be held low enough to cover the longest pass.
+     - ``sweep_bound``, which fails and stays listed as open
 
 Changes since the review
 ------------------------
 
-Two changes of the slice came after both rounds and have not been reviewed again. The intake queue keeps its 32 slots as linked lists, one for each bank, with a free list, and it takes two pipeline stages ahead of Q (rank, then accept). The trigger latency rose from 14 to 16 cycles of the 17 allowed. Both are covered by the testbench runs named above, with the latency measured by ``latency``, and by the bank-count test.
+Two changes of the slice came after both rounds. The intake queue keeps its 32 slots as linked lists, one for each bank, with a free list, and it takes two pipeline stages ahead of Q (rank, then accept). The trigger latency rose from 14 to 16 cycles of the 17 allowed. The rebuilt queue has had the review of rows 18 to 22, and the latency has not been reviewed again. Both are covered by the testbench runs named above, with the latency measured by ``latency``, and by the bank-count test. The same review found two wrong figures in the design plan, the placed cell and macro counts of the block and the sustained update rate at seven banks, which are corrected there.
 
 The top's ``clk`` and ``rst_n`` pins moved from between the capture groups to the south edge 2 um east of ingest, after a trial global route showed that the clock could not cross ingest. The top's via stacks to the partitions' M6 straps close M7 over every partition, so the clock's root net went round ingest through the strip below it, and hold from ``aclk`` to ``clk`` registers failed by up to 186 ps at FF. This change has not been reviewed again either. The top's global route and flat timing are the runs that show its effect.

@@ -8,7 +8,7 @@ Clocks and timing base
 
 ``clk`` runs at 1.125 GHz (888.8 ps). ``aclk`` is ``clk`` divided by two (1777.6 ps), and every rising edge of ``aclk`` falls on a rising edge of ``clk``. All capture, tracking, ledger, event and trigger logic is clocked by ``clk``. Only the AXI4-Lite channel state is clocked by ``aclk``.
 
-A *cycle* below is one ``clk`` cycle. Every cycle count that appears in an event record counts ``clk`` edges from the release of the clk-domain reset inside the partitions, so the top and every slice share one time base. The count is 32 bits and wraps.
+A *cycle* below is one ``clk`` cycle, and the cycle that follows clk edge *k* is called cycle *k*. Every cycle count that appears in an event record counts ``clk`` edges from the release of the clk-domain reset inside the partitions, so the top and every slice share one time base. If edge *r* is the first rising edge of ``clk`` that samples ``rst_n`` high, the partitions are released at edge r + 5, and cycle r + 5 + t has the time t. A slice registers the lanes of a half-flit sampled at edge *e* at edge e + 6, so the message events of that half-flit carry the source time e + 1 - r. The count is 32 bits and wraps.
 
 Top-level ports
 ---------------
@@ -315,7 +315,7 @@ A second half that arrives with no first half before it, and a first half that a
 
 Every half-flit with ``crc_err`` high adds one to the CRC-error counter and raises a CRC-error event.
 
-A half-flit is accepted when it is used as described. The half-flit counter of its direction counts it. While the checker is not ready (see Reset), every valid half-flit is discarded and counted in the discard counter, and sequence tracking does not run.
+A half-flit is accepted when it is used as described. The half-flit counter of its direction counts it. While the checker is not ready, every valid half-flit that ingest sees out of reset is discarded and counted in the discard counter, and sequence tracking does not run. Reset gives the edges at which this starts and ends.
 
 Messages and lanes
 ------------------
@@ -412,7 +412,13 @@ With the timeout held to 124 ticks, an age is always read before it wraps.
 Capacity and loss
 ~~~~~~~~~~~~~~~~~
 
-Each slice has a 32-message intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Under uniform tags a slice receives two messages a cycle and sustains three (half the bank count). A burst of all eight lanes at one slice for four cycles is held without loss. Messages that arrive when the queue is full are dropped in lane order (the earliest lanes are kept), added to the lost-message counter, and raise the intake-drop trigger. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is the intake cycle of the first of them. Its direction, space, type, sequence and action fields are zero. Drops that occur while the record waits for the slice's output are added to it. When both are waiting, the slice sends the intake-drop record and its banks' events in turn. A slot freed by an issue can take a new message two cycles later at the earliest.
+Each slice has a 32-message intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Under uniform tags a slice receives two messages a cycle and sustains three, because banks 0 and 1 each take a quarter of them and a busy bank issues three messages in four cycles while a pass runs. A burst of all eight lanes at one slice for four cycles is held without loss.
+
+The lanes that a slice registers at edge e + 6 are accepted or dropped in cycle e + 7, their accept cycle. Every message holds a slot from its accept cycle until its bank issues it. A bank issues its oldest message in every cycle but those of its forced sweep visits, and a message accepted in cycle *a* is issued in cycle a + 2 at the earliest. The slot of a message issued in cycle *i* can take a new message in accept cycle i + 2, so the free slots in accept cycle *a* are 32, less the messages accepted before *a*, plus those issued in cycles up to a - 2. The queue is full when none is free. The lanes of an accept cycle take the free slots in lane order, and the rest are dropped (the earliest lanes are kept).
+
+Dropped messages are added to the lost-message counter and raise the intake-drop trigger, which shows on ``trig_vec`` 16 cycles after the capture, as for every slice event. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is that of a message event of the first of them (the cycle in which the slice registered their lanes, one before the accept cycle). Its direction, space, type, sequence and action fields are zero. A record is sent two cycles after the accept cycle of its first drop at the earliest. While it waits for the slice's output, the drops of later accept cycles are added to it, up to the accept cycle two before the one in which it is sent. The drops of the next accept cycle start a new record. With the output free, every accept cycle with drops therefore gives a record of its own. When both are waiting, the slice sends the intake-drop record and its banks' events in turn.
+
+The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that its queue held after the issues of a cycle, counting the messages accepted before that cycle. Writing ``CLEAR`` restarts every mark from that count in cycle A + 4, where *A* is the ``aclk`` edge at which the write's address and data have both been taken, and the mark then follows the later cycles. A mark is therefore not cleared to zero while its queue holds messages. For example, 32 messages accepted for one bank in four cycles with no sweep pass running are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29.
 
 Each bank holds up to two events for the slice's output. Whether it has room is decided by the count at the start of the cycle, so an event that meets a full queue is dropped even when an event leaves in the same cycle.
 
@@ -524,7 +530,7 @@ Records are written into a 512-record buffer and leave on ``evt_data`` in the or
 Trigger vector
 ~~~~~~~~~~~~~~
 
-``trig_vec[c]`` is high for one cycle for every cycle in which at least one class-*c* event was detected anywhere, and ``TRIG_MASK[c]`` is set. It is raised from the detection, ahead of the merge and the buffer, so a full buffer does not delay it. A slice event passes 16 registers from the capture pins to ``trig_vec``, the capture input register included, so its latency is 16 cycles (the limit is 17). A half-flit sampled at clk edge 0 shows its event on ``trig_vec`` from edge 15 on.
+``trig_vec[c]`` is high for one cycle for every cycle in which at least one class-*c* event was detected anywhere, and ``TRIG_MASK[c]`` is set. It is raised from the detection, ahead of the merge and the buffer, so a full buffer does not delay it. A slice event passes 16 registers from the capture pins to ``trig_vec``, the capture input register included, so its latency is 16 cycles (the limit is 17). This holds for intake drops too. A half-flit sampled at clk edge 0 shows its event on ``trig_vec`` from edge 15 on.
 
 Credit ledger
 -------------
@@ -666,7 +672,21 @@ Reset
 
 ``rst_n`` resets every clk register: configuration and grants to their reset values, counters, ``STICKY``, high-water marks, the ledger balances, the event buffer and sequence tracking. When it is released, each slice writes every word of every bank to zero, one word a cycle, in 128 cycles (the clear walk), because the banks hold random data after power-up and after scan shift. The checker is ready once the walk ends. Until then valid half-flits are discarded and counted, no event or trigger is raised, ``evt_valid`` is low, and the slave answers every access but a read of ``ID`` with SLVERR.
 
-``rst_n`` is taken when it is low at one rising edge of ``clk`` or more. A pulse that short is a full reset, and the clear walk and the time from release to ready are the same as after a long one.
+``rst_n`` is taken when it is low at one rising edge of ``clk`` or more. A pulse that short is a full reset, and the clear walk and the time from release to ready are the same as after a long one. Counted from edge *r*, the first edge that samples ``rst_n`` high, the release goes as follows, for each direction of capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half-flit sampled at edge
+     - Outcome
+   * - r to r + 5
+     - Ingest is still in reset. The half-flit is ignored and counted nowhere.
+   * - r + 6 to r + 135
+     - Discarded and counted in ``DISCARD_DN`` or ``DISCARD_UP``
+   * - r + 136 and later
+     - Used as described under Acceptance of flits
+
+The partitions leave reset at edge r + 5, which starts the time base.
 
 ``aresetn`` resets only the AXI4-Lite channel state. From the cycle in which it falls, and until the cycle after its release reaches the slave, every ``s_axi_*valid`` and ``s_axi_*ready`` output is low and no transfer is taken. Configuration, counters, tracking and the ledger go on unchanged. A write that had already reached the ``clk`` logic takes effect; one that had not is lost.
 

@@ -32,7 +32,7 @@ Levels
      - 6 x ``fakeregfile_128x64`` (tag banks, ``BANKS`` = 6)
      - 23,000 each
 
-The design holds about 122,000 placed cells and 34 macros. The slice is hardened once and placed four times, so it takes no parameter override. Its number arrives on ``slice_id[1:0]``, which the top ties to the copy's index.
+The estimates add up to about 122,000 cells. The placed design holds 231,193 cells and 26 macros: four slices of 46,293 placed cells, ingest's 24,092 and the top's own 21,929, from the placements named under Partition areas. The slice is hardened once and placed four times, so it takes no parameter override. Its number arrives on ``slice_id[1:0]``, which the top ties to the copy's index.
 
 Units
 -----
@@ -136,7 +136,7 @@ The bank model in the testbench returns unknown data on a read of an address wri
 Trigger latency
 ~~~~~~~~~~~~~~~
 
-The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 16, which leaves 1 spare. The slice intake takes two cycles ahead of the Q stage. In the rank stage the matching lanes are counted and the lanes of each bank are put in order. In the accept stage those ranks are compared with the free slots, and the slots of the accepted lanes are read from the free list.
+The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 16, which leaves 1 spare. The slice intake takes two cycles ahead of the Q stage. In the rank stage the matching lanes are counted and the lanes of each bank are put in order. In the accept stage those ranks are compared with the free slots, and the slots of the accepted lanes are read from the free list. In Q the accepted messages are written and linked behind their banks' tails, so a bank takes a message two cycles after its accept stage at the earliest. A bank's issue returns its slot to the free list in the next cycle, and the accept stage can fill the slot one cycle after that. The intake drops that the accept stage finds pass four registers to the slice event register (``evt_slice_trig`` bit 6), level with the bank detections, so class 6 also reaches ``trig_vec`` in 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. OCV derates
 Resets and the clear walk
 -------------------------
 
-``rst_n`` passes a two-flop ``tcc_reset_sync`` on ``clk`` beside its pin. The top holds the synchronized reset low for at least three cycles, so that a pulse at a single edge resets the whole block, and one register then carries it to every partition, which registers it again at its ``rst_sync_n`` port. With a shorter reset, ingest took the slices' ready from before the reset for one cycle, and the ledger's count registers, which have no reset, added counts from before it to the reset balances. The top's own clk logic takes one more stage so that it leaves reset on the same edge as the partitions, and every cycle count in the block starts from that edge. ``aresetn`` passes its own ``tcc_reset_sync`` on ``aclk`` and resets only the AXI channel state. Both reset inputs are asynchronous. They are bounded by ``set_max_delay`` (half a period of their own clock) and have no hold check.
+``rst_n`` passes a two-flop ``tcc_reset_sync`` on ``clk`` beside its pin. The top holds the synchronized reset low for at least three cycles, so that a pulse at a single edge resets the whole block, and one register then carries it to every partition, which registers it again at its ``rst_sync_n`` port. With a shorter reset, ingest took the slices' ready from before the reset for one cycle, and the ledger's count registers, which have no reset, added counts from before it to the reset balances. The top's own clk logic takes one more stage so that it leaves reset on the same edge as the partitions, and every cycle count in the block starts from that edge. Counted from edge *r*, the first edge at which the synchronizer samples ``rst_n`` high, the distribution register releases at edge r + 4 and the partitions' port registers at r + 5. The clear walk ends at r + 133, where each slice raises ``evt_slice_ready``. The north channel register and the combine give ``cfg_ready`` at r + 135, and ingest's port register applies it to the flit acceptance stage, so the first half-flit that can be used is the one sampled at r + 136. Half-flits sampled before r + 6 meet ingest in reset and are not counted. ``aresetn`` passes its own ``tcc_reset_sync`` on ``aclk`` and resets only the AXI channel state. Both reset inputs are asynchronous. They are bounded by ``set_max_delay`` (half a period of their own clock) and have no hold check.
 
 When the clk reset ends, each slice writes every word of every bank to zero, one word a cycle, in 128 cycles. A slice raises ``evt_slice_ready`` when its walk ends. The top combines the four into ``cfg_ready`` for ingest and for the AXI slave. Until then, capture is discarded and counted, no event or trigger is raised, and the slave answers every access but a read of ``ID`` with SLVERR.
 
@@ -970,7 +970,7 @@ Bank count
      - 34
    * - 7
      - 3,584
-     - 3.5
+     - 3
      - 5 (fold bit and tag [15:12])
      - 7
      - 1 to 124
@@ -983,7 +983,7 @@ Bank count
      - 1 to 124
      - 26
 
-With fewer than 8 banks, a tag whose bank bits [4:2] are ``BANKS`` or more goes to bank [4:2] - ``BANKS``, and the fold bit becomes the fifth upper bit, so two tags that share an entry remain distinct. At 6 or 7 banks a timeout register byte above 124 is used as 124, so an age is still read before the 7-bit time wraps. The design is built with 6 banks, and the floorplan figures above are for 6. The power figures count the macros that the floorplan holds.
+With fewer than 8 banks, a tag whose bank bits [4:2] are ``BANKS`` or more goes to bank [4:2] - ``BANKS``, and the fold bit becomes the fifth upper bit, so two tags that share an entry remain distinct. Bank 0 then takes a quarter of uniform tags at 7 banks, as banks 0 and 1 do at 6. A busy bank issues three messages in four cycles while a pass runs, so both counts sustain 3 updates a cycle. At 6 or 7 banks a timeout register byte above 124 is used as 124, so an age is still read before the 7-bit time wraps. The design is built with 6 banks, and the floorplan figures above are for 6. The power figures count the macros that the floorplan holds.
 
 RTL freeze
 ----------

@@ -1537,6 +1537,78 @@ module tcc_ref_model;
     drop_cycles = 0;
   endfunction
 
+  // Intake queue of one slice with no sweep pass running. Each planned accept cycle gives the
+  // bank of each of the eight lanes (-1 for none). A bank issues its oldest message two cycles
+  // after its accept cycle at the earliest, and the slot of a message issued in cycle i takes a
+  // new message in cycle i + 2. The count that the high-water mark follows is taken after the
+  // issues of a cycle, over the messages accepted before it.
+  localparam int INTAKE_SLOTS = 32;
+  localparam int ISSUE_CYCLES = 2;
+  localparam int REUSE_CYCLES = 2;
+
+  int intake_drop_mask [$];
+  int intake_held [$];
+
+  function automatic void plan_intake(int banks [$]);
+    int cycles;
+    int held_bank [$];
+    int held_cycle [$];
+    int issued [$];
+    int accepted;
+    int issued_total;
+    int freed;
+    int room;
+    int mask;
+    int bank;
+    int earlier;
+    cycles = banks.size() / 8;
+    intake_drop_mask.delete();
+    intake_held.delete();
+    accepted = 0;
+    issued_total = 0;
+    for (int c = 0; c < cycles + 64; c++) begin
+      freed = 0;
+      for (int i = 0; i <= c - REUSE_CYCLES; i++)
+        freed += issued[i];
+      room = INTAKE_SLOTS - accepted + freed;
+      earlier = accepted;
+
+      // Accept in lane order while slots are free
+      mask = 0;
+      if (c < cycles) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          bank = banks[8 * c + lane];
+          if (bank < 0)
+            continue;
+          if (room > 0) begin
+            room--;
+            accepted++;
+            held_bank.push_back(bank);
+            held_cycle.push_back(c);
+          end else begin
+            mask |= 1 << lane;
+          end
+        end
+      end
+      intake_drop_mask.push_back(mask);
+
+      // Each bank issues its oldest message that is old enough
+      issued.push_back(0);
+      for (int b = 0; b < BANKS; b++)
+        for (int i = 0; i < held_bank.size(); i++)
+          if (held_bank[i] == b) begin
+            if (held_cycle[i] <= c - ISSUE_CYCLES) begin
+              held_bank.delete(i);
+              held_cycle.delete(i);
+              issued[c]++;
+            end
+            break;
+          end
+      issued_total += issued[c];
+      intake_held.push_back(earlier - issued_total);
+    end
+  endfunction
+
   // Spread of the lane stamps of one capture cycle
   function automatic int stamp_spread(int cycle);
     if (!stamp_first.exists(cycle))

@@ -939,6 +939,12 @@ module tcc_tb;
   int   trig_latency = -1;
   int   aresetn_fall = -1;
 
+  // Intake-drop records, orphan and leak records, and intake-drop trigger pulses, for the
+  // intake, reset and sweep cases
+  logic [127:0] drop_records [$];
+  logic [127:0] slice_records [$];
+  int           drop_pulses [$];
+
   always @(posedge clk) begin
     half_t next [2];
     logic [1:0] valid;
@@ -986,6 +992,10 @@ module tcc_tb;
         end
       end else if (cycle > reset_fall + 12) begin
         model.observe_record(cycle, evt_data);
+        if (evt_data[63:60] == 4'd6)
+          drop_records.push_back(evt_data);
+        if (evt_data[63:60] == 4'd1 || evt_data[63:60] == 4'd4)
+          slice_records.push_back(evt_data);
       end
     end
 
@@ -997,6 +1007,8 @@ module tcc_tb;
     // Count the sampling edge as one, so an event shown from edge 15 on counts 16
     if (trig_watch_class >= 0 && trig_vec[trig_watch_class] && trig_latency < 0)
       trig_latency = cycle - trig_watch_from;
+    if (trig_vec[6])
+      drop_pulses.push_back(cycle);
 
     // AXI outputs held low in aresetn
     if (aresetn_fall >= 0 && cycle >= aresetn_fall + 2
@@ -2965,6 +2977,574 @@ module tcc_tb;
     checkpoint(0);
   endtask
 
+  // Intake queue cases
+
+  int lane_plan [$];
+  int plan_banks [$];
+  int plan_tags [$];
+  int plan_spaces [$];
+  bit plan_lost [$];
+  int held_tags [2][$];
+  int word_cursor [2][4][6];
+
+  // Plan one accept cycle: how many downstream lanes go to which bank, then the upstream lanes
+  function automatic void plan_lanes(int down_count, int down_bank, int up_count, int up_bank);
+    lane_plan.push_back(down_count);
+    lane_plan.push_back(down_bank);
+    lane_plan.push_back(up_count);
+    lane_plan.push_back(up_bank);
+  endfunction
+
+  // Next free entry of M2S Tag (space 0) or BITag (space 1) in one bank. The cursor moves on, so
+  // an entry is not planned twice before its word comes round again.
+  function automatic int free_tag(int space, int slice, int bank);
+    int tag;
+    for (int step = 0; step < 128; step++) begin
+      tag = (word_cursor[space][slice][bank] << 5) | (bank << 2) | slice;
+      word_cursor[space][slice][bank] = (word_cursor[space][slice][bank] + 1) % 128;
+      if (model.entry(space, tag) == 0)
+        return tag;
+    end
+    fail($sformatf("no free entry in space %0d of slice %0d bank %0d", space, slice, bank));
+    return (bank << 2) | slice;
+  endfunction
+
+  // Queue the planned cycles back to back: M2S Tag allocations downstream and BITag allocations
+  // upstream, each of a free entry. The bank of every lane, -1 for none, goes to plan_banks, eight
+  // a cycle. Returns the capture cycle of the first planned half-flit.
+  function automatic int queue_plan(int slice);
+    int cycles;
+    int tag;
+    int count;
+    int bank;
+    cycles = lane_plan.size() / 4;
+    plan_banks.delete();
+    plan_tags.delete();
+    plan_spaces.delete();
+    script_at = cycle + 4;
+    for (int k = 0; k < cycles; k++) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        count = lane_plan[4 * k + 2 * dir];
+        bank = lane_plan[4 * k + 2 * dir + 1];
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane >= count) begin
+            plan_banks.push_back(-1);
+            continue;
+          end
+          tag = free_tag(dir, slice, bank);
+          add(dir, k % 2, (dir == 0) ? 7 : 8, tag);
+          held_tags[dir].push_back(tag);
+          plan_banks.push_back(bank);
+          plan_tags.push_back(tag);
+          plan_spaces.push_back(dir);
+        end
+      end
+      if (k % 2 == 1 || k == cycles - 1) begin
+        send(0);
+        send(1);
+      end
+    end
+    align_scripts();
+    lane_plan.delete();
+    return script_at;
+  endfunction
+
+  // Send the planned lanes to one slice, from a tick phase if one is given, in a window in which
+  // lost allocations are allowed and counted. Returns what LOST_MESSAGES gained, the slice's
+  // INTAKE_HWM and the capture cycle of the first planned half-flit.
+  task automatic intake_trial(int slice, int start_tick, output int lost, output int mark, output int first);
+    logic [31:0] value [2];
+    logic [31:0] drops [2];
+    logic [31:0] marks;
+    logic [1:0] resp;
+    wait_traffic();
+    reg_peek(12'h070, value[0], resp);
+    reg_peek(12'h074, drops[0], resp);
+    model.open_guess(cycle, slice);
+    drop_records.delete();
+    drop_pulses.delete();
+    while (start_tick >= 0 && model.tick_count != start_tick)
+      @(posedge clk);
+    first = queue_plan(slice);
+    wait_traffic();
+    model.lossy_until = cycle + 2;
+    drain(600);
+    reg_peek(12'h070, value[1], resp);
+    reg_peek(12'h074, drops[1], resp);
+    reg_peek(12'h07C, marks, resp);
+    lost = value[1] - value[0];
+    mark = int'(marks[8 * slice +: 6]);
+    model.close_lossy(cycle, lost, drops[1] - drops[0]);
+  endtask
+
+  // Release every allocation of the trial at two messages in three cycles. The releases of lost
+  // allocations come back as orphans, which tells which planned lanes the intake lost.
+  task automatic settle_trial();
+    while (held_tags[0].size() > 0 || held_tags[1].size() > 0) begin
+      if (held_tags[0].size() > 0)
+        add(1, 0, 6, held_tags[0].pop_front());
+      if (held_tags[1].size() > 0)
+        add(0, 0, 9, held_tags[1].pop_front());
+      send(0);
+      send(1);
+      push_idle(0, 1);
+      push_idle(1, 1);
+      @(posedge clk);
+    end
+    align_scripts();
+    wait_traffic();
+    drain(600);
+    plan_lost.delete();
+    foreach (plan_tags[i])
+      plan_lost.push_back(!model.guess_orphan.exists(model.key_of(plan_spaces[i], 16'(plan_tags[i]))));
+    model.close_guess(cycle);
+  endtask
+
+  // Lanes of the trial that the intake lost, as planned cycle and lane
+  function automatic string lost_lanes();
+    string text;
+    int lane;
+    text = "";
+    lane = 0;
+    foreach (plan_banks[i]) begin
+      if (plan_banks[i] < 0)
+        continue;
+      if (plan_lost[lane])
+        text = {text, $sformatf(" c%0d/%0d", i / 8, i % 8)};
+      lane++;
+    end
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Compare a trial with the model's intake: the lanes lost, LOST_MESSAGES, the high-water mark
+  // when asked, one intake-drop record for each cycle with drops (the slice's output is free, as
+  // allocations of free entries raise no event), and one trig_vec[6] pulse for each such cycle
+  task automatic check_plan(string name, int first, int lost, int mark, bit check_mark);
+    int lane;
+    int dropped;
+    int count;
+    int highest;
+    int record;
+    int pulse;
+    logic [127:0] rec;
+    model.plan_intake(plan_banks);
+    lane = 0;
+    dropped = 0;
+    foreach (plan_banks[i]) begin
+      if (plan_banks[i] < 0)
+        continue;
+      if (plan_lost[lane] && !model.intake_drop_mask[i / 8][i % 8])
+        fail($sformatf("%s: cycle %0d lane %0d was lost, the intake should have kept it", name, i / 8, i % 8));
+      if (!plan_lost[lane] && model.intake_drop_mask[i / 8][i % 8])
+        fail($sformatf("%s: cycle %0d lane %0d was kept, the intake should have dropped it", name, i / 8, i % 8));
+      dropped += int'(model.intake_drop_mask[i / 8][i % 8]);
+      lane++;
+    end
+    if (lost != dropped)
+      fail($sformatf("%s: LOST_MESSAGES rose by %0d, %0d expected", name, lost, dropped));
+    highest = 0;
+    for (int c = 0; c < model.intake_held.size(); c++)
+      if (model.intake_held[c] > highest)
+        highest = model.intake_held[c];
+    if (check_mark && mark != highest)
+      fail($sformatf("%s: INTAKE_HWM %0d, %0d expected", name, mark, highest));
+
+    // Records and pulses, in the order of the cycles that dropped
+    record = 0;
+    pulse = 0;
+    for (int c = 0; c < model.intake_drop_mask.size(); c++) begin
+      if (model.intake_drop_mask[c] == 0)
+        continue;
+      count = $countones(model.intake_drop_mask[c]);
+      if (record >= drop_records.size()) begin
+        fail($sformatf("%s: no intake-drop record for the %0d lanes dropped in cycle %0d", name, count, c));
+      end else begin
+        rec = drop_records[record];
+        if (int'(rec[53:38]) != count || int'(rec[95:64]) != model.stamp_offset + first + c)
+          fail($sformatf("%s: record %0d counts %0d from source time %0d, %0d from %0d expected", name, record,
+                         rec[53:38], rec[95:64], count, model.stamp_offset + first + c));
+      end
+      if (pulse >= drop_pulses.size() || drop_pulses[pulse] != first + c + TRIGGER_LATENCY)
+        fail($sformatf("%s: no trig_vec[6] pulse %0d cycles after the capture of cycle %0d", name, TRIGGER_LATENCY, c));
+      record++;
+      pulse++;
+    end
+    if (drop_records.size() != record)
+      fail($sformatf("%s: %0d intake-drop records, %0d expected", name, drop_records.size(), record));
+    if (drop_pulses.size() != pulse)
+      fail($sformatf("%s: %0d trig_vec[6] pulses, %0d expected", name, drop_pulses.size(), pulse));
+    $display("%s: LOST_MESSAGES +%0d, INTAKE_HWM %0d, %0d records, lost:%s", name, lost, mark, drop_records.size(),
+             lost_lanes());
+  endtask
+
+  // Keep sweep passes away with the longest tick, from a point well past the last pass
+  task automatic hold_sweep_off();
+    reg_write(12'h00C, 32'd65535);
+    while (model.tick_count < 800 || model.tick_count > 60000)
+      @(posedge clk);
+  endtask
+
+  // Learn the lane stamp offset from one orphan release on slice 1
+  task automatic learn_stamp();
+    add(0, 0, 2, 12'hC05);
+    send(0);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    if (!model.stamp_known)
+      fail("no message record to learn the lane stamp from");
+  endtask
+
+  // Four-cycle bursts of all eight lanes at one bank, alone, with two lanes in each of the next
+  // two cycles, and with three lanes in the cycle before, each at the three phases of the bank's
+  // sweep visits. No burst may lose a message.
+  task automatic test_intake_burst();
+    string shape_name [3] = '{"burst alone", "burst, then two lanes in each of two cycles",
+                              "three lanes, then the burst"};
+    int lost;
+    int mark;
+    int first;
+    int total;
+    reg_write(12'h014, 32'h3FFF);
+    reg_write(12'h00C, 32'd512);
+    total = 0;
+    for (int shape = 0; shape < 3; shape++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        while (model.tick_count != 500)
+          @(posedge clk);
+        if (shape == 2)
+          plan_lanes(2, 0, 1, 0);
+        for (int k = 0; k < 4; k++)
+          plan_lanes(4, 0, 4, 0);
+        if (shape == 1) begin
+          plan_lanes(1, 2, 1, 3);
+          plan_lanes(1, 4, 1, 5);
+        end
+        intake_trial(0, 150 + phase, lost, mark, first);
+        settle_trial();
+        $display("intake_burst: %s at slice 0 bank 0, tick phase %0d: LOST_MESSAGES +%0d, INTAKE_HWM %0d, lost:%s",
+                 shape_name[shape], 150 + phase, lost, mark, lost_lanes());
+        if (lost != 0)
+          fail($sformatf("%s at slice 0 bank 0 lost %0d messages", shape_name[shape], lost));
+        total += lost;
+      end
+    end
+    $display("intake_burst: %0d messages lost in nine bursts", total);
+  endtask
+
+  // Reuse of freed slots and the high-water mark, with no sweep pass running
+  task automatic test_intake_reuse();
+    int lost;
+    int mark;
+    int first;
+    int clear_edge;
+    int highest;
+    logic [31:0] value [3];
+    logic [1:0] resp;
+    reg_write(12'h014, 32'h3FFF);
+    hold_sweep_off();
+    learn_stamp();
+
+    $display("intake_reuse: 32 messages at slice 0 bank 0 in four cycles, then two lanes in each of two cycles");
+    for (int k = 0; k < 4; k++)
+      plan_lanes(4, 0, 4, 0);
+    plan_lanes(1, 2, 1, 3);
+    plan_lanes(1, 4, 1, 5);
+    reg_write(12'h004, 32'h1);
+    intake_trial(0, -1, lost, mark, first);
+    settle_trial();
+    check_plan("intake_reuse", first, lost, mark, 1);
+
+    $display("intake_reuse: 32 messages at slice 0 bank 0 in four cycles, nothing after");
+    for (int k = 0; k < 4; k++)
+      plan_lanes(4, 0, 4, 0);
+    reg_write(12'h004, 32'h1);
+    intake_trial(0, -1, lost, mark, first);
+    settle_trial();
+    check_plan("intake_reuse", first, lost, mark, 1);
+
+    // Clear the marks while slice 0 drains the burst. The mark restarts from the count of cycle
+    // A + 4, A being the aclk edge that takes the write, so it reads what the queue held then.
+    $display("intake_reuse: CONTROL.CLEAR while slice 0 drains a burst");
+    for (int k = 0; k < 4; k++)
+      plan_lanes(4, 0, 4, 0);
+    reg_write(12'h004, 32'h1);
+    model.open_guess(cycle, 0);
+    drop_records.delete();
+    drop_pulses.delete();
+    first = queue_plan(0);
+    axi_start_at = first + 12;
+    reg_write(12'h004, 32'h1);
+    clear_edge = axi_taken;
+    axi_start_at = 0;
+    wait_traffic();
+    model.lossy_until = cycle + 2;
+    drain(600);
+    reg_peek(12'h070, value[0], resp);
+    reg_peek(12'h074, value[1], resp);
+    reg_peek(12'h07C, value[2], resp);
+    model.close_lossy(cycle, value[0], value[1]);
+    settle_trial();
+    model.plan_intake(plan_banks);
+    highest = 0;
+    for (int c = 0; c < model.intake_held.size(); c++)
+      if (first + 7 + c >= clear_edge + 4 && model.intake_held[c] > highest)
+        highest = model.intake_held[c];
+    $display("intake_reuse: clear taken at aclk edge %0d, burst accepted from cycle %0d, INTAKE_HWM %0d, %0d expected",
+             clear_edge, first + 7, value[2][5:0], highest);
+    if (int'(value[2][5:0]) != highest)
+      fail($sformatf("INTAKE_HWM %0d after a clear while the queue drained, %0d expected", value[2][5:0], highest));
+    if (value[0] != 0)
+      fail($sformatf("LOST_MESSAGES %0d after a burst that fits", value[0]));
+  endtask
+
+  // Source time, count and trigger of intake-drop records, with drops in the cycle in which the
+  // previous record is sent
+  task automatic test_intake_drop();
+    int lost;
+    int mark;
+    int first;
+    reg_write(12'h014, 32'h3FFF);
+    hold_sweep_off();
+    learn_stamp();
+
+    $display("intake_drop: burst at slice 0 bank 0, then two lanes in each of two cycles");
+    for (int k = 0; k < 4; k++)
+      plan_lanes(4, 0, 4, 0);
+    plan_lanes(1, 2, 1, 3);
+    plan_lanes(1, 4, 1, 5);
+    intake_trial(0, -1, lost, mark, first);
+    settle_trial();
+    check_plan("intake_drop", first, lost, mark, 0);
+
+    for (int gap = 1; gap <= 4; gap++) begin
+      $display("intake_drop: burst, two lanes, three lanes, and eight lanes %0d cycles later", gap);
+      for (int k = 0; k < 4; k++)
+        plan_lanes(4, 0, 4, 0);
+      plan_lanes(1, 2, 1, 3);
+      plan_lanes(2, 4, 1, 5);
+      for (int k = 1; k < gap; k++)
+        plan_lanes(0, 0, 0, 0);
+      plan_lanes(4, 3, 4, 4);
+      intake_trial(0, -1, lost, mark, first);
+      settle_trial();
+      check_plan("intake_drop", first, lost, mark, 0);
+    end
+  endtask
+
+  // Partitions leave reset 5 edges after the first edge that samples rst_n high, and the first
+  // half-flit that can be used is sampled 136 edges after it
+  localparam int RELEASE_EDGES = 5;
+  localparam int READY_EDGES = 136;
+
+  // rst_n low for ten cycles while slice 0 holds a burst, then a good half-flit at every edge
+  task automatic test_reset_release();
+    int first;
+    int release_edge;
+    int planned;
+    int flit;
+    int seen [int];
+    logic [31:0] data;
+    logic [1:0] resp;
+    reg_write(12'h014, 32'h3FFF);
+    $display("reset_release: first used half-flit sampled %0d edges after the release at power-up", ready_latency);
+    if (ready_latency != READY_EDGES)
+      fail($sformatf("first half-flit used %0d edges after the release, %0d expected", ready_latency, READY_EDGES));
+
+    // Reset while slice 0 holds most of a burst
+    for (int k = 0; k < 4; k++)
+      plan_lanes(4, 0, 4, 0);
+    first = queue_plan(0);
+    while (cycle < first + 14)
+      @(posedge clk);
+    $display("reset_release: rst_n low for ten edges from edge %0d, slice 0 holding the burst", cycle + 1);
+    rst_request = 0;
+    wait_cycles(10);
+    pool_clear();
+    late_owed.delete();
+    held_tags[0].delete();
+    held_tags[1].delete();
+
+    // From the first edge that samples rst_n high, one half-flit at every edge. Every first half
+    // holds an orphan release whose tag names its flit, and flit 70 starts at the release + 140.
+    @(negedge clk);
+    rst_request = 1;
+    planned = cycle + 2;
+    script_at = planned;
+    for (flit = 0; flit < 90; flit++) begin
+      add(0, 0, 2, 12'h800 + flit);
+      push_flit(0, 0, 0, 2, take_number(0), 16'hFFFF, 0);
+    end
+    push_idle(1, 180);
+    wait_cycles(2);
+    release_edge = reset_release;
+    if (release_edge != planned)
+      fail($sformatf("rst_n released at edge %0d, %0d intended", release_edge, planned));
+    for (int d = 0; d < 2; d++)
+      for (int c = 0; c < 12; c++) begin
+        owed[d][c] = 0;
+        gen_balance[d][c] = 32;
+      end
+    slice_records.delete();
+    wait_traffic();
+    drain(600);
+    sync_credits();
+
+    // Counters: edges r to r+5 are not counted, r+6 to r+135 are discarded, the rest used
+    reg_peek(12'h068, data, resp);
+    $display("reset_release: DISCARD_DN %0d, %0d expected", data, READY_EDGES - RELEASE_EDGES - 1);
+    if (data != READY_EDGES - RELEASE_EDGES - 1)
+      fail($sformatf("DISCARD_DN %0d after the release, %0d expected", data, READY_EDGES - RELEASE_EDGES - 1));
+    reg_peek(12'h040, data, resp);
+    $display("reset_release: HALF_ACCEPT_DN %0d, %0d expected", data, 180 - READY_EDGES);
+    if (data != 180 - READY_EDGES)
+      fail($sformatf("HALF_ACCEPT_DN %0d after the release, %0d expected", data, 180 - READY_EDGES));
+    reg_peek(12'h070, data, resp);
+    if (data != 0)
+      fail($sformatf("LOST_MESSAGES %0d after a reset, 0 expected", data));
+
+    // Orphans: one from every flit whose first half came at r+136 or later, with the source time
+    // of the time base that starts at r+5
+    foreach (slice_records[i]) begin
+      flit = int'(slice_records[i][53:38]) - 12'h800;
+      seen[flit] = 1;
+      if (int'(slice_records[i][95:64]) != 2 * flit + 6 - RELEASE_EDGES)
+        fail($sformatf("orphan of flit %0d has source time %0d, %0d expected", flit, slice_records[i][95:64],
+                       2 * flit + 6 - RELEASE_EDGES));
+    end
+    for (flit = 0; flit < 90; flit++)
+      if (seen.exists(flit) != (2 * flit >= READY_EDGES))
+        fail($sformatf("flit %0d, first half sampled at the release + %0d, %s", flit, 2 * flit,
+                       seen.exists(flit) ? "was used" : "gave no orphan record"));
+    $display("reset_release: %0d orphan records, the first from flit %0d at the release + %0d", seen.size(),
+             READY_EDGES / 2, READY_EDGES);
+  endtask
+
+  // Sweep passes with many entries to report
+  task automatic test_sweep_bound();
+    int tag;
+    int first;
+    int last;
+    int stamp;
+    int reported;
+    int missed;
+    int unit;
+    int alloc_dir [4] = '{0, 1, 1, 0};
+    int alloc_type [4] = '{7, 8, 1, 1};
+    logic [31:0] data;
+    logic [1:0] resp;
+    reg_write(12'h014, 32'h3FFF);
+    reg_write(12'h00C, 32'd1024);
+
+    // Two entries in every word of slice 0 bank 0, made due together by lowering the timeout
+    // between passes, with the bank idle
+    $display("sweep_bound: 256 entries due in one pass of an idle bank");
+    for (int w = 0; w < 128; w++) begin
+      add(0, 0, 7, w << 5);
+      add(1, 0, 8, w << 5);
+      send(0);
+      send(1);
+      push_idle(0, 1);
+      push_idle(1, 1);
+      if (w % 8 == 7) begin
+        align_scripts();
+        @(posedge clk);
+      end
+    end
+    align_scripts();
+    wait_traffic();
+    first = model.coarse_time;
+    while (model.coarse_time < first + 2 || model.tick_count != 720)
+      @(posedge clk);
+    slice_records.delete();
+    reg_write(12'h010, 32'hC8C8_0101);
+    for (int waited = 0; waited < 6000 && model.open_leaks() > 0; waited += 16)
+      wait_cycles(16);
+    drain(400);
+    first = 32'h7FFF_FFFF;
+    last = -1;
+    foreach (slice_records[i]) begin
+      if (slice_records[i][63:60] != 4'd4)
+        continue;
+      stamp = int'(slice_records[i][95:64]);
+      first = (stamp < first) ? stamp : first;
+      last = (stamp > last) ? stamp : last;
+    end
+    $display("sweep_bound: %0d leak records, first and last visit %0d cycles apart", slice_records.size(), last - first);
+    if (last - first > 512)
+      fail($sformatf("a pass of an idle bank took %0d cycles from its first visit to its last, 512 at most", last - first));
+
+    // Release the 256 entries late
+    for (int w = 0; w < 128; w++) begin
+      add(1, 0, 6, w << 5);
+      add(0, 0, 9, w << 5);
+      send(0);
+      send(1);
+      push_idle(0, 1);
+      push_idle(1, 1);
+      if (w % 8 == 7) begin
+        align_scripts();
+        @(posedge clk);
+      end
+    end
+    align_scripts();
+    wait_traffic();
+    drain(600);
+
+    // A leak storm: every space of 32 words of every bank allocated within one tick, all due
+    // in one pass with the timeout at its limit of 124
+    $display("sweep_bound: 3,072 entries due in one pass at a timeout of 124 ticks");
+    reg_write(12'h00C, 32'd512);
+    reg_write(12'h010, 32'h7C7C_7C7C);
+    while (model.tick_count != 20)
+      @(posedge clk);
+    for (int step = 0; step < 384; step++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        unit = 2 * step + pair;
+        tag = ((32 + unit / 24) << 5) | (((unit % 24) % 6) << 2) | ((unit % 24) / 6);
+        for (int space = 0; space < 4; space++)
+          add(alloc_dir[space], step % 2, alloc_type[space], tag);
+      end
+      if (step % 2 == 1) begin
+        send(0);
+        send(1);
+        @(posedge clk);
+      end
+    end
+    align_scripts();
+    wait_traffic();
+    first = model.coarse_time;
+    $display("sweep_bound: allocations done at coarse time %0d, waiting 136 ticks", first);
+    slice_records.delete();
+    while (model.coarse_time < first + 136)
+      wait_cycles(64);
+    drain(400);
+    reported = 0;
+    missed = 0;
+    for (unit = 0; unit < 768; unit++) begin
+      tag = ((32 + unit / 24) << 5) | (((unit % 24) % 6) << 2) | ((unit % 24) / 6);
+      for (int space = 0; space < 4; space++)
+        if (model.entry(space, tag) >= 4)
+          reported++;
+        else
+          missed++;
+      if (unit % 24 == 23)
+        @(posedge clk);
+    end
+    first = 32'h7FFF_FFFF;
+    last = -1;
+    foreach (slice_records[i]) begin
+      stamp = int'(slice_records[i][95:64]);
+      first = (stamp < first) ? stamp : first;
+      last = (stamp > last) ? stamp : last;
+    end
+    reg_peek(12'h074, data, resp);
+    $display("sweep_bound: %0d leaks reported over %0d cycles, %0d never reported, EVENT_DROPS %0d", reported,
+             last - first, missed, data);
+    if (missed > 0)
+      fail($sformatf("%0d of 3,072 timed-out entries were never reported leaked", missed));
+  endtask
+
   // Main sequence
 
   initial begin
@@ -2997,6 +3577,11 @@ module tcc_tb;
       "hazards": test_hazards();
       "sweep": test_sweep();
       "events": test_events();
+      "intake_burst": test_intake_burst();
+      "intake_reuse": test_intake_reuse();
+      "intake_drop": test_intake_drop();
+      "reset_release": test_reset_release();
+      "sweep_bound": test_sweep_bound();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -3005,7 +3590,7 @@ module tcc_tb;
   // Watchdog, with room in the sweep run for the coarse time to wrap
   initial begin
     string name;
-    if ($value$plusargs("test=%s", name) && name == "sweep")
+    if ($value$plusargs("test=%s", name) && (name == "sweep" || name == "sweep_bound"))
       max_cycles = 110000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
