@@ -9,13 +9,15 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The halo leaves three rows (0.27 to 1.08 um) under ingest, and the 2,064
 # capture ports need a buffer each beside their pins. BUFx2 takes
 # 0.073 um2, so the buffers alone would fill 79% of those rows beside the
-# hold buffers already there. The rows that the halo cut between 1.08 um
-# and ingest's south edge are laid again across ingest's width, which
-# doubles the room. Their tops stay 0.2 um below ingest, whose south pins
-# are on M3 and M5 and take no cell row.
+# hold buffers already there. Rows that the halo cut between 1.08 um and
+# ingest's south edge are laid again across ingest's width, which
+# adds two thirds to the room. Their tops stay 0.45 um below ingest: with a
+# row up to 1.89 um, a trial route left 39 M5 spacing markers between the
+# supply's via stacks on that row's rail and the capture wires entering
+# ingest's M5 pins at 2.112 um.
 set ingest [[$block findInst u_ingest] getBBox]
 set row_height [expr {round(0.27 * $dbu)}]
-set gap_top [expr {[$ingest yMin] - round(0.2 * $dbu)}]
+set gap_top [expr {[$ingest yMin] - round(0.45 * $dbu)}]
 set pieces {}
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -45,7 +45,7 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d).
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another; they now run side by side on every core, which timed single steps put at 22 to 27 minutes on an idle machine (an estimate, runs/ci_time.rst, not yet measured end to end).
 
 Open, and listed in `signoff/pending`:
 
@@ -53,7 +53,7 @@ Open, and listed in `signoff/pending`:
 - The top (sixth routed top, runs/top_sixth_route.rst) misses setup by 27.3 ps at SS and hold by 6.4 ps at FF, breaks the clock slew limit at 82 pins (202.3 ps, behind repeaters that the tree step's clock-net repair put on leaves of the ledger's gated tree, and on the gated trees of the ingest queue and the ledger, whose registers lie far apart) and the data slew limit at 11, and drops 2.52% on VSS at ingest's middle, between two VSS bumps 25 um to either side (VDD passes at 1.33%). A trial with a third M8 pair every 5.4 um and 4 um M9 straps dropped 1.20% on VDD and 1.71% on VSS, but its detailed route ended with 322 violations on M5 in the strip under ingest, where the extra stacks land (runs/top_grid_trial.rst). The ports have no buffers, which the sign-off command counts as a miss (1,576 ports), since the capture ports run straight into ingest's pins 2 um away. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
-- The slice's intake was rebuilt after the design review and has not been reviewed again.
+- The rebuilt slice intake had its own review (rows 18 to 22 of the review table). Three of its faults were gaps of the specification, now closed with passing bench runs. Two are design misses whose bench runs fail and are listed: a four-cycle burst at one bank loses 2 or 3 messages when traffic comes before or after it (`intake_burst`), and a sweep pass can outlast 512 cycles, so entries due together can go unreported (`sweep_bound`). Both need RTL changes that have not been made.
 
 ## What you need
 
@@ -75,7 +75,9 @@ Open, and listed in `signoff/pending`:
 | `make tcc_slice-final`, `make tcc_ingest-final` | A partition through clock tree, routing, the final report and its GDS (`-cts`, `-grt` and `-route` stop earlier) |
 | `make tcc_ingest-eco` | The hold ECO on ingest's routed database, into the variant `eco`, with its final report and GDS |
 | `make tcc_slice-eco`, `make tcc_top-eco` | The timing ECO on a routed database: larger clock buffers and buffers at far clock sinks, delay for clock gates whose enables miss setup, then data slew, setup and hold repair, into the variant `eco`, with its final report and GDS. Neither is a hand-off database: the slice's first ECO left it worse than its base (runs/slice_eco_trial.rst) |
-| `make handoff` | The hand-off views of every level into `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
+| `make handoff` | Every level to its hand-off database, then `make handoff-views` |
+| `make handoff-views` | The hand-off views from the databases as they stand, into `build/handoff/`: the assembled GDS, every level's netlist, SPEF under each corner's name and SDC by mode, each partition's LEF, Liberty at three corners, pin table and port budgets, and a manifest with the target and commit of each |
+| `make check-gds`, `make check-gds-negative` | The keep-out and pin-edge check of the assembled GDS, and the same check failing on a bad copy |
 | `make signoff` | Every level to GDS, then `signoff run` on each level and the project's own checks below |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation through every chain, and the four-state reset simulation (`-negative` targets show each failing on a broken netlist) |
 | `make flat-timing`, `make clock-report` | Flat timing of the assembled design with extracted parasitics at both corners and in both modes, and the clock tree report of every level |
@@ -90,7 +92,7 @@ Build results go to `build/`, which you can point at another disk by a link. A s
 
 | Folder | Contents |
 |---|---|
-| `doc/` | The plan (`plan.rst`), the interface specification (`interface.rst`), the review table (`design_review.rst`) and the models (`models.rst`) |
+| `doc/` | The plan (`plan.rst`), the interface specification (`interface.rst`), the review table (`design_review.rst`), the models (`models.rst`) and the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | The self-checking testbench, its reference model and the macro models |
 | `model/` | Murphi models |
