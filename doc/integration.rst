@@ -40,7 +40,7 @@ The south-west corner is reserved for the capture PHY's PLL and supply clamp. Th
      - 0
      -
 
-Pitches and spans are given in the design plan, section Pin assignment. ``clk`` sits about 2 um east of ingest's east edge and ``rst_n`` 1 um further east, because the clock cannot reach the spine over ingest. Each capture port runs to an ingest pin about 2 um inside the edge through a port buffer in the rows between the edge and ingest.
+Pitches and spans are given in the design plan, section Pin assignment. ``clk`` sits about 2 um east of ingest's east edge and ``rst_n`` 1 um further east, because the clock cannot reach the spine over ingest. In the present flow each capture port runs to an ingest pin about 2 um inside the edge through a port buffer in the rows between the edge and ingest. The sixth routed top, the last one routed clean, has no port buffers.
 
 Clocks and modes
 ----------------
@@ -240,8 +240,8 @@ Ingest passes its full sign-off on its hold ECO database. The slice, the top and
      - Run
      - Fails on
    * - Slice
-     - second routed slice
-     - Setup at SS, hold, data slew, clock slew, static drop on both rails
+     - third routed slice
+     - Setup at SS, hold, data slew, clock slew, one port without a buffer, two bench runs of the intake and the sweep. Its drop passes.
    * - Top
      - sixth routed top
      - Setup at SS, hold in both modes, data slew, clock slew, unbuffered ports, drop on VSS, and the slice's own run. DRC, LVS and routing pass.
@@ -253,8 +253,7 @@ Note also the following:
 
 * Every timing figure rests on typical-only SRAM views, which the constraints derate by 10% at SS and FF, so all of them are estimates. The top's own figures also rest on the partitions' timing models and abstracts. Flat timing with every netlist and SPEF is the only check without them, and it fails.
 * The drop and power figures rest on the assumed bump plan and macro power above, and are estimates.
-* The slice's flow has changed since its routed database was made (a leaf buffer for each RAM and useful skew at the clock gates, 40fff80, and core M5 straps every 2.7 um, b9cc052). ``make handoff`` therefore routes the slice and then the top again, and views from that build have no run record or sign-off yet.
-* The second routed slice's sign-off run has no verdict, because its bench, mutant and coverage groups had not reported when its record was written.
+* The top's flow has changed since the sixth routed top was made (a buffer on every port, the capture buffers fenced into rows under ingest, 4 um M9 straps, and partition views that hold their inputs to 100 ps). ``make handoff`` therefore routes the top again, and a top from that flow has not yet been routed clean or signed off.
 * Only ``func`` and ``shift`` are constrained. No scan capture mode is timed.
 * The clock report of the sixth routed top reads the top's ``clk`` port registers as spread 178.7 ps from their mean, against 44.4 ps, counting the registers at the partition pins as well. The sign-off command's port skew check on the block's own ports passes at every corner.
-* Four surviving mutants and the slice's rebuilt intake, which has not been reviewed again, are described in the README, section What is closed and what is open.
+* Four surviving mutants and the two open faults of the rebuilt intake's review are described in the README, section What is closed and what is open.

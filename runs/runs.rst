@@ -479,3 +479,36 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - 1ce5850 RTL, 94fa62d flow with a scratch grid script
+   * - Slice, third routed run: port register skew, M2 to M4 held back, core M5 straps (:doc:`slice_third_route`)
+     - detailed route; final report and GDS; sign-off of timing, slew, clocks and drop
+     - -75.2 (sign-off, extracted)
+     - -1.46 (sign-off, extracted)
+     - -22.1 (sign-off, FF)
+     - 0
+     - 0 (router, 12 passes, 3 h 20 min on 11 threads)
+     - not recorded
+     - not recorded
+     - 116,630 instances with fillers
+     - 1ce5850 RTL, ec6abb9 flow
+   * - Ingest, hold ECO with an 8 ps margin (:doc:`ingest_hold_margin`), flow variant eco2
+     - ECO on the routed database; sign-off of timing
+     - -0.7 (sign-off)
+     - -0.0008 (sign-off)
+     - met (sign-off)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - 80 hold buffers added
+     - 1ce5850 RTL, 4f2e173 flow with the ECO margins as settings
+   * - Top, trial of port buffers under ingest (:doc:`top_port_buffers_trial`), second slice's views
+     - detailed route, stopped
+     - -24.7 (global route, after repair)
+     - not recorded
+     - within its 10 ps margin (global route)
+     - 0
+     - 56 (router, after 30 passes)
+     - not recorded
+     - not recorded
+     - 2,145 input and 194 output port buffers
+     - 1ce5850 RTL, 154150b flow

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice is routed with no violations and streamed to GDS, and its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on IR drop (runs/slice_second_route.rst). The top is routed with no violations on the partitions' final views (sixth routed top, flow of 94fa62d), and its full sign-off passes DRC, LVS and routing but fails on setup (-27.3 ps), hold (-6.4 ps), data and clock slew, unbuffered ports and the VSS drop (2.52% against 2.5%) (runs/top_sixth_route.rst). Its earlier hold misses came from its clock tree, which the tree builder had put into the channel between slices 2 and 3 (runs/top_fourth_route.rst); the flow has kept the tree out of the channels since 41b9a14. The slice's flow has changed since its routed database was made (a leaf buffer for each RAM and useful skew at the clock gates, 40fff80; core M5 straps every 2.7 um, b9cc052), and has not been routed since, so `make` now rebuilds the slice, and then the top, with it. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice is routed with no violations and streamed to GDS with its present flow (third routed slice, runs/slice_third_route.rst); its drop now passes, and its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on one unbuffered scan port. The top is routed with no violations on the partitions' final views (sixth routed top, flow of 94fa62d), and its full sign-off passes DRC, LVS and routing but fails on setup (-27.3 ps), hold (-6.4 ps), data and clock slew, unbuffered ports and the VSS drop (2.52% against 2.5%) (runs/top_sixth_route.rst). Its earlier hold misses came from its clock tree, which the tree builder had put into the channel between slices 2 and 3 (runs/top_fourth_route.rst); the flow has kept the tree out of the channels since 41b9a14. The sixth routed top was built on the second routed slice's views. The top's flow has changed since (a buffer on every port with the capture buffers fenced into rows under ingest, 4 um M9 straps, partition views that hold their inputs to 100 ps; runs/top_port_buffers_trial.rst, runs/flat_view_slew.rst), and no top from it has been routed clean yet, so `make` rebuilds the top on the third routed slice. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -30,11 +30,11 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Ingest, DRC and LVS | no class of error beyond a stock block's | pass (LVS traces metal and vias to the cells' pins) | same run |
 | Ingest utilization, placed | 52% | 51.68% at detailed placement (58.4% once routed, with the tree, repair and hold buffers) | `make check-floorplan`, 9d98c7c |
 | Clock insertion delay, partitions | 250 ps mean at SS (plan, Clock tree) | ingest 223.7 ps mean (202.7 to 240.9), slice 281.4 ps mean (241.5 to 313.5) | `make clock-report`, ingest ECO and second routed slice databases, with the third routed top (runs/top_third_route.rst) |
-| Slice, detailed route | no violations | 0 after 15 passes (31,132 after the first), 4 h 30 min on 11 threads; the first routed slice took 14 passes, 3 h 13 min on 8 | `make tcc_slice-final`, 955b369 flow (runs/slice_second_route.rst, runs/slice_first_signoff.rst) |
-| Slice, setup and hold at SS and FF, extracted | 0 ps slack or more | setup -47.3 ps (205 endpoints, worst lane_data[170] to lane_bank[14]), hold -5.1 ps at FF (20 endpoints, lane inputs) | `signoff run`, second routed slice, 955b369 flow (runs/slice_second_route.rst) |
-| Slice, static IR drop | at most 0.5% inside a partition | 0.565% VDD, 0.723% VSS, worst at the south-east corner by the lane pins; fed every 2.7 um where the top's M7 straps now cross the M6 straps, 0.532% and 0.675% (`signoff run --only ir`, c266397) | same run |
-| Slice, DRC, LVS, routing | no class of error beyond a stock block's | pass | same run |
-| Slice, slew | 320 ps data, 60 ps clock | 336 ps at 11 data pins (SS), 83.1 ps at 57 clock pins (TT), on the flops of the register leaves that also carry the RAM clock pins | same run |
+| Slice, detailed route | no violations | 0 after 12 passes (36,464 after the first), 3 h 20 min on 11 threads; the second routed slice took 16 passes and 4 h 27 min | `make tcc_slice-final`, third routed slice, ec6abb9 flow (runs/slice_third_route.rst) |
+| Slice, setup and hold at SS and FF, extracted | 0 ps slack or more | setup -75.2 ps (185 endpoints, through the slot read multiplexers), hold -22.1 ps at FF (48 endpoints, lane inputs); the second routed slice read -47.3 and -5.1 ps | `signoff run --only slack,electrical,clocks,ir`, third routed slice, ec6abb9 flow (runs/slice_third_route.rst) |
+| Slice, static IR drop | at most 0.5% inside a partition | 0.40% on VDD and 0.36% on VSS, with core M5 straps every 2.7 um of each supply; the second routed slice dropped 0.565% and 0.723% | same run |
+| Slice, DRC, LVS, routing | no class of error beyond a stock block's | LVS passes on the third routed slice (its full run had not reported DRC and routing when this was written); the second routed slice passed all three | `signoff run --record`, third routed slice, running |
+| Slice, slew | 320 ps data, 60 ps clock | 330 ps at 9 data pins (SS), 90.1 ps at 45 clock pins (TT) on the intake slot clocks | `signoff run --only slack,electrical,clocks,ir`, third routed slice |
 | Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 412.1 to 655.2 ps at SS (mean 476.5), 28 to 51 ps after each slice's pin plus 250 ps and 30 ps before ingest's; port skew passes at every corner | `make clock-report` and `signoff run --record`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations (59 minutes on 8 threads); sign-off DRC, routing and LVS pass | `make tcc_top-final`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top, setup and hold, extracted | 0 ps slack or more | setup -27.3 ps at SS (8 endpoints), hold -6.4 ps at FF (9) in both modes, clock slew 202.3 ps at 82 pins, data slew over at 11 pins; the fourth routed top read -32.8 and -279.8 ps | `signoff run --record`, sixth routed top, 94fa62d flow |
@@ -49,7 +49,7 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 
 Open, and listed in `signoff/pending`:
 
-- The slice (second routed slice, runs/slice_second_route.rst) misses setup by 47.3 ps and hold by 5.1 ps at FF, breaks the slew limit at 11 data pins and the clock slew limit at 57 clock pins, and drops 0.57% on VDD and 0.72% on VSS against 0.5% (0.53% and 0.68% with the feed points every 2.7 um, c266397). Its first timing ECO on the routed database left it worse (setup -99.6 ps, runs/slice_eco_trial.rst), so its base database stays the hand-off. Its clock slew comes from the RAM clock pins (25 fF each) that the clock hook hangs on register leaves 13 to 26 um away. The slice's tree hook now gives each RAM a leaf buffer of its own and useful skew at the clock gates (40fff80); tried at the tree step on the second slice's placement, its repair ended at setup -31.0 ps and hold -18.4 ps, against -46.1 and -9.8 ps with the old hook. The slice has not been routed with it.
+- The slice (third routed slice, runs/slice_third_route.rst) misses setup by 75.2 ps at SS, through the intake's slot read multiplexers, and hold by 22.1 ps at FF on lane inputs, breaks the slew limit at 9 data pins and the clock slew limit at 45 intake slot clock pins (90.1 ps), and leaves `scan_in[0]` without a buffer. Its drop passes (0.40% and 0.36%), and its detailed route took 3 h 20 min instead of 4 h 27 min. The useful skew at its input port registers moved the lane paths off the worst setup list, but cost them hold that repair could not add (runs/slice_third_route.rst). A timing ECO on the second slice left it worse (runs/slice_eco_trial.rst), so no ECO is a slice hand-off step yet.
 - The top (sixth routed top, runs/top_sixth_route.rst) misses setup by 27.3 ps at SS and hold by 6.4 ps at FF, breaks the clock slew limit at 82 pins (202.3 ps, behind repeaters that the tree step's clock-net repair put on leaves of the ledger's gated tree, and on the gated trees of the ingest queue and the ledger, whose registers lie far apart) and the data slew limit at 11, and drops 2.52% on VSS at ingest's middle, between two VSS bumps 25 um to either side (VDD passes at 1.33%). A trial with a third M8 pair every 5.4 um and 4 um M9 straps dropped 1.20% on VDD and 1.71% on VSS, but its detailed route ended with 322 violations on M5 in the strip under ingest, where the extra stacks land (runs/top_grid_trial.rst). The ports have no buffers, which the sign-off command counts as a miss (1,576 ports), since the capture ports run straight into ingest's pins 2 um away. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
