@@ -92,6 +92,31 @@ proc setting {project level name} {
   return $value
 }
 
+# Tell whether the post-placement hook stitches the scan chains: either it
+# is scan_stitch.tcl or it sources that script. Returns "" when it does not,
+# else the words to add to the report.
+proc stitch_hook {project level stitch} {
+  if {$stitch eq ""} {
+    return ""
+  }
+  if {[string match *scan_stitch.tcl $stitch]} {
+    return " "
+  }
+  set file [string map [list {$(PROJECT_DIR)} $project {$(LEVEL_DIR)} $project/flow/$level] $stitch]
+  if {![file exists $file]} {
+    return ""
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+\S*/scan_stitch\.tcl\s*$} $line]} {
+      return ", which sources scan_stitch.tcl"
+    }
+  }
+  return ""
+}
+
 # Walk from a net through buffers and inverters to the scan sinks that it
 # reaches: flop SI pins, partition scan inputs and scan output ports.
 proc scan_sinks {net} {
@@ -296,8 +321,9 @@ foreach level $levels {
   result [expr {$layer eq $wanted}] $level routing-layer-setting "MAX_ROUTING_LAYER is '$layer', must be $wanted"
   set chains [setting $project $level SCAN_CHAINS]
   set stitch [setting $project $level POST_GLOBAL_PLACE_TCL]
-  set ok [expr {$chains eq [dict get $scan_chains $level] && [string match *scan_stitch* $stitch]}]
-  result $ok $level scan-setting "SCAN_CHAINS is '$chains' (must be '[dict get $scan_chains $level]'), stitching [expr {$stitch eq "" ? "not configured" : "by [file tail $stitch]"}]"
+  set via [stitch_hook $project $level $stitch]
+  set ok [expr {$chains eq [dict get $scan_chains $level] && $via ne ""}]
+  result $ok $level scan-setting "SCAN_CHAINS is '$chains' (must be '[dict get $scan_chains $level]'), stitching [expr {$stitch eq "" ? "not configured" : "by [file tail $stitch]$via"}]"
 }
 
 # Placed databases
