@@ -48,7 +48,7 @@ final_variant = $(if $(filter $(1),$(ECO_LEVELS)),eco,base)
 final_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
 final_stamp = $(call stamps,$(1))/$(if $(filter $(1),$(ECO_LEVELS)),eco,final).done
 stamps = $(BUILD)/flow/$(1)/stamps
-hash = flow/scripts/stage_hash.sh flow/$(1)/config.mk '$(2)' $(call stamps,$(1))/$(3).hash
+hash = STAGE_HASH_ROOT=$(BUILD) flow/scripts/stage_hash.sh flow/$(1)/config.mk '$(2)' $(call stamps,$(1))/$(3).hash
 
 .PHONY: FORCE
 FORCE:

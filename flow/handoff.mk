@@ -80,7 +80,7 @@ endef
 # stale view would pass the hand-off a model of another database.
 define handoff_view_check
 	@cp $(TOP_STAMPS)/views_$(1).hash $(HANDOFF_LOGS)/views_$(1).hash && \
-	flow/scripts/stage_hash.sh flow/tcc_top/config.mk Views $(HANDOFF_LOGS)/views_$(1).hash \
+	STAGE_HASH_ROOT=$(BUILD) flow/scripts/stage_hash.sh flow/tcc_top/config.mk Views $(HANDOFF_LOGS)/views_$(1).hash \
 	    $(call view_sources,$(1)) flow/tcc_top/views.tcl constraints/$(1).func.sdc > /dev/null && \
 	cmp -s $(TOP_STAMPS)/views_$(1).hash $(HANDOFF_LOGS)/views_$(1).hash || \
 	{ echo "Error: the $(1) views in $(TOP_VIEWS) are not those of its database, so run make top-views"; exit 1; }

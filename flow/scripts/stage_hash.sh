@@ -10,6 +10,9 @@ stamp=$3
 shift 3
 
 # Hash the shared settings, the stage's own section of the config and the files.
+# Files in the build folder (STAGE_HASH_ROOT) are named relative to it, so
+# that a stage built in another folder and moved here keeps its stamp.
+root=${STAGE_HASH_ROOT:-}
 mkdir -p "$(dirname "$stamp")"
 {
     awk -v stage="$stage" '
@@ -17,7 +20,11 @@ mkdir -p "$(dirname "$stamp")"
         section == "" || section == stage
     ' "$config"
     for file in "$@"; do
-        printf '%s\n' "$file"
+        if [ -n "$root" ]; then
+            printf '%s\n' "${file#"$root"/}"
+        else
+            printf '%s\n' "$file"
+        fi
         cat "$file"
     done
 } | sha256sum | cut -d ' ' -f 1 > "$stamp.new"
