@@ -30,10 +30,14 @@ foreach entry $::tcc_sram_clock_pins {
 
 # Time the built tree
 # The port budgets count from the mean register clock arrival, which
-# exists only now, so the constraints are read again.
+# exists only now, so the constraints are read again. The wires are
+# estimated first: the reference pin of the port delays is chosen while the
+# constraints are read. Read before the estimate, the fourth slice's
+# constraints took a slot register, and read after it a bank register, so
+# repair would hold the ports to another reference than sign-off.
 set ::clock_tree_built 1
-read_sdc $::env(TCC_FLOW_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TCC_FLOW_SDC)
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

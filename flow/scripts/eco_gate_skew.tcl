@@ -13,8 +13,9 @@
 # Sourced after eco_read.tcl, with ECO_HOLD_MARGIN (ps) set. Reads the
 # corners WC and BC.
 
-set gate_skew_cell BUFx2_ASAP7_75t_R
-set gate_skew_limit 4
+set ::gate_skew_cell BUFx2_ASAP7_75t_R
+set ::gate_skew_limit 4
+set ::gate_skew_count 0
 
 proc gate_skew_figures {} {
     return [list [sta::total_negative_slack -scene WC -max] [sta::worst_slack -scene BC -min]]
@@ -31,43 +32,101 @@ foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_
 }
 puts "ECO: [llength $gate_ends] clock gates miss setup at their enables"
 
-set skew_buffers 0
-foreach entry $gate_ends {
-    lassign $entry gate slack
+# Delay a gate and its registers by buffers ahead of its clock pin, one at
+# a time, while each lowers the setup TNS and keeps hold. With a pin given,
+# stop once that pin meets setup. Returns the number of buffers kept.
+proc delay_gate {gate prefix {met_pin ""}} {
     set inst [sta::sta_to_db_inst [get_cells $gate]]
     set clock_iterm [$inst findITerm CLK]
     lassign [$clock_iterm getAvgXY] found x y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    for {set step 1} {$step <= $gate_skew_limit} {incr step} {
+    set kept 0
+    while {$kept < $::gate_skew_limit} {
         lassign [gate_skew_figures] tns_before hold_before
-        set name eco_gate_skew_[incr skew_buffers]
+        set name ${prefix}_[incr ::gate_skew_count]
         set in_net [$clock_iterm getNet]
-        insert_buffer -load_pins [list $gate/CLK] -buffer_cell $gate_skew_cell \
+        insert_buffer -load_pins [list $gate/CLK] -buffer_cell $::gate_skew_cell \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name $name -net_name ${name}_out
         set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
         lassign [gate_skew_figures] tns_after hold_after
-        set enable [get_property [lindex [find_timing_paths -to [get_pins $gate/ENA] -path_delay max] 0] slack]
         if {$tns_after > $tns_before && $hold_after >= min($hold_before, $::env(ECO_HOLD_MARGIN))} {
-            puts [format "ECO: %s clock delayed by %d buffers, enable slack %.1f ps, setup TNS %.1f to %.1f ps" \
-                $gate $step $enable $tns_before $tns_after]
-            if {$enable >= 0} break
+            incr kept
+            set note ""
+            if {$met_pin ne ""} {
+                set met [get_property [lindex [find_timing_paths -to [get_pins $met_pin] -path_delay max] 0] slack]
+                set note [format ", %s slack %.1f ps" [file tail $met_pin] $met]
+            }
+            puts [format "ECO: %s clock delayed by %d buffers%s, setup TNS %.1f to %.1f ps" \
+                $gate $kept $note $tns_before $tns_after]
+            if {$met_pin ne "" && $met >= 0} break
             continue
         }
+
         # Take the buffer out again
-        puts [format "ECO: %s clock not delayed: setup TNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        puts [format "ECO: %s clock not delayed further: setup TNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
             $gate $tns_before $tns_after $hold_before $hold_after]
         set out_net [$clock_iterm getNet]
         $clock_iterm connect $in_net
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $out_net
-        incr skew_buffers -1
-        lassign [gate_skew_figures] tns_undone hold_undone
-        puts [format "ECO: after taking it out, setup TNS %.1f ps, hold %.1f ps" $tns_undone $hold_undone]
         break
     }
+    return $kept
+}
+
+set skew_buffers 0
+foreach entry $gate_ends {
+    incr skew_buffers [delay_gate [lindex $entry 0] eco_gate_skew [lindex $entry 0]/ENA]
 }
 puts "ECO: $skew_buffers buffers of useful skew ahead of clock gates"
+
+# Useful skew at gated registers
+# A gate's registers can miss setup on their data pins too, where the path
+# comes from a register on the free tree: in the third routed slice bank
+# 5's message register, on its gated tree, was clocked 62 ps ahead of the
+# intake head registers that select its data (setup -75.2 ps), while its
+# own outgoing paths had 101 ps to spare. Such a gate gets buffers ahead of
+# its clock pin under the same rule.
+proc gate_of_register {pin} {
+    set clock_iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+        return ""
+    }
+    set net [$clock_iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![string match BUF* $master] && ![string match CLKBUF* $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set register_gates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set gate [gate_of_register $pin]
+    if {$gate eq "" || [lsearch -exact -index 0 $register_gates $gate] >= 0} continue
+    lappend register_gates [list $gate [get_property $path slack]]
+}
+puts "ECO: [llength $register_gates] clock gates have registers that miss setup at their data pins"
+
+set register_buffers 0
+foreach entry $register_gates {
+    incr register_buffers [delay_gate [lindex $entry 0] eco_register_skew]
+}
+puts "ECO: $register_buffers buffers of useful skew ahead of gates with late data"
 
 # Useful skew at input port registers
 # The port budgets count from the mean clock arrival of all registers,
@@ -104,11 +163,11 @@ dict for {net entries} $port_groups {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
     set first_iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
-    for {set step 1} {$step <= $gate_skew_limit} {incr step} {
+    for {set step 1} {$step <= $::gate_skew_limit} {incr step} {
         lassign [gate_skew_figures] tns_before hold_before
         set name eco_port_skew_[incr port_buffers]
         set in_net [$first_iterm getNet]
-        insert_buffer -load_pins $pins -buffer_cell $gate_skew_cell -location $location \
+        insert_buffer -load_pins $pins -buffer_cell $::gate_skew_cell -location $location \
             -buffer_name $name -net_name ${name}_out
         set buffer [[[$first_iterm getNet] getFirstOutput] getInst]
         lassign [gate_skew_figures] tns_after hold_after

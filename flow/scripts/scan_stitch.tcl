@@ -29,23 +29,44 @@ proc source_port {net} {
     return ""
 }
 
-# Return the net inside an input port, past a port buffer.
+# Return the net inside an input port, past a port buffer. A scan input
+# that had no load when the flow buffered the ports gets its buffer here,
+# beside its pin, since the sign-off wants one on every port.
 proc inner_input_net {block port} {
-    set net [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_input_[string map {[ _ ] {}} $port]_port"]
+        $bterm connect $net
+    }
     set loads {}
     foreach term [$net getITerms] {
         if {[$term isInputSignal]} {
             lappend loads $term
         }
     }
-    if {[llength $loads] != 1} {
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            return [[$buffer findITerm Y] getNet]
+        }
+    }
+    if {[llength $loads] > 0} {
         return $net
     }
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-        return [[$buffer findITerm Y] getNet]
-    }
-    return $net
+
+    # Add the missing port buffer
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set name [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $master "scan_input_$name"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set inner [odb::dbNet_create $block "scan_input_${name}_net"]
+    [$buffer findITerm Y] connect $inner
+    puts "Scan input $port: added buffer [$buffer getName]"
+    return $inner
 }
 
 # Drive an output port from a net, past a port buffer, and remove the tie

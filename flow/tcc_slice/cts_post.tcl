@@ -97,8 +97,8 @@ puts "Added $added SRAM clock buffers"
 # on such an enable. The top's tree hook runs the same step (a buffer ahead
 # of a gate stays only if setup TNS falls and hold keeps the flow's margin).
 set ::clock_tree_built 1
-read_sdc $::env(TCC_FLOW_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TCC_FLOW_SDC)
 set ::env(ECO_HOLD_MARGIN) $::env(HOLD_SLACK_MARGIN)
 source $::env(PROJECT_DIR)/flow/scripts/eco_gate_skew.tcl
 

@@ -45,8 +45,8 @@ foreach entry $::tcc_partition_clock_pins {
 
 # Time the register trees at the slow corner
 set ::clock_tree_built 1
-read_sdc $::env(TCC_FLOW_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TCC_FLOW_SDC)
 
 # Arrival at a pin at the slow corner
 # The late arrival is the slow corner's with the constraints' 5% derate,
