@@ -92,7 +92,7 @@ The last column names the testbench run, the model run (``make model``) or the c
    * - 16
      - A sweep visit that found several leaked entries in one word raised them in one cycle, and all but one were lost.
      - medium
-     - A visit raises at most one event, and marks an entry leaked only when its bank can queue the event. A word with more to report is visited again before the pass moves on, and events that still cannot be queued are counted as drops.
+     - The first fix, one event a visit with the word visited again, broke the pass bound (row 22). A visit now marks every entry that it reports, queues the event of one of them and counts the others in ``EVENT_DROPS``, so none is lost without a count.
      - ``sweep``
    * - 17
      - With 6 or 7 banks the index covers fewer tag bits, so a 16-bit entry with 4 upper bits could not tell two tags on one entry apart.
@@ -102,7 +102,7 @@ The last column names the testbench run, the model run (``make model``) or the c
    * - 18
      - Slice 0 is empty and a sweep pass runs in bank 0. All eight lanes carry allocations for bank 0 of slice 0 for four cycles, and lanes 0 and 4 then carry one message each for banks 2 and 3, then for banks 4 and 5. Bank 0 still holds 29 messages, and 2 or 3 of the last four are dropped, depending on the phase of the bank's sweep visits. With three messages for bank 0 in the cycle before the burst, lanes 6 and 7 of its last cycle are dropped. The burst alone, from an empty queue with nothing after it, is held.
      - high
-     - Open. The requirements allow no loss for four cycles of all eight lanes at one slice, and on a running link such a burst meets traffic before and after it. Under the queue rule now stated in the interface specification, the review's cases need 35 slots. Enlarging the queue is an RTL change that has not been made, and the bound on the traffic around the burst is still to be agreed for the requirements.
+     - Open. The requirements allow no loss for four cycles of all eight lanes at one slice, and on a running link such a burst meets traffic before and after it. Under the queue rule now stated in the interface specification, the review's cases need 35 slots. Enlarging the queue is an RTL change that has not been made, and the bound on the traffic around the burst is still to be agreed for the requirements. The room for it must also be found first. Each slot holds a 42-bit message and a 5-bit link, so the three more slots of these cases add about 140 flops and widen the six bank read multiplexers in every slice, while the slice is placed at its 54% target and the die outline of 425.520 x 265.950 um (113,166 um2) is within 34 um2 of its 113,200 um2 goal.
      - ``intake_burst``, which fails and stays listed as open
    * - 19
      - Slice 0 is empty and no sweep pass runs. After the four-cycle burst at bank 0, lanes 0 and 4 carry one message each in the next two cycles. The specification said only that a freed slot takes a new message two cycles later at the earliest, and left undefined when a bank takes a new message, when the queue is full and what ``INTAKE_HWM`` counts, so the drops, the intake-drop records and the mark could not be predicted. The design drops lane 4 in both cycles, because a bank takes a message two cycles after its accept cycle, not one.
@@ -122,8 +122,8 @@ The last column names the testbench run, the model run (``make model``) or the c
    * - 22
      - A visit raises one event, so a word with more entries to report is visited again. With both entries of all 128 words of an idle bank due, the last report came 765 cycles after the first, against the 512 cycles that the specification gives for any pass. With 3,072 entries due together at a timeout of 124 ticks and a tick of 512 cycles, the merge's one record a cycle stretched the pass past the wrap of the 7-bit time, and 1,579 of the entries were never reported leaked.
      - medium
-     - Open. The bound of 512 cycles and the read of every age before it wraps stand as required, and the design misses them. Keeping them needs an RTL change of the sweep that has not been made: a visit would mark every due entry of its word at once and count the events that find no room as dropped, or the timeouts would be held low enough to cover the longest pass.
-     - ``sweep_bound``, which fails and stays listed as open
+     - A visit marks every leaked entry of its word and frees every entry with a parity error in one cycle, and visits each word once. It queues the event of the entry in the lowest space when its bank has room and counts the others in ``EVENT_DROPS``. Each slice passes on up to 15 drops a cycle and holds the rest.
+     - ``sweep_bound``, ``sweep``
 
 Changes since the review
 ------------------------
@@ -131,3 +131,5 @@ Changes since the review
 Two changes of the slice came after both rounds. The intake queue keeps its 32 slots as linked lists, one for each bank, with a free list, and it takes two pipeline stages ahead of Q (rank, then accept). The trigger latency rose from 14 to 16 cycles of the 17 allowed. The rebuilt queue has had the review of rows 18 to 22, and the latency has not been reviewed again. Both are covered by the testbench runs named above, with the latency measured by ``latency``, and by the bank-count test. The same review found two wrong figures in the design plan, the placed cell and macro counts of the block and the sustained update rate at seven banks, which are corrected there.
 
 The top's ``clk`` and ``rst_n`` pins moved from between the capture groups to the south edge 2 um east of ingest, after a trial global route showed that the clock could not cross ingest. The top's via stacks to the partitions' M6 straps close M7 over every partition, so the clock's root net went round ingest through the strip below it, and hold from ``aclk`` to ``clk`` registers failed by up to 186 ps at FF. This change has not been reviewed again either. The top's global route and flat timing are the runs that show its effect.
+
+The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. It is covered by ``sweep_bound``, ``sweep`` and the bank-count test.

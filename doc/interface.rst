@@ -403,9 +403,11 @@ Messages to one entry are applied in capture order, which is the order in which 
 Timeout sweep
 ~~~~~~~~~~~~~
 
-The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A bank visits a word in a cycle without an update once the previous visit has left U, so an idle bank visits a word every third cycle and ends a pass 381 cycles after its first visit. A busy bank takes a cycle by force when three cycles in a row have gone without a visit, so a pass ends within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked and raises a leaked event. A visit also finds parity errors, which raise a parity event and free the entry.
+The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A bank starts a visit in a cycle without an update, three cycles after its previous visit started at the earliest, so an idle bank visits a word every third cycle and ends a pass 381 cycles after its first visit. A busy bank takes a cycle by force when three cycles in a row have gone without a visit, so a pass ends within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
 
-A visit raises at most one event. It marks an entry only when its bank can queue the event. A word with more entries to report is visited again before the pass moves on, so the bound of 512 cycles holds while the merge takes events. A message whose event finds its bank's event queue full is still applied, and the event is dropped and counted in ``EVENT_DROPS``.
+A visit marks every leaked entry of its word and frees every entry with a parity error in the same cycle, and it visits each word once, so a pass keeps the bound of 512 cycles however slowly the merge takes events. Each entry that a visit reports is one event: a parity event for an entry with a parity error, else a leaked event. The visit queues the event of the entry in the lowest space when its bank can queue an event, and its other events are dropped and counted in ``EVENT_DROPS``, as is the first when the bank's event queue is full. For example, a visit that finds entries 1 and 3 leaked with room in the queue marks both, queues the event of entry 1 and adds 1 to ``EVENT_DROPS``. Every class that a visit reports raises its trigger bit, whether its event is queued or dropped, and a visit with a dropped event also raises the trigger bit of event-dropped.
+
+A message whose event finds its bank's event queue full is still applied, and the event is dropped and counted in ``EVENT_DROPS``.
 
 With the timeout held to 124 ticks, an age is always read before it wraps.
 
@@ -658,7 +660,7 @@ The registers sit on the AXI4-Lite slave at byte addresses in a 4 KB space. All 
      - 32
      - Upstream channel *c*
 
-Counters are 32 bits and wrap. An event in the same cycle as a clear is counted after the clear. Drops and lost messages reach ``EVENT_DROPS`` and ``LOST_MESSAGES`` up to four cycles after they happen, so one that happens just before a clear can be counted after it. A read returns the counter's value in the ``clk`` cycle in which the read is taken.
+Counters are 32 bits and wrap. An event in the same cycle as a clear is counted after the clear. Lost messages reach ``LOST_MESSAGES`` up to four cycles after they happen and drops reach ``EVENT_DROPS`` up to five cycles after (31 with eight banks), so one that happens just before a clear can be counted after it. A read returns the counter's value in the ``clk`` cycle in which the read is taken.
 
 Access rules
 ~~~~~~~~~~~~

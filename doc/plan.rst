@@ -69,7 +69,7 @@ Units
      - Read, compare, update and write one entry per bank per cycle, with forwarding
    * - slice
      - Sweep
-     - Visit every word after each tick and mark leaked entries
+     - Visit every word once after each tick, mark leaked entries and free those with parity errors
    * - slice
      - Event select
      - Send one event a cycle to the top, under credit
@@ -132,6 +132,22 @@ U to W is a one-cycle loop through the macro's clock-to-output, the forward mux,
      - 567.0
 
 The bank model in the testbench returns unknown data on a read of an address written at the same edge, so a missing forward fails the bench.
+
+Timeout sweep
+~~~~~~~~~~~~~
+
+A sweep visit takes the bank's issue slot in a cycle without an update, reads its word in R and writes the whole word back in U. In U the bank checks all four entries of the word at once. Each entry with a parity error is written back as free, and each pending entry whose age is past its timeout is written back in its leaked state. The write data of an entry depends only on that entry's own checks, so the visit adds no depth to the U loop. The event of the entry in the lowest space goes to the bank's two-entry event queue when it has room, and the bank counts the other events of the visit as dropped. A visit can therefore drop up to four events, and an update at most one.
+
+The cycle after U steps the word pointer and holds off the next visit, so a bank visits at most once every three cycles and visits each word once in a pass. An idle bank visits every third cycle. A busy bank takes the next cycle by force after three cycles without a visit, so a pass of 128 words ends within 512 cycles however slowly the merge takes events.
+
+Drop count
+~~~~~~~~~~
+
+Each bank registers the number of events that it dropped in the cycle beside its detections. The slice adds the banks' counts to the drops still waiting, sends up to 15 on ``evt_slice_drop`` and keeps the rest for the next cycle. ``evt_slice_trig`` bit 7 is raised from the banks' counts in the cycle of the drop, so the trigger never waits for the count.
+
+In any run of k cycles a bank drops at most k + 3⌈k/3⌉ events, four in each visit and one in each other cycle, because it visits at most once every three cycles and takes no update in a visit cycle. The drops waiting after a cycle are the largest excess of the banks' drops over 15 a cycle, taken over the runs of cycles that end there. With six banks that excess is 6 × 4 - 15 = 9 for a single cycle and nothing for any longer run, and with seven banks it is 13. The waiting drops are therefore always sent in the next cycle, so a drop reaches ``EVENT_DROPS`` at most one cycle later than the registers of its path alone would take it, and the waiting count is 4 bits wide. With eight banks, 17 drops wait after a cycle in which every bank visits. The banks can drop 48 events in the next three cycles against 45 sent, so the waiting count grows by 3 with each further visit. A pass has 128 visits, so at most 17 + 3 × 127 = 398 drops wait, and they are sent within 27 cycles. Outside a pass the banks bring at most 8 drops a cycle against the 15 sent. The waiting count is then 9 bits wide.
+
+The top adds the four slices' counts (60 at most), the drops of the ingest queue and the merge (9) and those of the ledger (48) into one step of at most 117 a cycle, which fits the 7-bit step of ``EVENT_DROPS``.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
@@ -450,7 +466,7 @@ Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). `
      - out
      - 4
      - north, M5
-     - Events dropped in this cycle
+     - Events dropped, up to 15 a cycle, with the excess sent in later cycles
    * - ``evt_slice_ready``
      - out
      - 1

@@ -209,7 +209,7 @@ module tcc_slice
   logic [BANKS-1:0][SEV_W-1:0] event_data;
   logic [BANKS-1:0]            event_pop;
   logic [BANKS-1:0][5:0]       detect;
-  logic [BANKS-1:0]            drop;
+  logic [BANKS-1:0][2:0]       drop;
 
   assign sweep_tick = tick_q & ready;
 
@@ -365,29 +365,49 @@ module tcc_slice
     if (drop_new != 4'd0 && (send_drop || !drop_pending))
       drop_stamp <= cycle - 32'd2;
 
-  // Triggers, counts and high-water mark
+  // Triggers and the drops of this cycle
   logic [5:0] detect_any;
-  logic [3:0] drop_count;
+  logic       bank_drop_any;
+  logic [5:0] bank_drops;
 
   always_comb begin
-    detect_any = '0;
-    drop_count = '0;
+    detect_any    = '0;
+    bank_drop_any = 1'b0;
+    bank_drops    = '0;
     for (int b = 0; b < BANKS; b++) begin
-      detect_any = detect_any | detect[b];
-      drop_count = drop_count + 4'(drop[b]);
+      detect_any    = detect_any | detect[b];
+      bank_drop_any = bank_drop_any | (|drop[b]);
+      bank_drops    = bank_drops + 6'(drop[b]);
     end
   end
+
+  // Send at most 15 drops a cycle and hold the rest
+  // A bank drops at most six events in any three cycles, so with seven banks
+  // or fewer at most 13 wait. Eight banks can bring 48 in three cycles, and
+  // up to 398 wait at the end of a pass.
+  localparam int WAITING_W = (BANKS == 8) ? 9 : 4;
+  localparam int DUE_W     = WAITING_W + 2;
+
+  logic [WAITING_W-1:0] drops_waiting;
+  logic [DUE_W-1:0]     drops_due;
+  logic                 drops_over;
+
+  assign drops_due  = DUE_W'(drops_waiting) + DUE_W'(bank_drops);
+  assign drops_over = (drops_due > DUE_W'(15));
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       evt_slice_trig <= '0;
       evt_slice_lost <= '0;
       evt_slice_drop <= '0;
+      drops_waiting  <= '0;
       evt_slice_hwm  <= '0;
     end else begin
-      evt_slice_trig <= {drop_count != 4'd0, lost_delay[3] != 4'd0, detect_any};
+      // Raise the drop trigger in the cycle of the drop, ahead of the count
+      evt_slice_trig <= {bank_drop_any, lost_delay[3] != 4'd0, detect_any};
       evt_slice_lost <= lost_delay[3];
-      evt_slice_drop <= drop_count;
+      evt_slice_drop <= drops_over ? 4'd15 : drops_due[3:0];
+      drops_waiting  <= drops_over ? WAITING_W'(drops_due - DUE_W'(15)) : '0;
       if (clear_q || occupancy > evt_slice_hwm)
         evt_slice_hwm <= occupancy;
     end

@@ -35,7 +35,7 @@ module tcc_slice_bank
   output logic [SEV_W-1:0]       event_data,
   input  logic                   event_pop,
   output logic [5:0]             detect,
-  output logic                   drop
+  output logic [2:0]             drop
 );
 
   // Message fields
@@ -84,7 +84,6 @@ module tcc_slice_bank
   logic [6:0] sweep_word;
   logic [1:0] idle_run;
   logic       sweep_settle;
-  logic       sweep_next;
 
   // U stage registers
   logic                 u_valid;
@@ -280,13 +279,10 @@ module tcc_slice_bank
                       : {entry[e][15] ^ (^entry_state[e]) ^ (^leak_state), leak_state, entry[e][11:0]};
     end
 
-  // Pick the first entry that the sweep reports
+  // Pick the entry in the lowest space for the event queue
   logic [3:0] pick;
   logic [1:0] pick_space;
-  logic       report_more;
   logic       event_space;
-  logic       mark;
-  logic       revisit;
 
   always_comb begin
     pick       = '0;
@@ -298,11 +294,8 @@ module tcc_slice_bank
       end
   end
 
-  assign report_more = |(report & ~pick);
   // Leave out the pop of this cycle, as the interface decides room by the count at the start of the cycle
   assign event_space = (event_count != 2'(EVENT_DEPTH));
-  assign mark        = u_sweep & (|report) & event_space;
-  assign revisit     = (|report) & (report_more | ~event_space);
 
   // Write the whole word on a sweep visit, so the mask does not wait for the age checks
   always_comb
@@ -310,12 +303,14 @@ module tcc_slice_bank
       write_mask[16*e +: 16] = {16{walking | u_sweep | u_target[e]}};
 
   // Merge the new entries into the word
+  // A visit marks every entry that it reports, whether or not its event finds
+  // room, so the write data waits only for the age checks and not for the pick.
   logic [3:0][15:0] sweep_out;
   logic [63:0]      merged;
 
   always_comb
     for (int e = 0; e < 4; e++) begin
-      sweep_out[e]           = (pick[e] & event_space) ? entry_marked[e] : entry[e];
+      sweep_out[e]           = report[e] ? entry_marked[e] : entry[e];
       write_data[16*e +: 16] = ({16{u_alloc}} & alloc_out[e])
                              | ({16{u_release}} & release_out[e])
                              | ({16{u_sweep}} & sweep_out[e]);
@@ -378,7 +373,7 @@ module tcc_slice_bank
   logic                stamp_wrap;
   logic [SEV_W-1:0]    event_in;
 
-  assign event_hit   = u_valid & (u_sweep ? mark : update_event);
+  assign event_hit   = u_valid & (u_sweep ? (|report) : update_event);
   assign event_class = u_sweep ? ((|(entry_bad & pick)) ? EV_PARITY : EV_LEAK) : update_class;
   assign event_upper = u_sweep ? entry_upper[pick_space] : u_upper;
 
@@ -409,15 +404,46 @@ module tcc_slice_bank
     end
   end
 
+  // Count the events that find no room
+  // A visit queues at most the event of its picked entry and drops the rest.
+  logic [2:0] report_count;
+  logic [2:0] drop_count;
+
+  always_comb begin
+    report_count = '0;
+    for (int e = 0; e < 4; e++)
+      report_count = report_count + 3'(report[e]);
+  end
+
+  always_comb begin
+    if (!u_valid)
+      drop_count = '0;
+    else if (u_sweep)
+      drop_count = report_count - 3'((|report) & event_space);
+    else
+      drop_count = {2'b00, update_event & ~event_space};
+  end
+
   // Register detections ahead of the queue
+  // Every class that a visit reports is detected, queued or dropped.
+  logic [5:0] sweep_detect;
+  logic [5:0] update_detect;
+
+  always_comb begin
+    sweep_detect                = '0;
+    sweep_detect[3'(EV_PARITY)] = |(report & entry_bad);
+    sweep_detect[3'(EV_LEAK)]   = |(report & ~entry_bad);
+    for (int c = 0; c < 6; c++)
+      update_detect[c] = update_event & (update_class == 4'(c));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       detect <= '0;
-      drop   <= 1'b0;
+      drop   <= '0;
     end else begin
-      for (int c = 0; c < 6; c++)
-        detect[c] <= event_hit & (event_class == 4'(c));
-      drop <= event_hit & ~event_space;
+      detect <= {6{u_valid}} & (u_sweep ? sweep_detect : update_detect);
+      drop   <= drop_count;
     end
   end
 
@@ -462,11 +488,12 @@ module tcc_slice_bank
   end
 
   // Step the sweep a cycle after the visit, which keeps the pointer update out of the U loop
+  // The settle cycle that holds off the next visit is also the step.
   logic       pass_end;
   logic       active_next;
   logic [1:0] idle_next;
 
-  assign pass_end = sweep_next & (sweep_word == 7'd127);
+  assign pass_end = sweep_settle & (sweep_word == 7'd127);
 
   always_comb begin
     if (pass_end)
@@ -491,13 +518,11 @@ module tcc_slice_bank
       sweep_word   <= '0;
       idle_run     <= '0;
       sweep_settle <= 1'b0;
-      sweep_next   <= 1'b0;
       sweep_claim  <= 1'b0;
     end else begin
       sweep_settle <= u_valid & u_sweep;
-      sweep_next   <= u_valid & u_sweep & ~revisit;
 
-      if (sweep_next)
+      if (sweep_settle)
         sweep_word <= sweep_word + 7'd1;
 
       if (pass_end)

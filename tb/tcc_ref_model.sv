@@ -71,8 +71,9 @@ module tcc_ref_model;
   localparam int PASS_SLACK = 1400;
   localparam int PASS_CYCLES = 512;
 
-  // Capture to drop, plus the four cycles a drop may take to reach EVENT_DROPS
-  localparam int DROP_SLACK = 24;
+  // Cycles a drop may take to reach EVENT_DROPS, and the same from the capture of a message
+  localparam int DROP_DELAY = 5;
+  localparam int DROP_SLACK = 20 + DROP_DELAY;
 
   typedef struct {
     int          cycle;
@@ -162,9 +163,11 @@ module tcc_ref_model;
   bit         entry_window [16384];
   int         entry_earliest [16384];
   int         entry_latest [16384];
+  int         entry_sure [16384];
   int         entry_leaks_before [16384];
   int         entry_leak_stamp [16384];
   int         leaks_seen = 0;
+  int         leaks_dropped = 0;
 
   // Coarse time as the model sees it
   int coarse_time = 0;
@@ -916,8 +919,9 @@ module tcc_ref_model;
     end
   endfunction
 
-  // Mark pending entries whose leak may now be found
-  function automatic void sweep_due(int cycle, int earliest, int latest_base);
+  // Mark pending entries whose leak may now be found. A visit from cycle sure on certainly finds
+  // an entry whose latest bound is set here.
+  function automatic void sweep_due(int cycle, int earliest, int latest_base, int sure);
     int state;
     int space;
     for (int key = 0; key < 16384; key++) begin
@@ -930,10 +934,13 @@ module tcc_ref_model;
         entry_earliest[key] = earliest;
         entry_leaks_before[key] = leaks_seen;
         entry_latest[key] = 32'h7FFF_FFFF;
+        entry_sure[key] = 32'h7FFF_FFFF;
       end
       if (entry_window[key] && (entry_latest[key] == 32'h7FFF_FFFF)
-          && (coarse_time - entry_time_high[key] > timeout_used(space)))
+          && (coarse_time - entry_time_high[key] > timeout_used(space))) begin
         entry_latest[key] = latest_base + PHASE_SLACK + PASS_SLACK;
+        entry_sure[key] = sure;
+      end
     end
   endfunction
 
@@ -953,7 +960,7 @@ module tcc_ref_model;
     if (tick_count >= int'(tick_period)) begin
       tick_count = 0;
       coarse_time++;
-      sweep_due(cycle, cycle - PHASE_SLACK, cycle);
+      sweep_due(cycle, cycle - PHASE_SLACK, cycle, cycle + PHASE_SLACK);
     end
 
     // Not ready: discard
@@ -1059,11 +1066,13 @@ module tcc_ref_model;
       end
 
       // Visits run only in a pass, and every pass starts at a tick. Well clear of the
-      // last pass, a lower timeout can only be seen from the next tick on.
+      // last pass, a lower timeout can only be seen from the next tick on, and the coarse
+      // time is known, so every later visit finds the entries due.
       if (tick_count >= PASS_CYCLES + 2 * PHASE_SLACK && tick_count + 2 * PHASE_SLACK < int'(tick_period))
-        sweep_due(cycle, cycle + int'(tick_period) - tick_count - PHASE_SLACK, cycle + int'(tick_period));
+        sweep_due(cycle, cycle + int'(tick_period) - tick_count - PHASE_SLACK, cycle + int'(tick_period), cycle + 2);
       else
-        sweep_due(cycle, cycle - PHASE_SLACK, cycle + int'(tick_period));
+        sweep_due(cycle, cycle - PHASE_SLACK, cycle + int'(tick_period),
+                  cycle + int'(tick_period) + PHASE_SLACK);
     end else if (addr == REG_TRIG_MASK) begin
       trig_mask = data[13:0];
     end else if ((addr >= REG_GRANT) && (addr < REG_GRANT + 12'h070)) begin
@@ -1131,8 +1140,10 @@ module tcc_ref_model;
       REG_STICKY: begin
         value = {18'd0, sticky};
         for (int key = 0; key < 16384; key++)
-          if (entry_window[key])
+          if (entry_window[key]) begin
             care[EV_LEAK] = 1'b0;
+            care[EV_DROP] = 1'b0;
+          end
       end
       REG_TICK: value = tick_period;
       REG_TIMEOUT: value = {timeout[3], timeout[2], timeout[1], timeout[0]};
@@ -1165,6 +1176,11 @@ module tcc_ref_model;
         end
         foreach (expected[i])
           if (expected[i].stream < STREAM_INTAKE && expected[i].cycle <= cycle)
+            high++;
+
+        // Any leak not yet decided may already have been dropped at its visit
+        for (int key = 0; key < 16384; key++)
+          if (entry_window[key] && entry_earliest[key] <= cycle)
             high++;
         high += 2 * lossy_missing;
         if ((data < low) || (data > high))
@@ -1239,6 +1255,8 @@ module tcc_ref_model;
   function automatic void match_leak(logic [127:0] rec);
     int key;
     int state;
+    int other;
+    int visit;
     key = key_of(int'(rec[55:54]), rec[53:38]);
     state = int'(entry_state[key]);
     if ((rec[56] != 1'b0) || (rec[37:34] != 4'd0) || (rec[33:20] != 14'd0) || (rec[19:17] != 3'd0))
@@ -1262,6 +1280,29 @@ module tcc_ref_model;
       class_armed[EV_LEAK]++;
     class_expected[EV_LEAK]++;
     sticky[EV_LEAK] = 1'b1;
+
+    // Settle the other entries of the word that were certainly due at this visit. The visit
+    // marked them, or an earlier one did, and their events were dropped. A later record for
+    // one of them is then a fault, such as an event queued for a higher space than another
+    // entry that the same visit found.
+    visit = int'(rec[95:64]) + release_cycle + 5;
+    if (visit >= now)
+      fail($sformatf("leak record seen in cycle %0d names a visit in cycle %0d: %s", now, visit, describe(rec)));
+    for (int space = 0; space < 4; space++) begin
+      other = space * 4096 + key % 4096;
+      if (other != key && entry_window[other] && entry_sure[other] <= visit)
+        sweep_drop(other, visit);
+    end
+  endfunction
+
+  // Entry that a visit marked leaked without queueing its event
+  function automatic void sweep_drop(int key, int cycle);
+    note($sformatf("leak of space %0d tag 0x%04h taken as marked with its event dropped", key / 4096,
+                   tag_of(key, entry_upper[key])));
+    entry_window[key] = 0;
+    entry_state[key] = 3'(int'(entry_state[key]) + 3);
+    leaks_dropped++;
+    count_drops(cycle, 1, EV_LEAK);
   endfunction
 
   // Record taken from the event stream
@@ -1452,7 +1493,9 @@ module tcc_ref_model;
   endfunction
 
   // Leaks that should have been found by now. The merge takes one record a cycle, so every
-  // other leak reported since this one was due, or still due, can delay it by a cycle.
+  // other leak reported since this one was due, or still due, can delay it by a cycle. An
+  // entry with no record by then was marked and its event dropped. Whether it was marked at
+  // all shows when it is released, as a late release, and in EVENT_DROPS.
   function automatic void check_leaks(int cycle);
     int backlog = 0;
     now = cycle;
@@ -1460,11 +1503,8 @@ module tcc_ref_model;
       if (entry_window[key] && (cycle >= entry_earliest[key]))
         backlog++;
     for (int key = 0; key < 16384; key++) begin
-      if (entry_window[key] && (cycle - backlog - (leaks_seen - entry_leaks_before[key]) > entry_latest[key])) begin
-        fail($sformatf("leak of space %0d tag 0x%04h not reported by cycle %0d",
-                       key / 4096, tag_of(key, entry_upper[key]), entry_latest[key]));
-        entry_window[key] = 0;
-      end
+      if (entry_window[key] && (cycle - backlog - (leaks_seen - entry_leaks_before[key]) > entry_latest[key]))
+        sweep_drop(key, cycle);
     end
   endfunction
 
@@ -1505,6 +1545,8 @@ module tcc_ref_model;
     if (bank_drops > 0)
       $display("model: %0d message events taken as dropped in their banks", bank_drops);
     check_leaks(cycle);
+    if (leaks_seen + leaks_dropped > 0)
+      $display("model: %0d leaks reported, %0d taken as marked with their event dropped", leaks_seen, leaks_dropped);
   endfunction
 
   // Trigger pulses against the records of this epoch

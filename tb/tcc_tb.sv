@@ -945,6 +945,11 @@ module tcc_tb;
   logic [127:0] slice_records [$];
   int           drop_pulses [$];
 
+  // Leak and late-release records and trigger pulses of each class, for the sweep cases
+  logic [127:0] leak_records [$];
+  logic [127:0] late_records [$];
+  int           trig_count [14];
+
   always @(posedge clk) begin
     half_t next [2];
     logic [1:0] valid;
@@ -996,6 +1001,10 @@ module tcc_tb;
           drop_records.push_back(evt_data);
         if (evt_data[63:60] == 4'd1 || evt_data[63:60] == 4'd4)
           slice_records.push_back(evt_data);
+        if (evt_data[63:60] == 4'd4)
+          leak_records.push_back(evt_data);
+        if (evt_data[63:60] == 4'd5)
+          late_records.push_back(evt_data);
       end
     end
 
@@ -1009,6 +1018,9 @@ module tcc_tb;
       trig_latency = cycle - trig_watch_from;
     if (trig_vec[6])
       drop_pulses.push_back(cycle);
+    for (int c = 0; c < 14; c++)
+      if (trig_vec[c])
+        trig_count[c]++;
 
     // AXI outputs held low in aresetn
     if (aresetn_fall >= 0 && cycle >= aresetn_fall + 2
@@ -2555,6 +2567,87 @@ module tcc_tb;
     reg_write(12'h010, 32'hC8C8_C8C8);
   endtask
 
+  // Compare one figure of a case, and report it either way
+  function automatic void expect_count(string what, int seen, int expected);
+    $display("%s: %s %0d, %0d expected", test_name, what, seen, expected);
+    if (seen != expected)
+      fail($sformatf("%s %0d, %0d expected", what, seen, expected));
+  endfunction
+
+  function automatic int space_count(logic [127:0] records [$], int space);
+    int count = 0;
+    foreach (records[i])
+      if (int'(records[i][55:54]) == space)
+        count++;
+    return count;
+  endfunction
+
+  // Start a sweep case from no records and no pulses, and read EVENT_DROPS. Call it with the
+  // design idle, so that every earlier drop has been counted.
+  task automatic sweep_case_start(output logic [31:0] drops);
+    logic [1:0] resp;
+    leak_records.delete();
+    late_records.delete();
+    for (int c = 0; c < 14; c++)
+      trig_count[c] = 0;
+    reg_peek(12'h074, drops, resp);
+  endtask
+
+  // Check the leak records, drops and trigger pulses of visits that each find several entries
+  // of one word due with room in the bank's event queue. Every visit queues the event of its
+  // lowest space and raises both trigger bits.
+  task automatic check_crowded_visits(int visits, int space, int entries, logic [31:0] drops_before);
+    logic [31:0] drops;
+    logic [1:0] resp;
+    reg_peek(12'h074, drops, resp);
+    expect_count("leak records", leak_records.size(), visits);
+    expect_count($sformatf("leak records of space %0d", space), space_count(leak_records, space), visits);
+    expect_count("EVENT_DROPS increase", drops - drops_before, entries - visits);
+    $display("%s: %0d leaked-tag and %0d event-dropped trigger pulses, equal and nonzero expected", test_name,
+             trig_count[4], trig_count[13]);
+    if (trig_count[4] == 0 || trig_count[13] != trig_count[4])
+      fail($sformatf("%0d leaked-tag and %0d event-dropped trigger pulses, equal and nonzero expected",
+                     trig_count[4], trig_count[13]));
+  endtask
+
+  // One visit that finds the BITag and H2D UQID entries of one word due with room in the bank's
+  // event queue. The word is visited late enough in its pass for the model to know that both
+  // were due.
+  task automatic sweep_pair();
+    int tag;
+    logic [31:0] drops;
+    tag = 12'hC0E;
+    $display("sweep: two entries of one word due at one visit");
+    reg_write(12'h00C, 32'd512);
+    reg_write(12'h010, 32'h01C8_01C8);
+    sweep_case_start(drops);
+    while (model.tick_count != 150)
+      @(posedge clk);
+    add(1, 0, 8, tag);
+    send(1);
+    add(0, 0, 1, tag);
+    send(0);
+    align_scripts();
+    wait_traffic();
+    for (int waited = 0; waited < 4000 && model.open_leaks() + model.outstanding() > 0; waited += 16)
+      wait_cycles(16);
+    drain(400);
+    check_crowded_visits(1, 1, 2, drops);
+    expect_count("leaked-tag trigger pulses", trig_count[4], 1);
+
+    // Release both, each a late release if its entry was marked
+    add(0, 0, 9, tag);
+    send(0);
+    add(1, 0, 4, tag);
+    send(1);
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    expect_count("late releases", late_records.size(), 2);
+    expect_count("late releases of H2D UQID", space_count(late_records, 3), 1);
+    reg_write(12'h010, 32'hC8C8_C8C8);
+  endtask
+
   // Tick and timeout ranges, changes in mid-traffic, many leaks at once
   task automatic test_sweep();
     int tag;
@@ -2563,6 +2656,7 @@ module tcc_tb;
     int m2s_alloc [3] = '{5, 6, 7};
     int uqid_alloc [2] = '{0, 1};
     int cqid_alloc [3] = '{0, 3, 2};
+    logic [31:0] drops;
     reg_write(12'h014, 32'h3FFF);
     $display("sweep: register limits");
     reg_write(12'h00C, 32'd0);
@@ -2648,8 +2742,9 @@ module tcc_tb;
     wait_traffic();
     drain(600);
 
-    // One outstanding tag in one word of every bank of every slice
-    $display("sweep: 96 leaks in one word of every bank");
+    // Every space of one word, and three spaces of another, in every bank of every slice
+    $display("sweep: four leaks in one word of every bank, three in another");
+    sweep_case_start(drops);
     reg_write(12'h010, 32'h0101_0101);
     reg_write(12'h00C, 32'd512);
 
@@ -2690,6 +2785,7 @@ module tcc_tb;
                                            || model.entry(0, 12'hF60) < 4); waited++)
       @(posedge clk);
     drain(800);
+    check_crowded_visits(48, 0, 168, drops);
 
     // Release part B of the two-part transactions, then part A
     for (int part = 0; part < 2; part++) begin
@@ -2734,7 +2830,9 @@ module tcc_tb;
     end
     align_scripts();
     wait_traffic();
+    drain(800);
     reg_write(12'h010, 32'hC8C8_C8C8);
+    sweep_pair();
     sweep_pace();
     sweep_wrap();
   endtask
@@ -2750,6 +2848,7 @@ module tcc_tb;
     int tag;
     int allocated_at;
     int timeout;
+    logic [31:0] drops;
     reg_write(12'h00C, 32'd512);
 
     // Allocate one entry in every space of one word of every bank at a coarse time of 15
@@ -2762,6 +2861,7 @@ module tcc_tb;
     timeout = 127 - (allocated_at % 128);
     $display("sweep: allocations at coarse time %0d with timeout %0d, leaks due at coarse time %0d", allocated_at,
              timeout, allocated_at + timeout + 1);
+    sweep_case_start(drops);
     reg_write(12'h010, {4{8'(timeout)}});
     for (int bank = 0; bank < 6; bank++) begin
       for (int slice = 0; slice < 4; slice++) begin
@@ -2782,6 +2882,7 @@ module tcc_tb;
     for (int waited = 0; waited < 4000 && model.open_leaks() > 0; waited += 16)
       wait_cycles(16);
     drain(400);
+    check_crowded_visits(24, 0, 96, drops);
     for (int bank = 0; bank < 6; bank++)
       for (int slice = 0; slice < 4; slice++)
         for (int space = 0; space < 4; space++)
@@ -3426,12 +3527,14 @@ module tcc_tb;
     int first;
     int last;
     int stamp;
-    int reported;
-    int missed;
     int unit;
+    int words;
     int alloc_dir [4] = '{0, 1, 1, 0};
     int alloc_type [4] = '{7, 8, 1, 1};
-    logic [31:0] data;
+    int release_dir [4] = '{1, 0, 0, 1};
+    int release_type [4] = '{6, 9, 2, 4};
+    bit word_seen [128];
+    logic [31:0] drops [2];
     logic [1:0] resp;
     reg_write(12'h014, 32'h3FFF);
     reg_write(12'h00C, 32'd1024);
@@ -3456,25 +3559,38 @@ module tcc_tb;
     first = model.coarse_time;
     while (model.coarse_time < first + 2 || model.tick_count != 720)
       @(posedge clk);
-    slice_records.delete();
+    sweep_case_start(drops[0]);
     reg_write(12'h010, 32'hC8C8_0101);
     for (int waited = 0; waited < 6000 && model.open_leaks() > 0; waited += 16)
       wait_cycles(16);
     drain(400);
+    reg_peek(12'h074, drops[1], resp);
+
+    // Each visit marks both entries of its word, queues the M2S Tag event and drops the BITag one
     first = 32'h7FFF_FFFF;
     last = -1;
-    foreach (slice_records[i]) begin
-      if (slice_records[i][63:60] != 4'd4)
-        continue;
-      stamp = int'(slice_records[i][95:64]);
+    words = 0;
+    foreach (leak_records[i]) begin
+      stamp = int'(leak_records[i][95:64]);
       first = (stamp < first) ? stamp : first;
       last = (stamp > last) ? stamp : last;
+      if (leak_records[i][59:57] == 3'd0 && leak_records[i][42:38] == 5'd0 && !word_seen[leak_records[i][49:43]]) begin
+        word_seen[leak_records[i][49:43]] = 1;
+        words++;
+      end
     end
-    $display("sweep_bound: %0d leak records, first and last visit %0d cycles apart", slice_records.size(), last - first);
-    if (last - first > 512)
+    expect_count("leak records", leak_records.size(), 128);
+    expect_count("words of the bank with a leak record", words, 128);
+    expect_count("leak records of M2S Tag", space_count(leak_records, 0), 128);
+    expect_count("EVENT_DROPS increase", drops[1] - drops[0], 128);
+    expect_count("leaked-tag trigger pulses", trig_count[4], 128);
+    expect_count("event-dropped trigger pulses", trig_count[13], 128);
+    $display("sweep_bound: first and last visit %0d cycles apart, 512 at most", last - first);
+    if (last < 0 || last - first > 512)
       fail($sformatf("a pass of an idle bank took %0d cycles from its first visit to its last, 512 at most", last - first));
 
-    // Release the 256 entries late
+    // Release the 256 entries, each a late release if its entry was marked
+    late_records.delete();
     for (int w = 0; w < 128; w++) begin
       add(1, 0, 6, w << 5);
       add(0, 0, 9, w << 5);
@@ -3490,6 +3606,8 @@ module tcc_tb;
     align_scripts();
     wait_traffic();
     drain(600);
+    expect_count("late releases", late_records.size(), 256);
+    expect_count("late releases of BITag", space_count(late_records, 1), 128);
 
     // A leak storm: every space of 32 words of every bank allocated within one tick, all due
     // in one pass with the timeout at its limit of 124
@@ -3515,34 +3633,56 @@ module tcc_tb;
     wait_traffic();
     first = model.coarse_time;
     $display("sweep_bound: allocations done at coarse time %0d, waiting 136 ticks", first);
-    slice_records.delete();
+    sweep_case_start(drops[0]);
     while (model.coarse_time < first + 136)
       wait_cycles(64);
+    for (int waited = 0; waited < 8000 && model.open_leaks() > 0; waited += 16)
+      wait_cycles(16);
     drain(400);
-    reported = 0;
-    missed = 0;
-    for (unit = 0; unit < 768; unit++) begin
-      tag = ((32 + unit / 24) << 5) | (((unit % 24) % 6) << 2) | ((unit % 24) / 6);
-      for (int space = 0; space < 4; space++)
-        if (model.entry(space, tag) >= 4)
-          reported++;
-        else
-          missed++;
-      if (unit % 24 == 23)
-        @(posedge clk);
-    end
+    reg_peek(12'h074, drops[1], resp);
+
+    // Every visit finds all four spaces of its word due and queues the M2S Tag event at most
     first = 32'h7FFF_FFFF;
     last = -1;
-    foreach (slice_records[i]) begin
-      stamp = int'(slice_records[i][95:64]);
+    foreach (leak_records[i]) begin
+      stamp = int'(leak_records[i][95:64]);
       first = (stamp < first) ? stamp : first;
       last = (stamp > last) ? stamp : last;
     end
-    reg_peek(12'h074, data, resp);
-    $display("sweep_bound: %0d leaks reported over %0d cycles, %0d never reported, EVENT_DROPS %0d", reported,
-             last - first, missed, data);
-    if (missed > 0)
-      fail($sformatf("%0d of 3,072 timed-out entries were never reported leaked", missed));
+    $display("sweep_bound: %0d leak records over %0d cycles, EVENT_DROPS rose by %0d", leak_records.size(),
+             last - first, drops[1] - drops[0]);
+    expect_count("leak records of M2S Tag", space_count(leak_records, 0), leak_records.size());
+    expect_count("leak records and EVENT_DROPS increase together", leak_records.size() + drops[1] - drops[0], 3072);
+    $display("sweep_bound: %0d leaked-tag and %0d event-dropped trigger pulses, equal and at least 32 expected",
+             trig_count[4], trig_count[13]);
+    if (trig_count[4] < 32 || trig_count[13] != trig_count[4])
+      fail($sformatf("%0d leaked-tag and %0d event-dropped trigger pulses, equal and at least 32 expected",
+                     trig_count[4], trig_count[13]));
+
+    // Release every entry, each a late release if it was marked before its age wrapped. Release
+    // one space at a time, two entries of different banks in four cycles, because a bank that
+    // takes several releases in a row can find its event queue full. Send a flit in the other
+    // direction as well, which carries the credit returns of the releasing one.
+    late_records.delete();
+    for (int space = 0; space < 4; space++) begin
+      for (unit = 0; unit < 768; unit += 2) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          tag = ((32 + (unit + pair) / 24) << 5) | ((((unit + pair) % 24) % 6) << 2) | (((unit + pair) % 24) / 6);
+          add(release_dir[space], pair, release_type[space], tag);
+        end
+        send(0);
+        send(1);
+        push_idle(0, 2);
+        push_idle(1, 2);
+        @(posedge clk);
+      end
+    end
+    align_scripts();
+    wait_traffic();
+    drain(2000);
+    reg_peek(12'h074, drops[0], resp);
+    expect_count("late releases", late_records.size(), 3072);
+    expect_count("EVENT_DROPS increase while releasing", drops[0] - drops[1], 0);
   endtask
 
   // Main sequence
