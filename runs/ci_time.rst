@@ -159,7 +159,27 @@ This is an estimate from the figures above, not a measured CI run. Each function
 
 The upper figure allows for nine compiles sharing the machine with the flow and the proofs. The measured compiles ran while other work loaded the machine about as much, so the figure is expected to hold on an idle 15-core machine too. With the committed bench, whose builds took 8 to 10 minutes at the last landing, the flow lane would set the time at about 14 minutes.
 
+Measured run
+------------
+
+The landing of b6fd456 was the first measured CI run with these changes. Its step table:
+
+.. code-block:: text
+
+   flow-tcc_slice               pass    520 s
+   early-tcc_slice              pass     93 s
+   floorplan-check              FAIL      3 s
+   floorplan-check-negative     pass      4 s
+   function-tcc_slice           FAIL   1249 s
+   function-tcc_ingest          pass   1289 s
+   function-tcc_top             pass   1426 s
+   early-tcc_ingest             pass    151 s
+   early-tcc_top                pass    131 s
+   === CI steps took 1426 s
+
+The whole CI took 1,426 s (24 minutes), within the estimate, and the top's function lane set it. Two steps failed, for reasons of their own and not of time. The floorplan check wanted ``scan_stitch.tcl`` itself as the top's placement hook, which now calls it from ``place_post.tcl``, and the check now accepts a hook that sources it (ea0cd7b). The slice's coverage and mutants checks stopped with an error because the bench run ``intake_burst`` fails (review row 18), and each needs every run to pass. Both are now listed in ``signoff/pending`` with that reason, so the lane ends OPEN.
+
 Not measured
 ------------
 
-The whole ``make test`` was not run, nor ``make ci-flow``, whose 640 s come from the last landing. The slice's function run, the coverage and bench checks of the top, and nine compiles running at once were not measured. To measure the whole CI, run ``.ci/run`` from a fresh clone on an otherwise idle machine and read the step table at the end of its log.
+The measured run's machine load is not known. No CI run has passed every step since these changes.
