@@ -512,3 +512,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - 2,145 input and 194 output port buffers
      - 1ce5850 RTL, 154150b flow
+   * - Top, ninth routed run: a buffer on every port, 4 um M9 straps, views held to 100 ps (:doc:`top_ninth_route`), third slice's views
+     - final, extracted; sign-off without DRC and clock items at the time of writing
+     - -29.9 (sign-off)
+     - -0.155 (sign-off)
+     - -17.2 (sign-off, FF, both modes)
+     - 0
+     - 0 (router, 1 h 9 min on 8 threads after a restart from global route)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1ce5850 RTL, c8c4eb9 flow
+   * - Slice, fourth run, first attempt: input port registers pulled beside their pins (:doc:`slice_fourth_route`)
+     - global route, failed
+     - -74.2 (after the tree's repair)
+     - -2.57 (after the tree's repair)
+     - -26.1 (after the tree's repair)
+     - 182 gcell edges, all at the lane pins
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - c161be0 RTL, 85af17e flow with a scratch placement hook

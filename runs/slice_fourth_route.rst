@@ -1,0 +1,46 @@
+Slice: fourth routed slice
+==========================
+
+The fourth routed slice carries the sweep fix of review row 22 in its RTL, and three changes of the tree hooks (85af17e): useful skew at clock gates whose registers miss setup at their data pins, the port reference pin chosen on the estimated tree, and a buffer on each scan input. It ran ``make tcc_slice-final`` from synthesis in a build folder of its own on 11 threads, beside the top's ninth route and its sign-off.
+
+What the third slice's sign-off showed
+--------------------------------------
+
+Read again with sign-off's parasitics, the third slice's 185 setup misses fell into two groups. The worst 13 ran from the intake head registers into bank 5's gated message register (-75.2 ps), whose gated tree clocked it 62 ps ahead of the head registers, while its own outgoing paths had 101 ps to spare. The other 172 came from input ports: lane data into ``lane_body``, ``lane_bank`` and ``lane_mine`` (132, worst -34.0 ps) and the configuration inputs (25, worst -8.0 ps).
+
+The port paths lose to on-chip variation on the whole clock path. The budgets count from the clock arrival at one reference register, chosen as the one nearest the mean arrival at every corner, and no common path is credited between that reference and a port register. At SS the input delay starts from the reference's late arrival (355.1 ps) and the lane register captures at its early arrival (308.8 ps), and at FF the hold check starts from the reference's early arrival (178.8 ps) and ends at the register's late arrival (214.3 ps). So the input paths have about 100 ps for buffers and wire at SS and need at least 43 ps at FF. The third slice's record put its hold misses down to the useful skew at input port registers, but that step had delayed only 2 registers. The misses came from this window, and from hold buffers on long wires: ``lane_body[7]`` sat 73 um from its pin, behind a hold buffer that drove 20 fF (-34.0 ps).
+
+The first attempt at the fourth slice (the trial below) showed two faults of the flow itself on its tree database:
+
+- The flow read the constraints again after the tree, before it estimated the tree's wires. That took ``u_intake/g_slot[31].msg[37]`` as the reference register, where the same constraints read after the estimate took ``g_bank[1].u_bank/w_word[0]``. Repair then held the ports to another reference than sign-off's. The hooks now estimate first.
+- Repair after the tree put three hold buffers on lane inputs that needed one: ``lane_body[102]`` then had +42.9 ps of hold at FF and -80.1 ps of setup at SS. Of 231 setup misses after the tree, 185 had hold buffers on their input chain and more than 10 ps of hold to spare.
+
+A trial that failed
+-------------------
+
+A placement hook moved every register that an input port reaches through buffers alone, and that lay more than 20 um from its pin, to 6 um from the pin (66 registers, from 20.0 to 73.3 um). Global routing then overflowed at 182 gcell edges, all at the lane pins (x = 74 to 77 um, y = 2 to 9 um), where the 321 lane pins, their buffers and registers already meet. The hook was dropped, and the run started again from global placement.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third routed slice
+     - Fourth routed slice
+   * - Setup after the tree's repair
+     - -42.8 ps (TNS -1.47 ns)
+     - -31.4 ps (TNS -0.55 ns)
+   * - Useful skew buffers: gates, gates with late data, port registers
+     - 55, none, 2
+     - 49, 19, 2
+   * - Global route overflow
+     - 0
+     - 0
+   * - Setup and hold after global route repair
+     - -5.9 ps, -33.2 ps (RSZ-0064)
+     - -9.5 ps (2 endpoints), -14.1 ps at ``lane_body[47]`` (RSZ-0064)
+   * - Detailed route, markers after passes 0 and 1
+     - 36,464, 12,540
+     - 27,876, 10,828

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice is routed with no violations and streamed to GDS with its present flow (third routed slice, runs/slice_third_route.rst); its drop now passes, and its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on one unbuffered scan port. The top is routed with no violations on the partitions' final views (sixth routed top, flow of 94fa62d), and its full sign-off passes DRC, LVS and routing but fails on setup (-27.3 ps), hold (-6.4 ps), data and clock slew, unbuffered ports and the VSS drop (2.52% against 2.5%) (runs/top_sixth_route.rst). Its earlier hold misses came from its clock tree, which the tree builder had put into the channel between slices 2 and 3 (runs/top_fourth_route.rst); the flow has kept the tree out of the channels since 41b9a14. The sixth routed top was built on the second routed slice's views. The top's flow has changed since (a buffer on every port with the capture buffers fenced into rows under ingest, 4 um M9 straps, partition views that hold their inputs to 100 ps; runs/top_port_buffers_trial.rst, runs/flat_view_slew.rst), and no top from it has been routed clean yet, so `make` rebuilds the top on the third routed slice. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice's RTL changed after its third route: the sweep fix of review row 22 (c161be0). The fourth routed slice, with that RTL and tree hooks that now time the ports against the same reference register as sign-off (85af17e), was still in detailed routing when this was written (runs/slice_fourth_route.rst). The third routed slice (runs/slice_third_route.rst) passes its drop, but its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on one unbuffered scan port. The ninth routed top, built on the third slice's views with a buffer on every port and 4 um M9 straps, routed with no violations and passes port buffers, LVS and routing, but fails setup (-29.9 ps), hold (-17.2 ps at FF), data slew at the slices' configuration inputs and the VDD drop (5.2% on the capture buffer rows under ingest) (runs/top_ninth_route.rst). The sixth routed top (runs/top_sixth_route.rst) remains in the table below where the ninth was not measured. No top has yet been built on the fourth slice. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -39,6 +39,7 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations (59 minutes on 8 threads); sign-off DRC, routing and LVS pass | `make tcc_top-final`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top, setup and hold, extracted | 0 ps slack or more | setup -27.3 ps at SS (8 endpoints), hold -6.4 ps at FF (9) in both modes, clock slew 202.3 ps at 82 pins, data slew over at 11 pins; the fourth routed top read -32.8 and -279.8 ps | `signoff run --record`, sixth routed top, 94fa62d flow |
 | Top, static IR drop | at most 2.5% | VDD 1.33%, VSS 2.52% at ingest's middle, with a second M8 pair every 5.4 um, 3 um M9 straps and the VSS bumps in the VDD rows (fourth routed top: 2.60% and 8.86%) | same run |
+| Top, ninth routed run | as the three rows above | 0 overflow, 0 violations (1 h 9 min of detailed route after a restart); setup -29.9 ps at SS (9 endpoints), hold -17.2 ps at FF (112) in both modes; port buffers pass; 20 slice input pins over the views' 100 ps slew limit; VDD 5.2% on the capture buffer rows under ingest, VSS 0.31% | `make tcc_top-final` and `signoff run`, ninth routed top, c8c4eb9 flow on the third slice's views (runs/top_ninth_route.rst) |
 | Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -44.7 ps at SS (u_regs.timeout[5] into slice 0), hold -3.2 ps at SS and -6.4 ps at FF in both modes; the fifth routed top read -25.6 and -10.7 ps | `make flat-timing`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 
 The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
@@ -53,7 +54,7 @@ Open, and listed in `signoff/pending`:
 - The top (sixth routed top, runs/top_sixth_route.rst) misses setup by 27.3 ps at SS and hold by 6.4 ps at FF, breaks the clock slew limit at 82 pins (202.3 ps, behind repeaters that the tree step's clock-net repair put on leaves of the ledger's gated tree, and on the gated trees of the ingest queue and the ledger, whose registers lie far apart) and the data slew limit at 11, and drops 2.52% on VSS at ingest's middle, between two VSS bumps 25 um to either side (VDD passes at 1.33%). A trial with a third M8 pair every 5.4 um and 4 um M9 straps dropped 1.20% on VDD and 1.71% on VSS, but its detailed route ended with 322 violations on M5 in the strip under ingest, where the extra stacks land (runs/top_grid_trial.rst). The ports have no buffers, which the sign-off command counts as a miss (1,576 ports), since the capture ports run straight into ingest's pins 2 um away. A timing ECO on the third database (the recipe of `make tcc_top-eco`) ended with 1,317 routing violations left and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst).
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
-- The rebuilt slice intake had its own review (rows 18 to 22 of the review table). Three of its faults were gaps of the specification, now closed with passing bench runs. Two are design misses whose bench runs fail and are listed: a four-cycle burst at one bank loses 2 or 3 messages when traffic comes before or after it (`intake_burst`), and a sweep pass can outlast 512 cycles, so entries due together can go unreported (`sweep_bound`). Both need RTL changes that have not been made.
+- The rebuilt slice intake had its own review (rows 18 to 22 of the review table). Three of its faults were gaps of the specification, now closed with passing bench runs. The sweep fault of row 22 is fixed in the RTL (c161be0): a visit now marks every due entry of its word and counts the events that find no room, and `sweep_bound` passes. Row 18 stays open: a four-cycle burst at one bank loses 2 or 3 messages when traffic comes before or after it (`intake_burst` fails). Its cases need 35 slots against 32, and the room for more slots has not been found, since the slice sits at its utilization target and the die within 34 um2 of its outline goal. While `intake_burst` fails, the slice's coverage and mutant checks cannot run, and both are listed.
 
 ## What you need
 
