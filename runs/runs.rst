@@ -513,7 +513,7 @@ Every flow run that decided something is listed here, in the order in which it w
      - 2,145 input and 194 output port buffers
      - 1ce5850 RTL, 154150b flow
    * - Top, ninth routed run: a buffer on every port, 4 um M9 straps, views held to 100 ps (:doc:`top_ninth_route`), third slice's views
-     - final, extracted; sign-off without DRC and clock items at the time of writing
+     - final, extracted; full sign-off, SIGNOFF FAIL
      - -29.9 (sign-off)
      - -0.155 (sign-off)
      - -17.2 (sign-off, FF, both modes)

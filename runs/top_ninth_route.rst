@@ -13,7 +13,7 @@ The tree hook gave 31 buffers of useful skew ahead of clock gates and none ahead
 Sign-off
 --------
 
-``signoff run signoff/tcc_top.toml -j 4`` on the final database, from a checkout of c8c4eb9. The items that fail or stay open (shortened; the shift mode repeats the func mode):
+``signoff run signoff/tcc_top.toml -j 4`` on the final database, from a checkout of c8c4eb9. SIGNOFF FAIL. DRC passes. The items that fail or stay open (shortened; the shift mode repeats the func mode):
 
 .. code-block:: text
 
@@ -25,10 +25,20 @@ Sign-off
    fail slew/func/TT: 15 pins over; worst u_slice0/cfg_timeout[9] 0.2312 ns (at most 0.1)
    fail slew/func/FF: 13 pins over; worst u_slice0/cfg_timeout[9] 0.2285 ns (at most 0.1)
    fail pending/port_buffers: nothing fails under the pending row tcc_top:electrical:port_buffers: remove the row
+   fail port_skew/func/SS/clk: 0.054647 ns (at most 0.04444), u_trigger.trig_vec[9]$_SDFF_PN0_/CLK at 0.5845, mean 0.5298; 63 of 148 port registers over
+   fail port_skew/func/TT/clk: 0.054948 ns (at most 0.04444), same register; 11 of 148 port registers over
+   fail port_skew/func/FF/clk: 0.055857 ns (at most 0.04444), same register; 11 of 148 port registers over
+   fail slew/func/TT (clocks): 198.6 ps (at most 60), u_ledger.event_time[11]$_DFF_P_/CLK; 56 of 5261 pins over
+   fail drop/VDD: 5.1983 % (at most 2.5), 36.4 mV at input555 (110.079, 0.27)
+   PASS  drc          3 of 3 items passed, 12342 s
+   fail tcc_ingest, tcc_slice (levels): no run of its own has judged this GDS
+   SIGNOFF FAIL tcc_top (not signed off): 24 passed; failed: clocks, electrical, levels, record; open: ir, slack
 
 Every port now has its buffer, and port_buffers passes (1,576 ports without one in the sixth run). LVS, routing, equivalence, crossings, grid, macros, power, coverage, gate simulation and the bench pass.
 
 The data slew misses moved. The views now hold each partition input to 100 ps, and the top drives the slices' configuration inputs (``cfg_timeout``, ``cfg_time``) from the register block in the east column at up to 237 ps. The sixth run had 11 pins over the 320 ps cell limit instead. Why repair after global routing left these nets over the views' limit was not read.
+
+Port skew now fails at the trigger vector's output registers, which sit 55 ps after the mean of the 148 port registers (44.4 ps allowed); the sixth run passed it. The clock slew is 198.6 ps at 56 pins (202.3 ps at 82 in the sixth), again on the ledger's registers. The levels items fail because this run's build folder held no sign-off run of the partitions' GDS, and the record items because the run was not recorded.
 
 Setup is about where it was (-29.9 ps against -27.3 ps, into the same ingest queue registers). Hold at FF is worse (-17.2 ps at 112 endpoints against -6.4 ps at 9), while repair after global routing read it as met with 10 ps to spare. The misses run from the ledger and the drop counters into the merge's record registers. Why the flow's repair and sign-off differ by 27 ps there was not read.
 

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice's RTL changed after its third route: the sweep fix of review row 22 (c161be0). The fourth routed slice, with that RTL and tree hooks that now time the ports against the same reference register as sign-off (85af17e), was still in detailed routing when this was written (runs/slice_fourth_route.rst). The third routed slice (runs/slice_third_route.rst) passes its drop, but its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on one unbuffered scan port. The ninth routed top, built on the third slice's views with a buffer on every port and 4 um M9 straps, routed with no violations and passes port buffers, LVS and routing, but fails setup (-29.9 ps), hold (-17.2 ps at FF), data slew at the slices' configuration inputs and the VDD drop (5.2% on the capture buffer rows under ingest) (runs/top_ninth_route.rst). The sixth routed top (runs/top_sixth_route.rst) remains in the table below where the ninth was not measured. No top has yet been built on the fourth slice. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off. Ingest is routed, streamed to GDS and through a full `signoff run`, and a scripted hold ECO on its routed database (`make tcc_ingest-eco`) gives its hand-off database, which passes every check (SIGNOFF PASS at 1ce5850, and again at c266397 with the feed points every 2.7 um). The slice's RTL changed after its third route: the sweep fix of review row 22 (c161be0). The fourth routed slice, with that RTL and tree hooks that now time the ports against the same reference register as sign-off (85af17e), was still in detailed routing when this was written (runs/slice_fourth_route.rst). The third routed slice (runs/slice_third_route.rst) passes its drop, but its sign-off fails on setup, hold, data and clock slew in and around its intake queue and on one unbuffered scan port. The ninth routed top, built on the third slice's views with a buffer on every port and 4 um M9 straps, routed with no violations and passes port buffers, DRC, LVS and routing, but fails setup (-29.9 ps), hold (-17.2 ps at FF), data slew at the slices' configuration inputs, clock slew, port skew at the trigger outputs and the VDD drop (5.2% on the capture buffer rows under ingest) (runs/top_ninth_route.rst). The sixth routed top (runs/top_sixth_route.rst) remains in the table below where the ninth was not measured. No top has yet been built on the fourth slice. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -39,7 +39,7 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations (59 minutes on 8 threads); sign-off DRC, routing and LVS pass | `make tcc_top-final`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top, setup and hold, extracted | 0 ps slack or more | setup -27.3 ps at SS (8 endpoints), hold -6.4 ps at FF (9) in both modes, clock slew 202.3 ps at 82 pins, data slew over at 11 pins; the fourth routed top read -32.8 and -279.8 ps | `signoff run --record`, sixth routed top, 94fa62d flow |
 | Top, static IR drop | at most 2.5% | VDD 1.33%, VSS 2.52% at ingest's middle, with a second M8 pair every 5.4 um, 3 um M9 straps and the VSS bumps in the VDD rows (fourth routed top: 2.60% and 8.86%) | same run |
-| Top, ninth routed run | as the three rows above | 0 overflow, 0 violations (1 h 9 min of detailed route after a restart); setup -29.9 ps at SS (9 endpoints), hold -17.2 ps at FF (112) in both modes; port buffers pass; 20 slice input pins over the views' 100 ps slew limit; VDD 5.2% on the capture buffer rows under ingest, VSS 0.31% | `make tcc_top-final` and `signoff run`, ninth routed top, c8c4eb9 flow on the third slice's views (runs/top_ninth_route.rst) |
+| Top, ninth routed run | as the three rows above | 0 overflow, 0 violations (1 h 9 min of detailed route after a restart); setup -29.9 ps at SS (9 endpoints), hold -17.2 ps at FF (112) in both modes; port buffers, DRC, LVS and routing pass; 20 slice input pins over the views' 100 ps slew limit; clock slew 198.6 ps at 56 pins; port skew 54.6 ps at the trigger outputs against 44.4; VDD 5.2% on the capture buffer rows under ingest, VSS 0.31% | `make tcc_top-final` and `signoff run`, ninth routed top, c8c4eb9 flow on the third slice's views (runs/top_ninth_route.rst) |
 | Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -44.7 ps at SS (u_regs.timeout[5] into slice 0), hold -3.2 ps at SS and -6.4 ps at FF in both modes; the fifth routed top read -25.6 and -10.7 ps | `make flat-timing`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 
 The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
