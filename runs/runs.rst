@@ -534,3 +534,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - c161be0 RTL, 85af17e flow with a scratch placement hook
+   * - Slice, fourth run: sweep fix, useful skew at gates with late data, port reference on the estimated tree (:doc:`slice_fourth_route`)
+     - detailed route, running at the time of writing
+     - -9.5 (global route, after repair, 2 endpoints)
+     - -0.014 (global route, after repair)
+     - -14.1 (global route, after repair, RSZ-0064)
+     - 0
+     - 29 after the twelfth pass was 80% done
+     - not recorded
+     - not recorded
+     - 51,351 instances at global route
+     - c161be0 RTL, 85af17e flow

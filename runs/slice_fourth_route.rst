@@ -41,6 +41,16 @@ Results
    * - Setup and hold after global route repair
      - -5.9 ps, -33.2 ps (RSZ-0064)
      - -9.5 ps (2 endpoints), -14.1 ps at ``lane_body[47]`` (RSZ-0064)
-   * - Detailed route, markers after passes 0 and 1
-     - 36,464, 12,540
-     - 27,876, 10,828
+   * - Detailed route, markers after passes 0 to 3
+     - 36,464, 12,540, 12,114, 1,696
+     - 27,876, 10,828, 10,708, 1,619
+   * - Detailed route, markers after passes 4 to 9
+     - 454, 215, 121, 80, 53, 38
+     - 801, 448, 292, 248, 187, 106
+   * - Detailed route, markers after passes 10 and 11
+     - 0 after 12 passes in all
+     - 70, 33
+
+After the tree's repair with the reference register chosen on the estimated wires, the lane paths sat within a few ps of both limits at global route, as estimated from placement: worst setup -7.0 ps at ``lane_body[221]``, and hold +8 to +12 ps on chains of three hold buffers. The tree's hold repair no longer stacked hold buffers past the need.
+
+From the fourth pass on, the markers converged more slowly than in the third slice, at the same place: the intake's slot read multiplexers (x = 30 to 40 um, y = 80 to 100 um, on M2 to M5, 448 markers after the fifth pass). The route shared the machine with the ninth top's sign-off, ingest's rebuild and its sign-off, and bench runs, so its pass times are not comparable with the third slice's. The detailed route had run four hours when this record was written, and the slice had not yet been signed off. The padding of the multiplexer cells, and lane pins on the slice's south edge, are still untried.
