@@ -540,7 +540,7 @@ Every flow run that decided something is listed here, in the order in which it w
      - -0.014 (global route, after repair)
      - -14.1 (global route, after repair, RSZ-0064)
      - 0
-     - 29 after the twelfth pass was 80% done
+     - 8 after the fourteenth pass (router, still running)
      - not recorded
      - not recorded
      - 51,351 instances at global route

@@ -47,10 +47,10 @@ Results
    * - Detailed route, markers after passes 4 to 9
      - 454, 215, 121, 80, 53, 38
      - 801, 448, 292, 248, 187, 106
-   * - Detailed route, markers after passes 10 and 11
+   * - Detailed route, markers after passes 10 to 14
      - 0 after 12 passes in all
-     - 70, 33
+     - 70, 33, 29, 18, 8
 
 After the tree's repair with the reference register chosen on the estimated wires, the lane paths sat within a few ps of both limits at global route, as estimated from placement: worst setup -7.0 ps at ``lane_body[221]``, and hold +8 to +12 ps on chains of three hold buffers. The tree's hold repair no longer stacked hold buffers past the need.
 
-From the fourth pass on, the markers converged more slowly than in the third slice, at the same place: the intake's slot read multiplexers (x = 30 to 40 um, y = 80 to 100 um, on M2 to M5, 448 markers after the fifth pass). The route shared the machine with the ninth top's sign-off, ingest's rebuild and its sign-off, and bench runs, so its pass times are not comparable with the third slice's. The detailed route had run four hours when this record was written, and the slice had not yet been signed off. The padding of the multiplexer cells, and lane pins on the slice's south edge, are still untried.
+From the fourth pass on, the markers converged more slowly than in the third slice, at the same place: the intake's slot read multiplexers (x = 30 to 40 um, y = 80 to 100 um, on M2 to M5, 448 markers after the fifth pass). The route shared the machine with the ninth top's sign-off, ingest's rebuild and its sign-off, and bench runs, so its pass times are not comparable with the third slice's. The detailed route had run four hours and twenty minutes when this record was written, and the slice had not yet been signed off. The padding of the multiplexer cells, and lane pins on the slice's south edge, are still untried.
