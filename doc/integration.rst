@@ -81,7 +81,7 @@ Both resets are asynchronous at the pins, each passes a two-flop synchronizer in
      - After release
    * - ``rst_n``
      - Every ``clk`` register: configuration, grants, counters, ``STICKY``, ledger balances, event buffer, sequence tracking
-     - ``evt_valid`` and ``trig_vec`` low, capture not used. The AXI slave answers every access but a read of ``ID`` with SLVERR.
+     - From ``clk`` edge f + 4, where f is the first edge that samples ``rst_n`` low, ``evt_valid`` and ``trig_vec`` are low, no half-flit sampled from edge f + 3 on is used, and a read other than of ``ID`` taken from then on is answered with SLVERR. Records and pulses before that edge are those of the traffic before the reset.
      - Clear walk, then ready. Until then valid half-flits are discarded and counted in ``DISCARD_DN`` and ``DISCARD_UP``, no event or trigger is raised, and the slave still answers SLVERR.
    * - ``aresetn``
      - AXI4-Lite channel state only

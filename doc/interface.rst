@@ -309,13 +309,13 @@ A half-flit is good when ``crc_err`` is low. A first half that is good and of ty
 
 The second half of an accepted flit is used when it is good. A missing number leaves the list when the second half of its flit is used. A first half that is used while its second half is bad puts *S* on the missing list with its first half marked as used, so that a replay uses only the second half. A bad first half discards the flit, and its number turns up later as a gap.
 
-A missing number that no copy fills is reported lost, once, when *E* has moved more than 128 past it, so a replay must arrive within 128 flits to be used. When a new flit moves *E*, expired numbers leave the list before the gap is listed. A gap with more numbers than the list has free places reports the excess as lost at once, and so does a used first half whose second half is bad while the list is full. Nothing can be missing before the first flit accepted after reset, so a flit discarded before it raises only its CRC-error event. All the flits found lost at one half-flit raise one flit-lost event, which carries one of their numbers, and their count is added to the flit-lost counter.
+A missing number that no copy fills is reported lost, once, when *E* has moved more than 128 past it, so a replay must arrive within 128 flits to be used. When a new flit moves *E*, expired numbers leave the list before the gap is listed. The oldest numbers of the gap take the free places, and the rest are reported lost at once, as is a used first half whose second half is bad while the list is full. A listed number that is already more than 128 behind the new *E* is reported lost at once too. Nothing can be missing before the first flit accepted after reset, so a flit discarded before it raises only its CRC-error event. All the flits found lost at one half-flit raise one flit-lost event, which carries one of their numbers, and their count is added to the flit-lost counter.
 
-A second half that arrives with no first half before it, and a first half that arrives while the previous flit still lacks its second half, are both discarded. The PCS count ``cap_*_seq`` exposes the missing half-flits: each valid half-flit whose count is not the previous one plus one raises a capture-loss event, and adds the number of half-flits skipped, (seq - previous - 1) mod 32, to the capture-loss counter. The first half-flit after reset sets the count without an event.
+A second half that arrives with no first half before it is discarded. A first half that arrives while the previous flit still lacks its second half ends that flit as if its second half were bad, and it is discarded together with the second half that follows it. The PCS count ``cap_*_seq`` exposes the missing half-flits: each valid half-flit whose count is not the previous one plus one raises a capture-loss event, and adds the number of half-flits skipped, (seq - previous - 1) mod 32, to the capture-loss counter.
 
 Every half-flit with ``crc_err`` high adds one to the CRC-error counter and raises a CRC-error event.
 
-A half-flit is accepted when it is used as described. The half-flit counter of its direction counts it. While the checker is not ready, every valid half-flit that ingest sees out of reset is discarded and counted in the discard counter, and sequence tracking does not run. Reset gives the edges at which this starts and ends.
+A half-flit is accepted when it is used as described. The half-flit counter of its direction counts it. While the checker is not ready, a valid half-flit that ingest sees out of reset is counted in ``DISCARD_DN`` or ``DISCARD_UP`` alone, and sequence tracking does not run. The first valid half-flit after the checker is ready sets the PCS count without an event. Reset gives the edges at which this starts and ends.
 
 Messages and lanes
 ------------------
@@ -339,7 +339,7 @@ Tag bits [1:0] select the slice. Each slice is built with six banks (``BANKS`` =
    * - 11:7
      - Upper tag bits: the fold bit (tag[4:2] >= 6) and tag [15:12]
    * - 6:0
-     - Allocation time, the low seven bits of the coarse time when the allocation was applied
+     - Allocation time, the low seven bits of the coarse time when the allocation was applied. A message is applied in the cycle after its issue slot, and an allocation applied from cycle T + 3 on takes the new coarse time, where ``TIME`` shows it from cycle T.
 
 A slice built with seven banks folds in the same way. One built with eight needs no fold bit, and its entries keep tag [15:12] in bits [11:8] and an 8-bit allocation time in bits [7:0].
 
@@ -398,12 +398,12 @@ Each message is applied to its entry as follows. At most one event results.
 Order of messages
 ~~~~~~~~~~~~~~~~~
 
-Messages to one entry are applied in capture order, which is the order in which the checker uses the first good copies of their half-flits. Within a half-flit that is lane order. Between the two directions of one cycle, the allocating direction of the tag's space comes first. Messages to different entries take effect independently, even in one word.
+Messages to one entry are applied in capture order, which is the order in which the checker uses the first good copies of their half-flits. Within a half-flit that is lane order. Between the two directions of one cycle, the allocating direction of the tag's space comes first. A bank issues the messages of one accept cycle in this order: those in the allocating direction of their space, in lane order, then the others, in lane order. Messages to different entries take effect independently, even in one word.
 
 Timeout sweep
 ~~~~~~~~~~~~~
 
-The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. The tick, the coarse time, the timeouts and the clear of the high-water mark pass one register beside each slice on their way from the register block, so a slice acts on them one cycle later than it would straight from the register block, and all four slices in the same cycle. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A bank starts a visit in a cycle without an update, three cycles after its previous visit started at the earliest, so an idle bank visits a word every third cycle and ends a pass 381 cycles after its first visit. A busy bank takes a cycle by force when three cycles in a row have gone without a visit, so a pass ends within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
+The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. The tick, the coarse time, the timeouts and the clear of the high-water mark pass one register beside each slice on their way from the register block, so a slice acts on them one cycle later than it would straight from the register block, and all four slices in the same cycle. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A pass's first cycle is T + 3, where ``TIME`` shows the new tick count from cycle T. A bank takes its issue slot for a visit in the first cycle without an update that is at least three cycles after its previous visit started, or from the pass's first cycle when no pass was running, and takes it by force after three cycles in a row without a visit while a pass runs. A sweep event's source time is the cycle after that slot. An idle bank therefore visits a word every third cycle and ends a pass 381 cycles after its first visit, and a busy bank ends a pass within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
 
 A visit marks every leaked entry of its word and frees every entry with a parity error in the same cycle, and it visits each word once, so a pass keeps the bound of 512 cycles however slowly the merge takes events. Each entry that a visit reports is one event: a parity event for an entry with a parity error, else a leaked event. The visit queues the event of the entry in the lowest space when its bank can queue an event, and its other events are dropped and counted in ``EVENT_DROPS``, as is the first when the bank's event queue is full. For example, a visit that finds entries 1 and 3 leaked with room in the queue marks both, queues the event of entry 1 and adds 1 to ``EVENT_DROPS``. Every class that a visit reports raises its trigger bit, whether its event is queued or dropped, and a visit with a dropped event also raises the trigger bit of event-dropped.
 
@@ -496,7 +496,7 @@ Event record
    * - 127:96
      - Merge time: the cycle in which the merge took the event
    * - 95:64
-     - Source time: for a message's event, the cycle in which the slice registered its lanes; for a sweep event, the cycle of the visit; for ingest and ledger events, the cycle in which the top received them
+     - Source time: for a message's event, the cycle in which the slice registered its lanes; for a sweep event, the cycle after its visit's issue slot; for ingest and ledger events, the cycle in which the top received them
    * - 63:60
      - Class
    * - 59:57
@@ -506,7 +506,7 @@ Event record
    * - 55:54
      - Space
    * - 53:38
-     - Tag. Ledger events carry the channel's credit balance before the update here.
+     - Tag. Ledger events carry the channel's credit balance here. Both ledger events of one channel in one cycle carry the balance at the start of that cycle.
    * - 37:34
      - Message type. Ledger events carry the channel.
    * - 33:29
@@ -518,11 +518,11 @@ Event record
    * - 16:0
      - Zero
 
-A sweep event carries direction, type, sequences and action as zero, and the tag rebuilt from the entry. Ingest events carry the direction and the half-flit's sequences. Events of one direction raised by one half-flit share these fields, and when one of them is a flit-lost event, the flit sequence is the lost number that it carries. Event-dropped (class 13) writes no record. It raises its trigger bit and counts in ``EVENT_DROPS``.
+A sweep event carries direction, type, sequences and action as zero, and the tag rebuilt from the entry. Other fields are zero: space, tag, type and action of ingest events, and space, sequences and action of ledger events, whose direction field holds their channel's direction. Ingest events carry the direction and the half-flit's sequences. Events of one direction raised by one half-flit share these fields, and when one of them is a flit-lost event, the flit sequence is the lost number that it carries. Event-dropped (class 13) writes no record. It raises its trigger bit and counts in ``EVENT_DROPS``.
 
 Events from one bank, from ingest and from the ledger keep their order. Ingest events of one cycle leave downstream first, then in class order. Ledger events of one cycle leave downstream first, then by channel, with an underflow ahead of an overflow. The order between banks, slices and sources is free, so compare records as a set ordered by source.
 
-The ledger holds the events of one cycle and sends one a cycle. Events raised while earlier ones are still waiting are dropped and counted in ``EVENT_DROPS``, so one ledger event a cycle is sustained without loss.
+The ledger holds the events of one cycle and sends one a cycle. Events raised while earlier ones are still waiting are dropped and counted in ``EVENT_DROPS``, so one ledger event a cycle is sustained without loss while no other source has events waiting at the merge.
 
 Event buffer and stream
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +665,7 @@ Counters are 32 bits and wrap. An event in the same cycle as a clear is counted 
 Access rules
 ~~~~~~~~~~~~
 
-The slave takes one write (address and data, in either order) and one read at a time, and answers each with OKAY or SLVERR. SLVERR is returned, with no side effect, for an unmapped address (which includes any address with bits [1:0] not zero), a write with ``s_axi_wstrb`` other than ``4'b1111``, a write to a read-only register, and any access but a read of ``ID`` while the checker is not ready. A read and a write that reach one register in the same cycle are taken in a free order. A register write reaches the ``clk`` logic in the ``clk`` cycle after the ``aclk`` edge that completes it, and takes effect there: a new ``TICK`` is compared from that cycle on (a count already past it ends the tick at once), a new ``TIMEOUT`` is used from the first visit after it has passed the register stage beside each slice, and a new ``TRIG_MASK`` from the next cycle.
+The slave takes one write (address and data, in either order) and one read at a time, and answers each with OKAY or SLVERR. SLVERR is returned, with no side effect, for an unmapped address (which includes any address with bits [1:0] not zero), a write with ``s_axi_wstrb`` other than ``4'b1111``, a write to a read-only register, and any access but a read of ``ID`` while the checker is not ready. A read and a write that reach one register in the same cycle are taken in a free order. A register write takes effect in ``clk`` cycle A + 5, where A is the ``aclk`` edge at which its address and data have both been taken: a grant write replaces that cycle's update of its channel, a new ``TICK`` is compared and a new ``TRIG_MASK`` used from cycle A + 6 (a count already past the new ``TICK`` ends the tick at once), and a new ``TIMEOUT`` is used from the first visit after it has passed the register stage beside each slice. A read of the register taken at ``aclk`` edge A + 4 returns the old value, and one taken at A + 6 the new.
 
 Reset
 -----

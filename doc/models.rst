@@ -140,35 +140,44 @@ Each counterexample becomes a case of the top-level testbench.
 Decisions
 ---------
 
-The models needed these decisions, which the specification does not state.
+The models needed these decisions. Each is a rule of the interface specification, and the last column names the model that checks it.
 
 .. list-table::
    :header-rows: 1
 
    * - Question
-     - Decision in the model
+     - Rule
+     - Checked by
    * - Which comes first when a new flit moves the expected number, expiry or the listing of the gap
      - Expiry first. Listing first can find the list full of numbers that are about to expire, and a gap listed then is reported lost at once although its replay is still on the way.
+     - Message model
    * - A used first half whose second half is bad, with a full missing list
      - The flit is reported lost at once, as for a gap that does not fit.
+     - Message model
    * - How far the link may replay
      - A replay must start before the checker has moved more than the expiry distance (128 flits) past the bad flit. The model asserts that no number expires while its flit can still be replayed, which holds for a replay window up to the expiry distance.
+     - Message model
    * - When the sweep issues a visit
-     - Only when no visit of the bank is in R or U, so that U has decided whether the word is visited again. An idle bank visits a word every three cycles, and a busy one every four.
+     - Only when no visit of the bank is in R or U, so that the visit before it has stepped the word pointer. An idle bank visits a word every three cycles, and a busy one every four.
+     - Pipeline model
    * - Which cycle decides that the bank event queue has room
      - The count at the start of the cycle. An event leaving in the same cycle does not make room.
+     - Pipeline model
    * - Which operations write the bank
-     - Every message writes its entry, changed or not. A visit writes only when it marks an entry. W holds the word of the previous cycle's write and nothing after a cycle without one.
-   * - Whether slots freed by the scheduler take lanes of the same cycle
-     - Yes. A lane is dropped only when the queue is still full after this cycle's issues.
-   * - A message event that finds the bank event queue full
-     - The message is applied, and its event is dropped and counted in ``EVENT_DROPS``. The sweep waits instead.
-
-Note that a visit without room for its event revisits the word, so the bound of 512 cycles for a pass holds only while the merge takes events. An entry that is held back for more than three ticks can then wrap its age and be reported a full 256 ticks late.
+     - Every message writes its entry, changed or not, and every visit writes its whole word. W holds the word of the previous cycle's write and nothing after a cycle without one.
+     - Pipeline model, for messages
+   * - When a slot freed by an issue can take a new message
+     - A slot freed by an issue in cycle *i* takes a message in accept cycle i + 2 at the earliest.
+     - Neither
+   * - An event that finds the bank event queue full
+     - A message is applied, and its event is dropped and counted in ``EVENT_DROPS``. A visit marks every leaked entry, visits each word once, and drops and counts its other events.
+     - Pipeline model, for messages
 
 What the models leave out
 -------------------------
 
-The message model leaves out the credit ledger, the PCS half-flit count, idle and CXL.io flits, the BITag and H2D UQID spaces, errors on the upstream direction, parity and the timing of the sweep, which may mark any outstanding entry leaked at any time. Every flit carries at most one message, and T1 is allocated by MemInv only. Two directions never deliver in the same cycle, so the rule that the allocating direction comes first is not exercised. Every interleaving of the two directions is explored instead. A liveness property (every transaction can complete) was written, but rumur proved it at about 900 states a second, which would take well over the limit of five minutes, so the model relies on deadlock detection alone.
+The message model leaves out the credit ledger, the PCS half-flit count, idle and CXL.io flits, the BITag and H2D UQID spaces, errors on the upstream direction, parity and the timing of the sweep, which may mark any outstanding entry leaked at any time. Every flit carries at most one message, and T1 is allocated by MemInv only. Two directions never deliver in the same cycle, so the rule that the allocating direction comes first is not exercised. Every interleaving of the two directions is explored instead. A liveness property (every transaction can complete) was written, but rumur proved it at about 900 states a second, which would take well over the limit of five minutes, so the model relies on deadlock detection alone. Halves always arrive in pairs, so a first half that arrives while the previous flit lacks its second half is not exercised. A gap number that is already past the expiry distance when it is listed stays listed until the expected number moves again, where the design reports it lost at once.
 
 The pipeline model holds data in one bank only and uses an intake queue of 3 instead of 4, two lanes, a bank event queue of one and a slice input register of zero depth. Messages reach entries 0 and 1 of word 0, and entry 1 is only allocated. Word 1 is reached by the sweep alone. Every pending entry counts as older than the timeout, so allocation time stamps are left out, and ticks come only between passes. Parity errors, a reset in mid-traffic, ``cfg_clear`` and the records of intake drops are left out.
+
+The pipeline model still checks two older rules of the slice. A lane can take a slot that an issue frees in the same cycle, where the design frees it for accept cycle i + 2. A visit marks at most one entry, only with room for its event, writes only when it marks, and visits its word again while it has more to report, so its pass keeps the bound of 512 cycles only while the merge takes events. The model therefore checks neither the slot reuse of the design nor the events that a visit drops.

@@ -395,7 +395,7 @@ Ingest
 Slice
 ~~~~~
 
-Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). ``u_slice1`` and ``u_slice3`` are mirrored (MY), so their inner edge faces west.
+Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). ``u_slice1`` and ``u_slice3`` are mirrored (MY), so their inner edge faces west. The timing in the table counts ``clk`` edges at the slice's port registers. An input is sampled at edge *k*, and cycle *k* follows edge *k*.
 
 .. list-table::
    :header-rows: 1
@@ -424,22 +424,22 @@ Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). `
      - in
      - 320
      - east (inner), M4 and M6
-     - Broadcast from the spine register
+     - Broadcast from the spine register. Lane *n* is at bits [40n+39:40n], with [0] valid, [2:1] space, [5:3] action, [21:6] tag, [25:22] type, [30:26] ``cap_*_seq`` and [39:31] flit sequence [8:0]. Lanes sampled at edge *k* are accepted in cycle k + 1 and issued from cycle k + 3.
    * - ``cfg_tick``
      - in
      - 1
      - north, M5
-     - Sweep tick
+     - Sweep tick. When no pass is running, the pass starts in cycle k + 1 after the edge *k* that samples it, and a bank without an update takes that cycle for its first visit.
    * - ``cfg_time``
      - in
      - 8
      - north, M5
-     - Coarse time
+     - Coarse time, used in U from cycle k + 1 after the edge *k* that samples it
    * - ``cfg_timeout``
      - in
      - 32
      - north, M5
-     - Timeout per space, space *s* at bits [8s+7:8s]
+     - Timeout per space, space *s* at bits [8s+7:8s], used in U from cycle k + 1 after the edge *k* that samples it
    * - ``cfg_clear``
      - in
      - 1
@@ -449,37 +449,37 @@ Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). `
      - out
      - 1, 76
      - north, M5
-     - One event record, under credit
+     - One event record, under credit, with [3:0] class, [4] direction, [6:5] space, [22:7] tag, [26:23] type, [31:27] ``cap_*_seq``, [40:32] flit sequence [8:0], [43:41] action and [75:44] source time. A bank event leaves after edge c + 4 at the earliest for an issue slot in cycle *c*, and an intake-drop record after edge k + 5 for lanes sampled at edge *k*.
    * - ``evt_slice_credit``
      - in
      - 1
      - north, M5
-     - One credit returned
+     - One credit returned. A pulse in cycle *t* lets a record leave after edge t + 4 at the earliest.
    * - ``evt_slice_trig``
      - out
      - 8
      - north, M5
-     - Detections of classes 0 to 6 in bits [6:0] and class 13 in bit 7
+     - Detections of classes 0 to 6 in bits [6:0] and class 13 in bit 7, after edge c + 3 for an issue slot in cycle *c*. Bit 6 shows after edge k + 6 for lanes sampled at edge *k*.
    * - ``evt_slice_lost``
      - out
      - 4
      - north, M5
-     - Messages dropped at the intake in this cycle
+     - Messages dropped at the intake, after edge k + 6 for lanes sampled at edge *k*
    * - ``evt_slice_drop``
      - out
      - 4
      - north, M5
-     - Events dropped, up to 15 a cycle, with the excess sent in later cycles
+     - Events dropped, after edge c + 3 for an issue slot in cycle *c*, up to 15 a cycle, with the excess sent in later cycles
    * - ``evt_slice_ready``
      - out
      - 1
      - north, M5
-     - The clear walk has ended
+     - The clear walk has ended, high after edge k + 128, where *k* is the first edge that samples ``rst_sync_n`` high
    * - ``evt_slice_hwm``
      - out
      - 6
      - north, M5
-     - Intake high-water mark
+     - Intake high-water mark. The count of cycle *j* shows after edge j + 3, so the messages of lanes sampled at edge *k* enter it after edge k + 5. A ``cfg_clear`` sampled at edge *k* restarts the mark after edge k + 1 from the count of cycle k - 2.
    * - ``scan_en``
      - in
      - 1
@@ -491,7 +491,7 @@ Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). `
      - north, M5
      - Two chains of the top
 
-The slice starts with four credits after reset and sends a record (``evt_slice_valid`` high for one cycle) only while it holds one. The top keeps a four-entry queue per slice, and returns one credit, as a one-cycle pulse on ``evt_slice_credit``, for every record that it takes from that queue. A write into the queue therefore always finds room. ``evt_slice_trig``, ``evt_slice_lost`` and ``evt_slice_drop`` are not under credit, because the trigger and the counters must see every detection.
+The slice starts with four credits after reset and sends a record (``evt_slice_valid`` high for one cycle) only while it holds one. The top keeps a four-entry queue per slice, and returns one credit, as a one-cycle pulse on ``evt_slice_credit``, for every record that it takes from that queue. A write into the queue therefore always finds room. A credit comes back six cycles after its record was sent when the merge takes the record at once, so a slice sends at most four records in any six cycles. ``evt_slice_trig``, ``evt_slice_lost`` and ``evt_slice_drop`` are not under credit, because the trigger and the counters must see every detection.
 
 Scan chains
 ~~~~~~~~~~~
