@@ -11,6 +11,7 @@ export VIEWS_DIR ?= $(WORK_HOME)/views_placed
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/tcc_pkg.sv \
                        $(wildcard $(PROJECT_DIR)/rtl/tcc_top*.sv) \
                        $(PROJECT_DIR)/rtl/tcc_reset_sync.sv \
+                       $(PROJECT_DIR)/rtl/tcc_reset_sync_async.sv \
                        $(PROJECT_DIR)/rtl/tcc_clock_gate.sv \
                        $(PROJECT_DIR)/rtl/tcc_event_ram.sv
 export SDC_FILE = $(PROJECT_DIR)/flow/scripts/flow.sdc
@@ -50,6 +51,9 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+# M5 supply straps of the top: width, spacing, pitch and offset in um.
+# The pin script keeps the north M5 pins off their tracks.
+export TOP_M5_STRAPS = 0.12 0.072 2.16 1.5
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pdn_post.tcl

@@ -73,7 +73,8 @@ puts [format "M8 straps: width %.3f, spacing %.3f, pitch %.3f, offset %.3f um" {
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+lassign $::env(TOP_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 lassign $m8 m8_width m8_spacing m8_pitch m8_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
   -nets $m8_nets

@@ -19,6 +19,26 @@ foreach layer {M4 M5 M6 M7} {
   }
 }
 set ::claimed {}
+set ::blocked {}
+
+# Keep the north M5 pins off the top's M5 supply straps
+# The straps run up to 56 nm below the north pins, so a pin on a strap's
+# track, or on the track beside it, can be reached only from the side or
+# from M6, which the ECO route did not find. Every such pin keeps one free
+# track and the minimum spacing between its edge and the nearest strap.
+lassign $::env(TOP_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+lassign $::track(M5) origin count step
+set first [expr {[[$block getCoreArea] xMin] + round($strap_offset * $dbu)}]
+set pitch [expr {round($strap_pitch * $dbu)}]
+set low [expr {round((0.5 * $strap_width + 0.084) * $dbu)}]
+set high [expr {round((1.5 * $strap_width + $strap_spacing + 0.084) * $dbu)}]
+for {set index 0} {$index < $count} {incr index} {
+  set from_strap [expr {($origin + $index * $step - $first + $low) % $pitch}]
+  if {$from_strap < $low + $high} {
+    dict set ::blocked north M5 $index 1
+  }
+}
+puts "Kept [dict size [dict get $::blocked north M5]] north M5 tracks free beside the supply straps"
 
 # Claim the free track nearest a wanted position, keeping one free track
 # on each side of every pin of the same layer and edge.
@@ -27,7 +47,7 @@ proc claim {edge layer wanted} {
   set index [expr {round(double($wanted - $origin) / $step)}]
   for {set offset 0} {$offset < 400} {incr offset} {
     foreach candidate [list [expr {$index + $offset}] [expr {$index - $offset}]] {
-      set free 1
+      set free [expr {![dict exists $::blocked $edge $layer $candidate]}]
       foreach neighbour [list [expr {$candidate - 1}] $candidate [expr {$candidate + 1}]] {
         if {[dict exists $::claimed $edge $layer $neighbour]} {
           set free 0
