@@ -81,7 +81,8 @@ $(BUILD)/flow/%/stamps/floorplan.done: $(BUILD)/flow/%/stamps/floorplan.hash
 
 # Global placement, with the scan chains stitched after it
 $(BUILD)/flow/%/stamps/gplace.hash: $(BUILD)/flow/%/stamps/floorplan.done FORCE
-	@$(call hash,$*,Placement,gplace) $(call stamps,$*)/floorplan.hash flow/scripts/scan_stitch.tcl
+	@$(call hash,$*,Placement,gplace) $(call stamps,$*)/floorplan.hash flow/scripts/scan_stitch.tcl \
+	    $(wildcard flow/$*/place_post.tcl flow/$*/slot_gates.tcl)
 
 $(BUILD)/flow/%/stamps/gplace.done: $(BUILD)/flow/%/stamps/gplace.hash
 	@echo "== $*: global placement"

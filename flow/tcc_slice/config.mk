@@ -46,7 +46,7 @@ export PLACE_DENSITY = 0.62
 # holds. Repaired to the limit itself, the first routed slice had 245 pins
 # over it after detailed routing, up to 394 ps, all in the intake queue.
 export SLEW_MARGIN = 20
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 export SCAN_CHAINS = clk 2
 
 # Clock tree
