@@ -61,18 +61,24 @@ set_output_delay {*}$outside_axi -max 977.7 $axi_outputs
 set_output_delay {*}$outside_axi -min 0 $axi_outputs
 
 # Resets
-# rst_n and aresetn are asynchronous and go straight to their synchronizers.
-# Bound the wire to half a period of its clock rather than cut it, so that
-# the first stage stays beside its pin.
+# rst_n and aresetn are asynchronous and go straight to their synchronizers:
+# rst_n to the data input of the first stage, aresetn to the asynchronous
+# clears of both stages. Bound the wire to half a period of its clock rather
+# than cut it, so that the synchronizer stays beside its pin. At the clears
+# the bound stands in for recovery: the pin is released at any time, the
+# first stage may go metastable, and the second, whose data input is the
+# first stage, resolves it.
 set_max_delay 444.4 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports aresetn]
-# Both resets are asynchronous, so no hold relation exists at their pins.
+# Both resets are asynchronous, so no hold or removal relation exists at
+# their pins.
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # The raw aresetn also gates the AXI valid and ready outputs after their
-# registers, so that they fall in the cycle in which the reset falls. That
-# path gets one aclk period with the output budget inside it, the room that
-# a registered output has.
+# registers, beside the synchronizer's output, so that they fall in the cycle
+# in which the reset falls. The timer does not pass through a flop's clear,
+# so this is the path of the fall. It gets one aclk period with the output
+# budget inside it, the room that a registered output has.
 set gated [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 set_max_delay 1777.6 -ignore_clock_latency -from [get_ports aresetn] -to $gated
 

@@ -10,6 +10,7 @@
     "rtl/tcc_ingest_compact.sv",
     "rtl/tcc_ingest_direction.sv",
     "rtl/tcc_reset_sync.sv",
+    "rtl/tcc_reset_sync_async.sv",
     "rtl/tcc_slice.sv",
     "rtl/tcc_slice_bank.sv",
     "rtl/tcc_slice_intake.sv",

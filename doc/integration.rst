@@ -85,12 +85,12 @@ Both resets are asynchronous at the pins, each passes a two-flop synchronizer in
      - Clear walk, then ready. Until then valid half-flits are discarded and counted in ``DISCARD_DN`` and ``DISCARD_UP``, no event or trigger is raised, and the slave still answers SLVERR.
    * - ``aresetn``
      - AXI4-Lite channel state only
-     - Every ``s_axi_*valid`` and ``s_axi_*ready`` output low from the cycle in which the pin falls, and no transfer taken. Everything on ``clk`` goes on.
-     - Transfers from the cycle after the release reaches the slave. A write that had reached the ``clk`` logic before the reset takes effect, and one that had not is lost.
+     - Every ``s_axi_*valid`` and ``s_axi_*ready`` output low from the cycle in which the pin falls, and no transfer taken. A pulse low at one rising edge of ``aclk`` is a full reset of the slave. Everything on ``clk`` goes on.
+     - Transfers from the cycle after the release reaches the slave: from edge r + 3, where r is the first ``aclk`` edge that samples ``aresetn`` high. A write that had reached the ``clk`` logic before the reset takes effect, and one that had not is lost.
 
 Inside, the synchronized ``rst_n`` is held low for at least three cycles, so that a pulse at a single edge resets the whole block, and a register passes it to every partition. Each slice then writes every word of its banks to zero, one word a cycle, in 128 cycles (the clear walk), and the checker is ready when all four walks have ended. Software can poll for this, because a read of any register other than ``ID`` returns SLVERR until then. The banks and buffer macros are not on the scan chains, so assert ``rst_n`` after every scan session.
 
-The wire from ``rst_n`` to its synchronizer is bounded to 444.4 ps and the one from ``aresetn`` to 888.8 ps, with no hold check. The raw ``aresetn`` also gates ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` after their registers, so these five outputs have a path from the ``aresetn`` pin, bounded to one ``aclk`` period (10 ns in shift mode).
+The wire from ``rst_n`` to its synchronizer is bounded to 444.4 ps and the one from ``aresetn`` to 888.8 ps, with no hold check. ``aresetn`` clears both flops of its synchronizer at once. The synchronizer's output and the raw ``aresetn`` gate ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` after their registers, so these five outputs have a path from the ``aresetn`` pin, bounded to one ``aclk`` period (10 ns in shift mode). No ASAP7 scan flop has an asynchronous clear, so these two flops are the only ones off the scan chains, and the tester sets them from the ``aresetn`` pin.
 
 Port budgets
 ------------

@@ -690,9 +690,9 @@ Reset
 
 The partitions leave reset at edge r + 5, which starts the time base.
 
-``aresetn`` resets only the AXI4-Lite channel state. From the cycle in which it falls, and until the cycle after its release reaches the slave, every ``s_axi_*valid`` and ``s_axi_*ready`` output is low and no transfer is taken. Configuration, counters, tracking and the ledger go on unchanged. A write that had already reached the ``clk`` logic takes effect; one that had not is lost.
+``aresetn`` resets only the AXI4-Lite channel state, and is taken when it is low at one rising edge of ``aclk`` or more. From the cycle in which it falls, and until the cycle after its release reaches the slave, every ``s_axi_*valid`` and ``s_axi_*ready`` output is low and no transfer is taken. If edge *r* is the first rising edge of ``aclk`` that samples ``aresetn`` high, the release reaches the slave at edge r + 1, and the first transfer can be taken at edge r + 3. Configuration, counters, tracking and the ledger go on unchanged. A write that had already reached the ``clk`` logic takes effect; one that had not is lost.
 
 Scan
 ----
 
-``scan_en`` high selects shift mode, in which every flop of both domains shifts. Chains 0 to 14 are on ``clk`` and chain 15 on ``aclk``. The banks and buffer macros are not on the chains, and the clear walk after the next ``rst_n`` makes their contents known again.
+``scan_en`` high selects shift mode, in which every flop of both domains shifts but the two of the ``aresetn`` synchronizer, which have an asynchronous clear and no scan input. Hold ``aresetn`` high while you shift. Chains 0 to 14 are on ``clk`` and chain 15 on ``aclk``. The banks and buffer macros are not on the chains, and the clear walk after the next ``rst_n`` makes their contents known again.

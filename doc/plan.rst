@@ -263,7 +263,7 @@ Clocks and modes
 
 The clock generator outside the block divides ``clk`` by two to make ``aclk``, so every rising edge of ``aclk`` falls on a rising edge of ``clk``. The SDC times the two clocks together, with no clock groups. A transfer between an ``aclk`` register and a ``clk`` register is then timed as one ``clk`` period in either direction.
 
-The mode is set by case analysis on ``scan_en``: 0 for ``func`` and 1 for ``shift``. Every clock gate is an ICG behind ``tcc_clock_gate`` with its test enable on ``scan_en``, so shift reaches every flop.
+The mode is set by case analysis on ``scan_en``: 0 for ``func`` and 1 for ``shift``. Every clock gate is an ICG behind ``tcc_clock_gate`` with its test enable on ``scan_en``, so shift reaches every flop with a scan input. Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous clear, except the two flops of the ``aresetn`` synchronizer (``tcc_reset_sync_async``). Both are cleared straight from the pin, so that the AXI4-Lite outputs stay low from the fall of a pulse of any width until the slave has taken the reset, and they are the only flops off the scan chains.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. OCV derates are 5% early and late on cells and nets, and 10% on the macro instances, whose views are typical only.
 

@@ -63,7 +63,7 @@ module tcc_top
   logic [1:0] rst_hold_n;
   logic rst_part_n;
   logic rst_own_n;
-  logic rst_aclk_sync_n;
+  logic rst_aclk_n;
 
   tcc_reset_sync u_rst_clk (
     .clk         (clk),
@@ -82,10 +82,14 @@ module tcc_top
     rst_own_n <= rst_part_n;
   end
 
-  tcc_reset_sync u_rst_aclk (
+  // Assert the AXI reset with the aresetn pin and release it on aclk
+  // The slave's handshake outputs must fall in the cycle in which the pin
+  // falls, and must not show the registers behind them until these have
+  // taken the reset, however short the pulse.
+  tcc_reset_sync_async u_rst_aclk (
     .clk         (aclk),
     .rst_async_n (aresetn),
-    .rst_sync_n  (rst_aclk_sync_n)
+    .rst_n       (rst_aclk_n)
   );
 
   // Instantiate ingest
@@ -579,7 +583,7 @@ module tcc_top
 
   tcc_top_axi u_axi (
     .aclk          (aclk),
-    .arst_sync_n   (rst_aclk_sync_n),
+    .arst_n        (rst_aclk_n),
     .aresetn       (aresetn),
     .scan_en       (scan_en),
     .s_axi_awaddr  (s_axi_awaddr),

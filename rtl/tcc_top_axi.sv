@@ -1,7 +1,9 @@
 // AXI4-Lite slave channels
 module tcc_top_axi (
   input  logic        aclk,
-  input  logic        arst_sync_n,
+  // Falls with the aresetn pin and rises at the second aclk edge that
+  // samples the pin high
+  input  logic        arst_n,
   input  logic        aresetn,
   input  logic        scan_en,
 
@@ -80,11 +82,10 @@ module tcc_top_axi (
   assign r_done = rvalid_q & s_axi_rready;
 
   // Collect, issue and answer writes
-  // Hold a complete write for one aclk cycle in W_ARMED before issuing it. A
-  // transfer seen at the edge where aresetn falls is then wiped by the
-  // synchronized reset before it reaches the clk logic.
+  // Hold a complete write for one aclk cycle in W_ARMED before issuing it, so
+  // that the clk logic registers its address and data first.
   always_ff @(posedge aclk) begin
-    if (!arst_sync_n) begin
+    if (!arst_n) begin
       write_state <= W_COLLECT;
       addr_full <= 1'b0;
       data_full <= 1'b0;
@@ -125,7 +126,23 @@ module tcc_top_axi (
     end
   end
 
-  assign write_request = (write_state == W_ISSUE);
+  // Raise the write request from a register of its own, set only from
+  // W_ARMED
+  // arst_n falls with the pin, so at the first edge after it the state
+  // register may take its reset value in some bits and not in others. A mix
+  // such as W_RESPOND with bit 0 cleared would read as W_ISSUE and repeat the
+  // last write. This register cannot rise unless W_ARMED was held before the
+  // edge, and the next edge clears it.
+  logic issue_q;
+
+  always_ff @(posedge aclk) begin
+    if (!arst_n)
+      issue_q <= 1'b0;
+    else
+      issue_q <= (write_state == W_ARMED);
+  end
+
+  assign write_request = issue_q;
 
   // Capture address and data
   always_ff @(posedge aclk) begin
@@ -149,7 +166,7 @@ module tcc_top_axi (
 
   // Take and answer reads
   always_ff @(posedge aclk) begin
-    if (!arst_sync_n) begin
+    if (!arst_n) begin
       read_state <= R_IDLE;
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
@@ -202,15 +219,19 @@ module tcc_top_axi (
     rdata_q <= read_data;
   end
 
-  // Gate the handshake outputs with the raw aresetn
-  // Valid and ready must drop in the cycle aresetn falls, before the two-flop
-  // synchronizer has cleared their registers. The constraints bound the path
-  // from the aresetn port.
-  assign s_axi_awready = awready_q & aresetn;
-  assign s_axi_wready = wready_q & aresetn;
-  assign s_axi_arready = arready_q & aresetn;
-  assign s_axi_bvalid = bvalid_q & aresetn;
-  assign s_axi_rvalid = rvalid_q & aresetn;
+  // Gate the handshake outputs with the reset
+  // Valid and ready drop as soon as aresetn falls, before the registers
+  // behind them take the reset at an aclk edge. The registers take it at
+  // every edge until arst_n rises, so when its gate opens they hold their
+  // reset values, and the first ready rises in the cycle after. The pin
+  // gates them as well, because timing does not pass through the clear of a
+  // flop: so the fall has a path from the aresetn port, which the
+  // constraints bound.
+  assign s_axi_awready = awready_q & arst_n & aresetn;
+  assign s_axi_wready = wready_q & arst_n & aresetn;
+  assign s_axi_arready = arready_q & arst_n & aresetn;
+  assign s_axi_bvalid = bvalid_q & arst_n & aresetn;
+  assign s_axi_rvalid = rvalid_q & arst_n & aresetn;
   assign s_axi_bresp = bresp_q;
   assign s_axi_rresp = rresp_q;
   assign s_axi_rdata = rdata_q;

@@ -186,6 +186,66 @@ proc source_port {net} {
   return ""
 }
 
+# Tell whether a flop is a stage of a reset synchronizer that clears from
+# its pin: an asynchronous clear or preset driven from one of the ports, the
+# other one tied, and a data input tied or taken from another such stage. No
+# scan flop has an asynchronous clear, so these stay off the chains, and the
+# tester sets them from the pin.
+proc reset_stage {inst ports} {
+  set master [$inst getMaster]
+  if {[$master findMTerm RESETN] eq "NULL" || [$master findMTerm SETN] eq "NULL"} {
+    return 0
+  }
+  set from {}
+  foreach pin {RESETN SETN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set port [source_port $net]
+    if {$port in $ports} {
+      lappend from $port
+    } elseif {![tied $net]} {
+      return 0
+    }
+  }
+  if {[llength $from] != 1} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [tied $net]} {
+    return 1
+  }
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $cell]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      continue
+    }
+    if {![regexp {^DFFASRHQN} $cell]} {
+      return 0
+    }
+    # The stage before must clear from the same port.
+    foreach pin {RESETN SETN} {
+      if {[source_port [[[$driver getInst] findITerm $pin] getNet]] eq [lindex $from 0]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
+# Tell whether a net is driven by a tie cell
+proc tied {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Return {percent net_percent}: cells, taps and macros over the core, and
 # cells and taps over the core less the macros
 proc utilization {block} {
@@ -756,12 +816,18 @@ foreach level $levels {
 
   # Scan chains: every flop an SDFH on one chain from scan_in to the
   # scan_out of the same index, one clock per chain, and no chain ending on
-  # a synchronizer's first stage.
+  # a synchronizer's first stage. The stages of a reset synchronizer that
+  # clears from its pin are the exception, and stay off the chains.
   set flops {}
   set not_scan {}
+  set reset_stages {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(DFF|SDF|ASYNC_DFF)} $name]} {
+      if {[reset_stage $inst $async_ports]} {
+        lappend reset_stages [$inst getName]
+        continue
+      }
       dict set flops $inst 0
       if {![string match SDFH* $name]} {
         lappend not_scan [$inst getName]
@@ -769,7 +835,7 @@ foreach level $levels {
     }
   }
   result [expr {[dict size $flops] > 0 && ![llength $not_scan]}] $level scan-flops \
-    "[dict size $flops] flops, [llength $not_scan] not SDFH [some $not_scan]"
+    "[dict size $flops] flops, [llength $not_scan] not SDFH [some $not_scan], [llength $reset_stages] reset synchronizer stages off the chains [some $reset_stages]"
 
   set problems {}
   set index 0

@@ -11,6 +11,7 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/tcc_pkg.sv \
                        $(wildcard $(PROJECT_DIR)/rtl/tcc_ingest*.sv) \
                        $(PROJECT_DIR)/rtl/tcc_bank_ram.sv \
                        $(PROJECT_DIR)/rtl/tcc_reset_sync.sv \
+                       $(PROJECT_DIR)/rtl/tcc_reset_sync_async.sv \
                        $(PROJECT_DIR)/rtl/tcc_clock_gate.sv \
                        $(PROJECT_DIR)/rtl/tcc_event_ram.sv
 export SYNTH_BLACKBOXES = tcc_slice tcc_ingest
