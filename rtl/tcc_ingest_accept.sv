@@ -55,12 +55,16 @@ module tcc_ingest_accept (
   logic tracked;
   logic first_half;
   logic second_half;
+  logic restart;
   logic judge;
 
   assign live = half_valid & cfg_ready;
   assign tracked = (header_type == FLIT_IO) | (header_type == FLIT_CACHEMEM);
   assign first_half = live & half_start & ~second_due;
   assign second_half = live & ~half_start & second_due;
+  // A first half while the previous flit still lacks its second half: it
+  // ends that flit, and it is discarded with the second half that follows
+  assign restart = live & half_start & second_due;
   assign judge = first_half & ~half_crc_err & tracked;
 
   // Compare with the expected number
@@ -95,14 +99,28 @@ module tcc_ingest_accept (
   assign advance = judge & ahead;
   assign fill = advance & expected_known;
 
-  // Free places and their ranks
+  // Places and their ranks
+  // A gap takes places in rank order: the free places by index, then the
+  // listed numbers, oldest first. The numbers that expire are the oldest,
+  // so the free places and those numbers' places hold the lowest ranks.
+  // A place that the gap reuses is held for a cycle before it is listed
+  // again, so that the flit-lost event can still read its old number.
+  logic [MISSING-1:0] reuse_q;
+  logic [MISSING-1:0] held;
   logic [MISSING-1:0] free;
-  logic [2:0]         free_rank [MISSING];
+  logic [2:0]         place_rank [MISSING];
   logic [3:0]         free_count;
   logic [MISSING-1:0] first_free;
 
-  assign free = ~missing_valid;
-  assign free_count = {1'b0, free_rank[MISSING-1]} + {3'b000, free[MISSING-1]};
+  assign held = missing_valid | reuse_q;
+  assign free = ~held;
+
+  always_comb begin
+    free_count = '0;
+    for (int i = 0; i < MISSING; i++) begin
+      free_count = free_count + {3'b000, free[i]};
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < MISSING; i++) begin
@@ -114,32 +132,44 @@ module tcc_ingest_accept (
   end
 
   // Place the gap numbers and expire old ones
+  // Old numbers expire first, and the gap may take their places too.
   logic [MISSING-1:0] place;
   logic [MISSING-1:0] place_gone;
+  logic [MISSING-1:0] place_kept;
+  logic [MISSING-1:0] reuse;
   logic [MISSING-1:0] old_gone;
+  logic [9:0]         place_base;
   logic [9:0]         place_seq [MISSING];
   logic [MISSING-1:0] place_carry;
-  logic [6:0]         expected_block_next;
+  logic [6:0]         place_block_next;
   logic [9:0]         old_age [MISSING];
   logic               distance_high;
   logic               distance_far;
+  logic [MISSING-1:0] in_gap;
+  logic [MISSING-1:0] too_old;
 
   // Compare the small rank against the distance bit by bit to keep the
   // sequence loop short. A placed number is gone once distance - rank >= 128.
   assign distance_high = distance[8:3] != 6'd0;
   assign distance_far = distance[8] | (distance[7] & (distance[6:3] != 4'd0));
 
-  // Add the rank to the expected number with a carry select
-  assign expected_block_next = expected_seq[9:3] + 7'd1;
+  // Add the rank to E with a carry select. The base is E of the cycle
+  // before, which is E itself in a cycle that can judge, and still the old
+  // E in the cycle after a flit moved it.
+  assign place_block_next = place_base[9:3] + 7'd1;
 
   always_comb begin
     for (int i = 0; i < MISSING; i++) begin
-      place[i] = fill & free[i] & (distance_high | (distance[2:0] > free_rank[i]));
-      place_gone[i] = place[i] & (distance_far | (distance[7] & distance[2:0] >= free_rank[i]));
-      {place_carry[i], place_seq[i][2:0]} = {1'b0, expected_seq[2:0]} + {1'b0, free_rank[i]};
-      place_seq[i][9:3] = place_carry[i] ? expected_block_next : expected_seq[9:3];
+      in_gap[i] = distance_high | (distance[2:0] > place_rank[i]);
+      too_old[i] = distance_far | (distance[7] & distance[2:0] >= place_rank[i]);
       old_age[i] = header_seq - missing_seq[i];
       old_gone[i] = advance & missing_valid[i] & (old_age[i][9:7] != 3'd0);
+      place[i] = fill & (free[i] | old_gone[i]) & in_gap[i];
+      place_gone[i] = place[i] & too_old[i];
+      place_kept[i] = fill & free[i] & in_gap[i] & ~too_old[i];
+      reuse[i] = old_gone[i] & in_gap[i] & ~too_old[i];
+      {place_carry[i], place_seq[i][2:0]} = {1'b0, place_base[2:0]} + {1'b0, place_rank[i]};
+      place_seq[i][9:3] = place_carry[i] ? place_block_next : place_base[9:3];
     end
   end
 
@@ -152,32 +182,64 @@ module tcc_ingest_accept (
   logic [MISSING-1:0] fulfil;
   logic [MISSING-1:0] mark;
 
+  // A restart ends the previous flit as if its second half were bad
   assign second_good = second_half & ~half_crc_err & second_use;
-  assign second_bad = second_half & half_crc_err & second_use;
+  assign second_bad = (restart | (second_half & half_crc_err)) & second_use;
   assign keep_new = second_bad & ~(|second_entry);
-  assign insert_lost = keep_new & (&missing_valid);
+  assign insert_lost = keep_new & (&held);
   assign fulfil = {MISSING{second_good}} & second_entry;
   assign mark = {MISSING{second_bad}} & second_entry;
 
   assign insert = {MISSING{keep_new}} & first_free;
 
-  // Rank the free places for the next cycle
+  // Rank the places for the next cycle
   // The ranks are taken from the list as a second half leaves it. A first
   // half may change the list further, but then the next cycle cannot judge,
-  // and the ranks are only read by a judge. The three outcomes of a second
-  // half are ranked ahead and selected late to keep the count short.
+  // and the ranks are only read by a judge and by the cycle after it. A
+  // flit that moved E changes the ranks in that next cycle, from its
+  // registered placement: each listed number moves down by the new numbers
+  // that stay listed, and a new number by all the numbers placed. The three
+  // outcomes of a second half are ranked ahead and selected late to keep
+  // the count short.
   logic [MISSING-1:0] free_fulfilled;
   logic [MISSING-1:0] free_inserted;
   logic [2:0]         settled_rank [MISSING];
+  logic [MISSING-1:0] placed_q;
+  logic [MISSING-1:0] listed_q;
+  logic [MISSING-1:0] place_gone_q;
+  logic [MISSING-1:0] old_gone_q;
+  logic [2:0]         listed_count;
+  logic [2:0]         placed_count;
+  logic [2:0]         entry_rank;
+  logic               entry_any;
+  logic               free_any;
 
   assign free_fulfilled = free | second_entry;
   assign free_inserted = free & ~first_free;
+  assign free_any = |free;
+  assign entry_any = |second_entry;
+  assign listed_q = placed_q | reuse_q;
+
+  always_comb begin
+    listed_count = '0;
+    placed_count = '0;
+    entry_rank = '0;
+    for (int i = 0; i < MISSING; i++) begin
+      listed_count = listed_count + {2'b00, listed_q[i]};
+      placed_count = placed_count + {2'b00, listed_q[i] | place_gone_q[i]};
+      entry_rank = entry_rank | (second_entry[i] ? place_rank[i] : 3'd0);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < MISSING; i++) begin
       logic [2:0] rank_kept;
       logic [2:0] rank_fulfilled;
       logic [2:0] rank_inserted;
+      logic [2:0] shift;
+      logic [2:0] rank_stay;
+      logic [2:0] rank_behind;
+      logic [2:0] rank_ahead;
       rank_kept = '0;
       rank_fulfilled = '0;
       rank_inserted = '0;
@@ -186,12 +248,17 @@ module tcc_ingest_accept (
         rank_fulfilled = rank_fulfilled + {2'b00, free_fulfilled[j]};
         rank_inserted = rank_inserted + {2'b00, free_inserted[j]};
       end
+      // Listed places: a fulfilled entry never follows a flit that moved E
+      shift = listed_q[i] ? placed_count : listed_count;
+      rank_stay = place_rank[i] - shift;
+      rank_behind = place_rank[i] + ~shift;
+      rank_ahead = place_rank[i] + {2'b00, place_rank[i] < entry_rank};
       if (second_good) begin
-        settled_rank[i] = rank_fulfilled;
+        settled_rank[i] = free_fulfilled[i] ? rank_fulfilled : entry_any ? rank_ahead : rank_stay;
       end else if (keep_new) begin
-        settled_rank[i] = rank_inserted;
+        settled_rank[i] = free_inserted[i] ? rank_inserted : first_free[i] ? 3'd7 : free_any ? rank_behind : rank_stay;
       end else begin
-        settled_rank[i] = rank_kept;
+        settled_rank[i] = free[i] ? rank_kept : rank_stay;
       end
     end
   end
@@ -199,9 +266,9 @@ module tcc_ingest_accept (
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISSING; i++) begin
       if (!rst_sync_n || !cfg_ready) begin
-        free_rank[i] <= 3'(i);
+        place_rank[i] <= 3'(i);
       end else begin
-        free_rank[i] <= settled_rank[i];
+        place_rank[i] <= settled_rank[i];
       end
     end
   end
@@ -217,7 +284,7 @@ module tcc_ingest_accept (
       if (advance) begin
         expected_known <= 1'b1;
       end
-      missing_valid <= (missing_valid & ~old_gone & ~fulfil) | (place & ~place_gone) | insert;
+      missing_valid <= (missing_valid & ~old_gone & ~fulfil) | place_kept | insert | reuse_q;
       if (first_half) begin
         second_due <= 1'b1;
       end else if (second_half) begin
@@ -233,17 +300,22 @@ module tcc_ingest_accept (
     if (advance) begin
       expected_seq <= header_seq + 10'd1;
     end
+    place_base <= expected_seq;
     // Load every free place with its candidate number, so the late place
-    // decision only sets the valid bit. A free place holds no number.
+    // decision only sets the valid bit. A free place holds no number. A
+    // reused place takes its gap number in the next cycle.
     for (int i = 0; i < MISSING; i++) begin
-      if (live && free[i]) begin
-        missing_seq[i] <= half_start ? place_seq[i] : flit_seq;
-        missing_first_used[i] <= ~half_start;
+      if (reuse_q[i]) begin
+        missing_seq[i] <= place_seq[i];
+        missing_first_used[i] <= 1'b0;
+      end else if (live && free[i]) begin
+        missing_seq[i] <= second_due ? flit_seq : place_seq[i];
+        missing_first_used[i] <= second_due;
       end else if (mark[i]) begin
         missing_first_used[i] <= 1'b1;
       end
     end
-    if (first_half) begin
+    if (live && half_start) begin
       second_use <= accept_flit;
       second_decode <= header_type == FLIT_CACHEMEM;
       second_entry <= replay ? hit : '0;
@@ -265,8 +337,6 @@ module tcc_ingest_accept (
   logic               cap_gap_q;
   logic               discard_q;
   logic               insert_lost_q;
-  logic [MISSING-1:0] place_gone_q;
-  logic [MISSING-1:0] old_gone_q;
   logic [9:0]         gap_distance_q;
   logic [3:0]         gap_free_q;
   logic [4:0]         cap_skip_q;
@@ -280,6 +350,8 @@ module tcc_ingest_accept (
       cap_gap_q <= 1'b0;
       discard_q <= 1'b0;
       insert_lost_q <= 1'b0;
+      placed_q <= '0;
+      reuse_q <= '0;
       place_gone_q <= '0;
       old_gone_q <= '0;
       gap_distance_q <= '0;
@@ -288,6 +360,8 @@ module tcc_ingest_accept (
       cap_gap_q <= live & cap_known & (half_cap_seq != cap_last + 5'd1);
       discard_q <= half_valid & ~cfg_ready;
       insert_lost_q <= insert_lost;
+      placed_q <= place_kept;
+      reuse_q <= reuse;
       place_gone_q <= place_gone;
       old_gone_q <= old_gone;
       gap_distance_q <= fill ? distance : '0;
@@ -303,19 +377,42 @@ module tcc_ingest_accept (
   end
 
   // Count the lost flits
-  logic       gap_over;
-  logic [9:0] gap_excess;
-  logic [4:0] lost_places;
-  logic       lost_any;
+  // The gap had the free places and those of the expired numbers. It is
+  // over when a listed number that stays has a rank below its length, or
+  // when none stays and it is longer than the list. The ranks are still
+  // those that placed it. An expired number whose place went to the gap is
+  // counted in the excess over the free places.
+  logic [MISSING-1:0] old_stays;
+  logic [MISSING-1:0] old_in_gap;
+  logic               gap_long;
+  logic               gap_over;
+  logic [9:0]         gap_excess;
+  logic [3:0]         old_lost;
+  logic [4:0]         lost_places;
+  logic               lost_any;
 
-  assign gap_over = gap_distance_q > {6'b0, gap_free_q};
+  assign old_stays = held & ~listed_q;
+  assign gap_long = (gap_distance_q[8:4] != 5'd0) | (gap_distance_q[3] & (gap_distance_q[2:0] != 3'd0));
+
+  always_comb begin
+    for (int i = 0; i < MISSING; i++) begin
+      old_in_gap[i] = old_stays[i] & ((gap_distance_q[8:3] != 6'd0) | (gap_distance_q[2:0] > place_rank[i]));
+    end
+  end
+
+  assign gap_over = (|old_in_gap) | (gap_long & ~(|old_stays));
   assign gap_excess = gap_over ? gap_distance_q - {6'b0, gap_free_q} : '0;
   assign lost_any = gap_over | (|old_gone_q) | (|place_gone_q) | insert_lost_q;
 
   always_comb begin
+    old_lost = '0;
     lost_places = {4'b0, insert_lost_q};
     for (int i = 0; i < MISSING; i++) begin
-      lost_places = lost_places + {4'b0, old_gone_q[i]} + {4'b0, place_gone_q[i]};
+      old_lost = old_lost + {3'b000, old_gone_q[i]};
+      lost_places = lost_places + {4'b0, place_gone_q[i]};
+    end
+    if (!gap_over) begin
+      lost_places = lost_places + {1'b0, old_lost};
     end
   end
 
@@ -323,6 +420,7 @@ module tcc_ingest_accept (
   logic [8:0] lost_seq;
 
   always_comb begin
+    // The first number over the free places, when none expired
     if (insert_lost_q || (|place_gone_q)) begin
       lost_seq = lost_first_q;
     end else begin
