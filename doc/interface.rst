@@ -403,24 +403,28 @@ Messages to one entry are applied in capture order, which is the order in which 
 Timeout sweep
 ~~~~~~~~~~~~~
 
-The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. The tick, the coarse time, the timeouts and the clear of the high-water mark pass one register beside each slice on their way from the register block, so a slice acts on them one cycle later than it would straight from the register block, and all four slices in the same cycle. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A pass's first cycle is T + 3, where ``TIME`` shows the new tick count from cycle T. A bank takes its issue slot for a visit in the first cycle without an update that is at least three cycles after its previous visit started, or from the pass's first cycle when no pass was running, and takes it by force after three cycles in a row without a visit while a pass runs. A sweep event's source time is the cycle after that slot. An idle bank therefore visits a word every third cycle and ends a pass 381 cycles after its first visit, and a busy bank ends a pass within 512 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
+The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. The tick, the coarse time, the timeouts and the clear of the high-water mark pass one register beside each slice on their way from the register block, so a slice acts on them one cycle later than it would straight from the register block, and all four slices in the same cycle. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A pass's first cycle is T + 3, where ``TIME`` shows the new tick count from cycle T. A bank takes its issue slot for a visit in the first cycle without an update that is at least three cycles after its previous visit started, or from the pass's first cycle when no pass was running, and takes it by force after three cycles in a row without a visit while a pass runs. The bank defers a forced visit of cycle *t*, and issues instead, when at least eight of the messages that took slots for it before cycle t - 2 have not issued by the end of cycle t - 2, for at most 128 cycles in a pass (the count restarts when a pass starts). A sweep event's source time is the cycle after that slot. An idle bank therefore visits a word every third cycle and ends a pass 381 cycles after its first visit, and a busy bank ends a pass within 640 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
 
-A visit marks every leaked entry of its word and frees every entry with a parity error in the same cycle, and it visits each word once, so a pass keeps the bound of 512 cycles however slowly the merge takes events. Each entry that a visit reports is one event: a parity event for an entry with a parity error, else a leaked event. The visit queues the event of the entry in the lowest space when its bank can queue an event, and its other events are dropped and counted in ``EVENT_DROPS``, as is the first when the bank's event queue is full. For example, a visit that finds entries 1 and 3 leaked with room in the queue marks both, queues the event of entry 1 and adds 1 to ``EVENT_DROPS``. Every class that a visit reports raises its trigger bit, whether its event is queued or dropped, and a visit with a dropped event also raises the trigger bit of event-dropped.
+A visit marks every leaked entry of its word and frees every entry with a parity error in the same cycle, and it visits each word once, so a pass keeps the bound of 640 cycles however slowly the merge takes events. Each entry that a visit reports is one event: a parity event for an entry with a parity error, else a leaked event. The visit queues the event of the entry in the lowest space when its bank can queue an event, and its other events are dropped and counted in ``EVENT_DROPS``, as is the first when the bank's event queue is full. For example, a visit that finds entries 1 and 3 leaked with room in the queue marks both, queues the event of entry 1 and adds 1 to ``EVENT_DROPS``. Every class that a visit reports raises its trigger bit, whether its event is queued or dropped, and a visit with a dropped event also raises the trigger bit of event-dropped.
 
 A message whose event finds its bank's event queue full is still applied, and the event is dropped and counted in ``EVENT_DROPS``.
 
-With the timeout held to 124 ticks, an age is always read before it wraps.
+With the timeout held to 124 ticks, an age is always read before it wraps. A leaked entry must be visited in the three ticks in which its age is 125 to 127, and two visits of one word are at most TICK + 640 or 1,280 cycles apart, whichever is more, which is less than three ticks for every ``TICK`` of 512 or more.
 
 Capacity and loss
 ~~~~~~~~~~~~~~~~~
 
-Each slice has a 32-message intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Under uniform tags a slice receives two messages a cycle and sustains three, because banks 0 and 1 each take a quarter of them and a busy bank issues three messages in four cycles while a pass runs. A burst of all eight lanes at one slice for four cycles is held without loss.
+Each slice has a 32-slot intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Ahead of the queue, an overflow holds up to eight groups of messages that have not yet found slots. Under uniform tags a slice receives two messages a cycle and sustains three, because banks 0 and 1 each take a quarter of them and a busy bank issues three messages in four cycles while a pass runs, or one every cycle while it defers its forced visits (see Timeout sweep).
 
-The lanes that a slice registers at edge e + 6 are accepted or dropped in cycle e + 7, their accept cycle. Every message holds a slot from its accept cycle until its bank issues it. A bank issues its oldest message in every cycle but those of its forced sweep visits, and a message accepted in cycle *a* is issued in cycle a + 2 at the earliest. The slot of a message issued in cycle *i* can take a new message in accept cycle i + 2, so the free slots in accept cycle *a* are 32, less the messages accepted before *a*, plus those issued in cycles up to a - 2. The queue is full when none is free. The lanes of an accept cycle take the free slots in lane order, and the rest are dropped (the earliest lanes are kept).
+The messages for a slice among the lanes that it registers at edge e + 6 form the group of cycle e + 7, its accept cycle. Within a group the messages are ranked in capture order: first the lanes of the allocating direction of their space (lanes 0 to 3 for M2S Tag and H2D UQID, lanes 4 to 7 for BITag and D2H CQID) in lane order, then the other lanes in lane order. In accept cycle *a* the group of cycle *a* joins the overflow behind the groups already in it, unless the overflow held eight groups at the end of cycle a - 1, in which case every message of the group is dropped. The oldest group in the overflow then takes free slots, one for each of its messages in rank order, as long as slots are free, and at most eight. It leaves the overflow once every one of its messages has a slot. The rest of it stays at the head of the overflow for the next cycle, and no other group takes a slot in that cycle. With the overflow empty, a group takes its slots in its own accept cycle.
+
+A message holds its slot from the cycle in which it takes it until its bank issues it. A bank issues its oldest message in every cycle but those of its forced sweep visits, and a message that takes a slot in cycle *a* is issued in cycle a + 2 at the earliest. The slot of a message issued in cycle *i* can be taken again in cycle i + 1, so the free slots in cycle *a* are 32, less the messages that took slots before *a*, plus those issued in cycles up to a - 1.
 
 Dropped messages are added to the lost-message counter and raise the intake-drop trigger, which shows on ``trig_vec`` 16 cycles after the capture, as for every slice event. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is that of a message event of the first of them (the cycle in which the slice registered their lanes, one before the accept cycle). Its direction, space, type, sequence and action fields are zero. A record is sent two cycles after the accept cycle of its first drop at the earliest. While it waits for the slice's output, the drops of later accept cycles are added to it, up to the accept cycle two before the one in which it is sent. The drops of the next accept cycle start a new record. With the output free, every accept cycle with drops therefore gives a record of its own. When both are waiting, the slice sends the intake-drop record and its banks' events in turn.
 
-The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that its queue held after the issues of a cycle, counting the messages accepted before that cycle. Writing ``CLEAR`` restarts every mark from that count in cycle A + 5, where *A* is the ``aclk`` edge at which the write's address and data have both been taken (one cycle of it in the register stage beside each slice, see Timeout sweep), and the mark then follows the later cycles. A mark is therefore not cleared to zero while its queue holds messages. For example, 32 messages accepted for one bank in four cycles with no sweep pass running are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29.
+The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that it held after the issues of a cycle, in its overflow or in its queue. These are the messages of the groups that joined the overflow before that cycle, less those issued up to the end of it. The mark saturates at 63. Writing ``CLEAR`` restarts every mark from that count in cycle A + 5, where *A* is the ``aclk`` edge at which the write's address and data have both been taken (one cycle of it in the register stage beside each slice, see Timeout sweep), and the mark then follows the later cycles. A mark is therefore not cleared to zero while its slice holds messages. For example, 32 messages for one bank in four cycles with no sweep pass running take their slots in their own accept cycles, are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29. If two more messages for that bank follow in each of the next two cycles, one of the last pair waits a cycle in the overflow, nothing is dropped, and the mark is 31.
+
+A burst of all eight lanes at one slice for four cycles that meets an empty overflow and an empty queue takes its slots in its own accept cycles, at one bank or spread over the banks, with or without a pass. Amid uniform traffic of two messages a cycle, with bursts at one slice starting 200 cycles apart, a cycle model of the rules above lost no message of a burst spread over the banks at 6, 7 or 8 banks, with or without a pass. A burst at one bank lost none at 8 banks, and about one message in 100 bursts at 6 and 7 banks, because uniform traffic can bring more than two messages a cycle for a while. Loss amid traffic is therefore not excluded, and every dropped message is counted and reported as described above.
 
 Each bank holds up to two events for the slice's output. Whether it has room is decided by the count at the start of the cycle, so an event that meets a full queue is dropped even when an event leaves in the same cycle.
 

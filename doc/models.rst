@@ -167,7 +167,7 @@ The models needed these decisions. Each is a rule of the interface specification
      - Every message writes its entry, changed or not, and every visit writes its whole word. W holds the word of the previous cycle's write and nothing after a cycle without one.
      - Pipeline model, for messages
    * - When a slot freed by an issue can take a new message
-     - A slot freed by an issue in cycle *i* takes a message in accept cycle i + 2 at the earliest.
+     - A slot freed by an issue in cycle *i* can be taken again in cycle i + 1.
      - Neither
    * - An event that finds the bank event queue full
      - A message is applied, and its event is dropped and counted in ``EVENT_DROPS``. A visit marks every leaked entry, visits each word once, and drops and counts its other events.
@@ -180,4 +180,6 @@ The message model leaves out the credit ledger, the PCS half-flit count, idle an
 
 The pipeline model holds data in one bank only and uses an intake queue of 3 instead of 4, two lanes, a bank event queue of one and a slice input register of zero depth. Messages reach entries 0 and 1 of word 0, and entry 1 is only allocated. Word 1 is reached by the sweep alone. Every pending entry counts as older than the timeout, so allocation time stamps are left out, and ticks come only between passes. Parity errors, a reset in mid-traffic, ``cfg_clear`` and the records of intake drops are left out.
 
-The pipeline model still checks two older rules of the slice. A lane can take a slot that an issue frees in the same cycle, where the design frees it for accept cycle i + 2. A visit marks at most one entry, only with room for its event, writes only when it marks, and visits its word again while it has more to report, so its pass keeps the bound of 512 cycles only while the merge takes events. The model therefore checks neither the slot reuse of the design nor the events that a visit drops.
+The pipeline model takes every message into the queue in its accept cycle, so it leaves out the intake's overflow: a group held across cycles in the rank registers, the capture-order ranking of a partly taken group, the drop of a whole group when eight groups wait, and the deferral of forced visits while a bank has a backlog.
+
+The pipeline model still checks two older rules of the slice. A lane can take a slot that an issue frees in the same cycle, where the design frees it for cycle i + 1. A visit marks at most one entry, only with room for its event, writes only when it marks, and visits its word again while it has more to report, so its pass keeps its bound only while the merge takes events. The model therefore checks neither the slot reuse of the design nor the events that a visit drops.

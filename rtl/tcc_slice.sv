@@ -37,7 +37,7 @@ module tcc_slice
 
   localparam int UPPER_W = (BANKS == 8) ? 4 : 5;
   localparam int TIME_W  = 12 - UPPER_W;
-  localparam int MSG_W   = 37 + UPPER_W;
+  localparam int MSG_W   = 39 + UPPER_W;
 
   // Port registers
   logic                    rst_q;
@@ -89,7 +89,7 @@ module tcc_slice
     evt_slice_ready <= ready_next;
 
   // Decode every lane at the input register
-  localparam int BODY_W = MSG_W - 7;
+  localparam int BODY_W = MSG_W - 9;
 
   logic [LANES-1:0]             lane_mine;
   logic [LANES-1:0][2:0]        lane_bank;
@@ -146,14 +146,15 @@ module tcc_slice
       cycle <= cycle + 32'd1;
   end
 
-  // Keep the upper count of 64 cycles ago for rebuilding message stamps
-  logic [31:6] cycle_before;
+  // Keep the upper count of 256 cycles ago for rebuilding message stamps. A message can
+  // wait up to about 130 cycles behind a full overflow, so six stamp bits are too few.
+  logic [31:8] cycle_before;
 
   always_ff @(posedge clk) begin
     if (!rst_q)
       cycle_before <= '1;
-    else if (cycle[5:0] == 6'd63)
-      cycle_before <= cycle[31:6];
+    else if (cycle[7:0] == 8'd255)
+      cycle_before <= cycle[31:8];
   end
 
   // Turn each timeout into the oldest allocation time that has not leaked
@@ -182,6 +183,7 @@ module tcc_slice
   logic [BANKS-1:0]            head_valid;
   logic [BANKS-1:0][MSG_W-1:0] head_msg;
   logic [BANKS-1:0]            sweep_claim;
+  logic [BANKS-1:0]            backlog;
   logic [3:0]                  lost;
   logic [5:0]                  occupancy;
 
@@ -195,10 +197,11 @@ module tcc_slice
     .lane_mine   (lane_mine),
     .lane_bank   (lane_bank),
     .lane_late   (lane_late),
-    .stamp       (cycle[5:0]),
+    .stamp       (cycle[7:0]),
     .head_valid  (head_valid),
     .head_msg    (head_msg),
     .sweep_claim (sweep_claim),
+    .backlog     (backlog),
     .lost        (lost),
     .occupancy   (occupancy)
   );
@@ -232,6 +235,7 @@ module tcc_slice
       .window_wrap  (window_wrap),
       .head_valid   (head_valid[b]),
       .head_msg     (head_msg[b]),
+      .backlog      (backlog[b]),
       .sweep_claim  (sweep_claim[b]),
       .event_valid  (event_valid[b]),
       .event_data   (event_data[b]),

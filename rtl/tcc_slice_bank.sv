@@ -6,14 +6,14 @@ module tcc_slice_bank
   parameter  int BANK    = 0,
   localparam int UPPER_W = (BANKS == 8) ? 4 : 5,
   localparam int TIME_W  = 12 - UPPER_W,
-  localparam int MSG_W   = 37 + UPPER_W
+  localparam int MSG_W   = 39 + UPPER_W
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [1:0]             slice_id,
   input  logic [31:0]            cycle,
-  input  logic [31:6]            cycle_before,
+  input  logic [31:8]            cycle_before,
 
   // Clear walk
   input  logic                   walking,
@@ -28,6 +28,7 @@ module tcc_slice_bank
   // Message from the intake
   input  logic                   head_valid,
   input  logic [MSG_W-1:0]       head_msg,
+  input  logic                   backlog,
   output logic                   sweep_claim,
 
   // Events
@@ -385,9 +386,9 @@ module tcc_slice_bank
 
   assign event_tag = {event_upper[3:0], u_word, event_bank, slice_id};
 
-  // Rebuild the capture cycle from its low bits, as a message waits fewer than 64 cycles
-  assign stamp_wrap  = (u_msg[M_STAMP +: 6] > cycle[5:0]);
-  assign event_stamp = u_sweep ? cycle : {stamp_wrap ? cycle_before : cycle[31:6], u_msg[M_STAMP +: 6]};
+  // Rebuild the capture cycle from its low bits, as a message waits fewer than 256 cycles
+  assign stamp_wrap  = (u_msg[M_STAMP +: 8] > cycle[7:0]);
+  assign event_stamp = u_sweep ? cycle : {stamp_wrap ? cycle_before : cycle[31:8], u_msg[M_STAMP +: 8]};
 
   always_comb begin
     event_in = '0;
@@ -492,6 +493,9 @@ module tcc_slice_bank
   logic       pass_end;
   logic       active_next;
   logic [1:0] idle_next;
+  logic       force_due;
+  logic       defer;
+  logic [7:0] defer_left;
 
   assign pass_end = sweep_settle & (sweep_word == 7'd127);
 
@@ -519,6 +523,7 @@ module tcc_slice_bank
       idle_run     <= '0;
       sweep_settle <= 1'b0;
       sweep_claim  <= 1'b0;
+      defer_left   <= 8'd128;
     end else begin
       sweep_settle <= u_valid & u_sweep;
 
@@ -535,8 +540,19 @@ module tcc_slice_bank
 
       // Decide a cycle ahead that the sweep takes the next cycle by force, so the
       // intake sees the issue of its head from registers alone
-      sweep_claim <= active_next & ~sweep_issue & ~(u_valid & u_sweep) & (idle_next == 2'd3);
+      sweep_claim <= force_due & ~defer;
+
+      // Restart the deferral allowance with every pass
+      if ((active_next & ~sweep_active) | (pass_end & active_next))
+        defer_left <= 8'd128;
+      else if (force_due & defer)
+        defer_left <= defer_left - 8'd1;
     end
   end
+
+  // Defer a forced visit while the intake holds a backlog for this bank, within the allowance,
+  // so that a burst at one bank drains at the full issue rate and a pass still ends in 640 cycles
+  assign force_due = active_next & ~sweep_issue & ~(u_valid & u_sweep) & (idle_next == 2'd3);
+  assign defer     = backlog & (defer_left != 8'd0);
 
 endmodule

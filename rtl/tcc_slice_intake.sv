@@ -4,8 +4,8 @@ module tcc_slice_intake
 #(
   parameter  int BANKS   = 8,
   localparam int UPPER_W = (BANKS == 8) ? 4 : 5,
-  localparam int MSG_W   = 37 + UPPER_W,
-  localparam int BODY_W  = MSG_W - 7
+  localparam int MSG_W   = 39 + UPPER_W,
+  localparam int BODY_W  = MSG_W - 9
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -14,12 +14,15 @@ module tcc_slice_intake
   input  logic [LANES-1:0][2:0]       lane_bank,
   input  logic [LANES-1:0]            lane_late,
   input  logic [LANES-1:0][BODY_W-1:0] lane_body,
-  input  logic [5:0]                  stamp,
+  input  logic [7:0]                  stamp,
 
   // Oldest message of each bank
   output logic [BANKS-1:0]            head_valid,
   output logic [BANKS-1:0][MSG_W-1:0] head_msg,
   input  logic [BANKS-1:0]            sweep_claim,
+
+  // Banks with a backlog, which defer their forced sweep visits
+  output logic [BANKS-1:0]            backlog,
 
   output logic [3:0]                  lost,
   output logic [5:0]                  occupancy
@@ -44,37 +47,114 @@ module tcc_slice_intake
   logic [BANKS-1:0][SLOTS-1:0] head;
   logic [BANKS-1:0][4:0]       tail;
   logic [BANKS-1:0][5:0]       length;
-  logic [5:0]                  queued;
 
-  // Rank the matching lanes in lane order
-  logic [LANES-1:0]            match;
-  logic [LANES-1:0][2:0]       position;
-  logic [3:0]                  match_count;
-  logic [LANES-1:0][MSG_W-1:0] lane_msg;
+  // Count the set bits of a lane mask
+  function automatic logic [3:0] popcount(logic [LANES-1:0] bits);
+    popcount = '0;
+    for (int i = 0; i < LANES; i++)
+      popcount = popcount + 4'(bits[i]);
+  endfunction
+
+  // Groups waiting behind the batch, whole accept cycles with their lane positions kept
+  localparam int WAITING = 7;
+
+  logic [WAITING-1:0]                        wait_valid;
+  logic [WAITING-1:0][LANES-1:0]             wait_match;
+  logic [WAITING-1:0][LANES-1:0][2:0]        wait_bank;
+  logic [WAITING-1:0][LANES-1:0]             wait_late;
+  logic [WAITING-1:0][LANES-1:0][BODY_W-1:0] wait_body;
+  logic [WAITING-1:0][7:0]                   wait_stamp;
+  logic [WAITING-1:0]                        wait_head;
+  logic [WAITING-1:0]                        wait_tail;
+  logic [2:0]                                wait_count;
+
+  logic waiting;
+  logic load;
+  logic push;
+  logic pop;
+
+  assign waiting = |wait_valid;
+
+  // Read the oldest waiting group
+  logic [LANES-1:0]             oldest_match;
+  logic [LANES-1:0][2:0]        oldest_bank;
+  logic [LANES-1:0]             oldest_late;
+  logic [LANES-1:0][BODY_W-1:0] oldest_body;
+  logic [7:0]                   oldest_stamp;
+
+  always_comb begin
+    oldest_match = '0;
+    oldest_bank  = '0;
+    oldest_late  = '0;
+    oldest_body  = '0;
+    oldest_stamp = '0;
+    for (int k = 0; k < WAITING; k++)
+      if (wait_head[k]) begin
+        oldest_match = oldest_match | wait_match[k];
+        oldest_bank  = oldest_bank | wait_bank[k];
+        oldest_late  = oldest_late | wait_late[k];
+        oldest_body  = oldest_body | wait_body[k];
+        oldest_stamp = oldest_stamp | wait_stamp[k];
+      end
+  end
+
+  // Rank the next batch, the oldest waiting group or else the new lanes
+  logic [LANES-1:0]             match;
+  logic [LANES-1:0][2:0]        bank;
+  logic [LANES-1:0]             late;
+  logic [LANES-1:0][MSG_W-1:0]  lane_msg;
+  logic [LANES-1:0][2:0]        position;
+  logic [3:0]                   match_count;
+  logic [3:0]                   early_count;
+  logic                         arrived;
+
+  assign arrived = |lane_mine;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      match[i]    = lane_mine[i];
-      lane_msg[i] = {stamp, lane_body[i][BODY_W-1 -: 18], i >= 4, lane_body[i][BODY_W-19:0]};
+      logic [BODY_W-1:0] body;
+      logic [7:0]        lane_stamp;
+      match[i]    = waiting ? oldest_match[i] : lane_mine[i];
+      bank[i]     = waiting ? oldest_bank[i] : lane_bank[i];
+      late[i]     = waiting ? oldest_late[i] : lane_late[i];
+      body        = waiting ? oldest_body[i] : lane_body[i];
+      lane_stamp  = waiting ? oldest_stamp : stamp;
+      lane_msg[i] = {lane_stamp, body[BODY_W-1 -: 18], i >= 4, body[BODY_W-19:0]};
+    end
+
+    // Rank in capture order, the allocating lanes of every space ahead of the others
+    early_count = '0;
+    match_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      logic early;
+      early       = match[i] & ~late[i];
+      early_count = early_count + 4'(early);
+      match_count = match_count + 4'(match[i]);
     end
     for (int i = 0; i < LANES; i++) begin
-      position[i] = '0;
+      logic [3:0] rank;
+      rank = late[i] ? early_count : '0;
       for (int j = 0; j < i; j++)
-        position[i] = position[i] + 3'(match[j]);
+        rank = rank + 4'(match[j] & (late[j] == late[i]));
+      position[i] = rank[2:0];
     end
-    match_count = 4'(position[LANES-1]) + 4'(match[LANES-1]);
   end
 
-  // Find the next matching lane of the same bank and direction group
+  // Find the next lane of the same bank in rank order
   logic [LANES-1:0][LANES-1:0] next_lane;
   logic [LANES-1:0]            next_found;
   logic [LANES-1:0][2:0]       next_position;
 
   always_comb
     for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] same;
+      logic [LANES-1:0] turn;
       logic [LANES-1:0] follow;
-      for (int j = 0; j < LANES; j++)
-        follow[j] = (j > i) & match[j] & (lane_bank[j] == lane_bank[i]) & (lane_late[j] == lane_late[i]);
+      for (int j = 0; j < LANES; j++) begin
+        same[j]  = (j > i) & match[j] & (bank[j] == bank[i]) & (late[j] == late[i]);
+        turn[j]  = ~late[i] & match[j] & (bank[j] == bank[i]) & late[j];
+      end
+      follow           = (|same) ? same : turn;
       next_position[i] = '0;
       for (int j = 0; j < LANES; j++) begin
         next_lane[i][j]  = follow[j] & ~|(follow & LANES'((1 << j) - 1));
@@ -83,35 +163,7 @@ module tcc_slice_intake
       next_found[i] = |follow;
     end
 
-  // Find the first matching lane of every bank in each direction group
-  logic [BANKS-1:0][LANES-1:0] early_lane;
-  logic [BANKS-1:0][LANES-1:0] late_lane;
-  logic [BANKS-1:0]            early_found;
-  logic [BANKS-1:0]            late_found;
-  logic [BANKS-1:0][2:0]       early_position;
-  logic [BANKS-1:0][2:0]       late_position;
-
-  always_comb
-    for (int b = 0; b < BANKS; b++) begin
-      logic [LANES-1:0] early_match;
-      logic [LANES-1:0] late_match;
-      for (int j = 0; j < LANES; j++) begin
-        early_match[j] = match[j] & (lane_bank[j] == 3'(b)) & ~lane_late[j];
-        late_match[j]  = match[j] & (lane_bank[j] == 3'(b)) & lane_late[j];
-      end
-      early_position[b] = '0;
-      late_position[b]  = '0;
-      for (int j = 0; j < LANES; j++) begin
-        early_lane[b][j]  = early_match[j] & ~|(early_match & LANES'((1 << j) - 1));
-        late_lane[b][j]   = late_match[j] & ~|(late_match & LANES'((1 << j) - 1));
-        early_position[b] = early_position[b] | ({3{early_lane[b][j]}} & position[j]);
-        late_position[b]  = late_position[b] | ({3{late_lane[b][j]}} & position[j]);
-      end
-      early_found[b] = |early_match;
-      late_found[b]  = |late_match;
-    end
-
-  // Point every lane at its free slot, counted from the head that the intake stage leaves
+  // Point every lane at its free slot, counted from the head that the batch leaves
   logic [4:0]            head_after;
   logic [LANES-1:0][4:0] slot_index;
 
@@ -121,58 +173,50 @@ module tcc_slice_intake
       slot_index[i] = head_after + 5'(position[i]);
   end
 
-  // Register the rank stage
+  // Batch registers, held until every message of the batch has a slot
   logic [LANES-1:0]            rank_match;
   logic [3:0]                  rank_total;
-  logic [LANES-1:0]            rank_late;
+  logic [3:0]                  rank_base;
   logic [LANES-1:0][2:0]       rank_bank;
   logic [LANES-1:0][2:0]       rank_position;
   logic [LANES-1:0][4:0]       rank_index;
   logic [LANES-1:0][LANES-1:0] rank_next_lane;
   logic [LANES-1:0]            rank_next_found;
   logic [LANES-1:0][2:0]       rank_next_position;
-  logic [BANKS-1:0][LANES-1:0] rank_early_lane;
-  logic [BANKS-1:0][LANES-1:0] rank_late_lane;
-  logic [BANKS-1:0]            rank_early_found;
-  logic [BANKS-1:0]            rank_late_found;
-  logic [BANKS-1:0][2:0]       rank_early_position;
-  logic [BANKS-1:0][2:0]       rank_late_position;
   logic [LANES-1:0][MSG_W-1:0] rank_msg;
+  logic [LANES-1:0]            accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rank_match       <= '0;
-      rank_total       <= '0;
-      rank_early_found <= '0;
-      rank_late_found  <= '0;
+      rank_match <= '0;
+      rank_total <= '0;
+      rank_base  <= '0;
+    end else if (load) begin
+      rank_match <= match;
+      rank_total <= match_count;
+      rank_base  <= '0;
     end else begin
-      rank_match       <= match;
-      rank_total       <= match_count;
-      rank_early_found <= early_found;
-      rank_late_found  <= late_found;
+      rank_match <= rank_match & ~accept;
+      rank_base  <= rank_base + accept_count;
     end
   end
 
-  always_ff @(posedge clk) begin
-    rank_late           <= lane_late;
-    rank_bank           <= lane_bank;
-    rank_position       <= position;
-    rank_index          <= slot_index;
-    rank_next_lane      <= next_lane;
-    rank_next_found     <= next_found;
-    rank_next_position  <= next_position;
-    rank_early_lane     <= early_lane;
-    rank_late_lane      <= late_lane;
-    rank_early_position <= early_position;
-    rank_late_position  <= late_position;
-  end
+  always_ff @(posedge clk)
+    if (load) begin
+      rank_bank          <= bank;
+      rank_position      <= position;
+      rank_index         <= slot_index;
+      rank_next_lane     <= next_lane;
+      rank_next_found    <= next_found;
+      rank_next_position <= next_position;
+    end
 
   for (genvar i = 0; i < LANES; i++) begin : g_rank
     logic rank_clk;
 
     tcc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (match[i]),
+      .enable  (load & match[i]),
       .scan_en (scan_en),
       .gclk    (rank_clk)
     );
@@ -185,30 +229,98 @@ module tcc_slice_intake
     assign rank_msg[i] = msg;
   end
 
-  // Keep the earliest ranks that fit the free slots
-  logic [LANES-1:0]      accept;
+  // Take the earliest ranks that fit the free slots
+  logic [3:0]            remaining;
+  logic [4:0]            limit;
   logic [LANES-1:0]      next_taken;
-  logic [LANES-1:0]      cross_taken;
-  logic [BANKS-1:0]      early_taken;
-  logic [BANKS-1:0]      late_taken;
+  logic [LANES-1:0]      pointed;
+  logic [LANES-1:0]      first_lane;
 
   always_comb begin
-    accept_count = (rank_total < room) ? rank_total : room;
-    for (int b = 0; b < BANKS; b++) begin
-      early_taken[b] = rank_early_found[b] & (4'(rank_early_position[b]) < room);
-      late_taken[b]  = rank_late_found[b] & (4'(rank_late_position[b]) < room);
+    remaining    = rank_total - rank_base;
+    accept_count = (remaining < room) ? remaining : room;
+    limit        = 5'(rank_base) + 5'(room);
+    for (int i = 0; i < LANES; i++) begin
+      accept[i]     = rank_match[i] & (5'(rank_position[i]) < limit);
+      next_taken[i] = rank_next_found[i] & (5'(rank_next_position[i]) < limit);
     end
     for (int i = 0; i < LANES; i++) begin
-      accept[i]      = rank_match[i] & (4'(rank_position[i]) < room);
-      next_taken[i]  = rank_next_found[i] & (4'(rank_next_position[i]) < room);
-      cross_taken[i] = 1'b0;
-      for (int b = 0; b < BANKS; b++)
-        if (rank_bank[i] == 3'(b))
-          cross_taken[i] = ~rank_late[i] & late_taken[b];
+      pointed[i] = 1'b0;
+      for (int j = 0; j < LANES; j++)
+        pointed[i] = pointed[i] | (accept[j] & rank_next_lane[j][i]);
+      first_lane[i] = accept[i] & ~pointed[i];
     end
   end
 
-  assign lost = rank_total - accept_count;
+  assign load = (remaining <= room);
+
+  // Queue a new group behind the batch, or drop it when every waiting place is taken
+  logic [3:0] drop_count;
+
+  assign pop        = load & waiting;
+  assign push       = arrived & (waiting | ~load) & ~(~load & (wait_count == 3'(WAITING)));
+  assign drop_count = (arrived & ~load & (wait_count == 3'(WAITING))) ? 4'(popcount(lane_mine)) : '0;
+
+
+  for (genvar k = 0; k < WAITING; k++) begin : g_wait
+    logic wait_clk;
+
+    tcc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push & wait_tail[k]),
+      .scan_en (scan_en),
+      .gclk    (wait_clk)
+    );
+
+    logic [LANES-1:0]             entry_match;
+    logic [LANES-1:0][2:0]        entry_bank;
+    logic [LANES-1:0]             entry_late;
+    logic [LANES-1:0][BODY_W-1:0] entry_body;
+    logic [7:0]                   entry_stamp;
+
+    always_ff @(posedge wait_clk) begin
+      entry_match <= lane_mine;
+      entry_bank  <= lane_bank;
+      entry_late  <= lane_late;
+      entry_body  <= lane_body;
+      entry_stamp <= stamp;
+    end
+
+    assign wait_match[k] = entry_match;
+    assign wait_bank[k]  = entry_bank;
+    assign wait_late[k]  = entry_late;
+    assign wait_body[k]  = entry_body;
+    assign wait_stamp[k] = entry_stamp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= '0;
+      wait_head  <= WAITING'(1);
+      wait_tail  <= WAITING'(1);
+      wait_count <= '0;
+    end else begin
+      wait_valid <= (wait_valid & ~({WAITING{pop}} & wait_head)) | ({WAITING{push}} & wait_tail);
+      if (pop)
+        wait_head <= {wait_head[WAITING-2:0], wait_head[WAITING-1]};
+      if (push)
+        wait_tail <= {wait_tail[WAITING-2:0], wait_tail[WAITING-1]};
+      wait_count <= wait_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // Report drops in the cycle of the group's accept cycle
+  logic [3:0] kept_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost       <= '0;
+      kept_count <= '0;
+    end else begin
+      lost       <= drop_count;
+      kept_count <= popcount(lane_mine) - drop_count;
+    end
+  end
 
   // Read the slot of every lane and of the lane that follows it in its bank
   logic [LANES-1:0][4:0] lane_slot;
@@ -219,17 +331,10 @@ module tcc_slice_intake
     for (int i = 0; i < LANES; i++)
       lane_slot[i] = free_slot[rank_index[i]];
     for (int i = 0; i < LANES; i++) begin
-      logic [LANES-1:0] cross_lane;
-      logic [LANES-1:0] later_lane;
-      cross_lane = '0;
-      for (int b = 0; b < BANKS; b++)
-        if (rank_bank[i] == 3'(b))
-          cross_lane = rank_late[i] ? '0 : rank_late_lane[b];
-      later_lane    = next_taken[i] ? rank_next_lane[i] : cross_lane;
       later_slot[i] = '0;
       for (int j = 0; j < LANES; j++)
-        later_slot[i] = later_slot[i] | ({5{later_lane[j]}} & lane_slot[j]);
-      lane_last[i] = accept[i] & ~next_taken[i] & ~cross_taken[i];
+        later_slot[i] = later_slot[i] | ({5{rank_next_lane[i][j]}} & lane_slot[j]);
+      lane_last[i] = accept[i] & ~next_taken[i];
     end
   end
 
@@ -241,19 +346,17 @@ module tcc_slice_intake
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      logic [LANES-1:0] first_lane;
-      first_lane    = early_taken[b] ? rank_early_lane[b] : rank_late_lane[b];
-      has_new[b]    = early_taken[b] | late_taken[b];
+      has_new[b]    = 1'b0;
       new_count[b]  = '0;
       first_slot[b] = '0;
       last_slot[b]  = '0;
-      for (int i = 0; i < LANES; i++) begin
-        first_slot[b] = first_slot[b] | ({5{first_lane[i]}} & lane_slot[i]);
+      for (int i = 0; i < LANES; i++)
         if (rank_bank[i] == 3'(b)) begin
-          new_count[b] = new_count[b] + 4'(accept[i]);
-          last_slot[b] = last_slot[b] | ({5{lane_last[i]}} & lane_slot[i]);
+          has_new[b]    = has_new[b] | first_lane[i];
+          new_count[b]  = new_count[b] + 4'(accept[i]);
+          first_slot[b] = first_slot[b] | ({5{first_lane[i]}} & lane_slot[i]);
+          last_slot[b]  = last_slot[b] | ({5{lane_last[i]}} & lane_slot[i]);
         end
-      end
     end
 
   // Register the intake stage
@@ -265,17 +368,14 @@ module tcc_slice_intake
   logic [BANKS-1:0][3:0]       stage_count;
   logic [BANKS-1:0][4:0]       stage_first;
   logic [BANKS-1:0][4:0]       stage_last;
-  logic [3:0]                  stage_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_accept <= '0;
       stage_new    <= '0;
-      stage_total  <= '0;
     end else begin
       stage_accept <= accept;
       stage_new    <= has_new;
-      stage_total  <= accept_count;
     end
   end
 
@@ -422,50 +522,50 @@ module tcc_slice_intake
       if (stage_new[b])
         tail[b] <= stage_last[b];
 
-  // Hold the issues and the slots that they free for a cycle
-  logic [BANKS-1:0]      issue_q;
-  logic [BANKS-1:0][4:0] freed_slot;
-  logic [3:0]            total_q;
+  always_comb
+    for (int b = 0; b < BANKS; b++)
+      backlog[b] = (length[b] >= 6'd8);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_q <= '0;
-      total_q <= '0;
-    end else begin
-      issue_q <= issue;
-      total_q <= stage_total;
-    end
-  end
-
-  always_ff @(posedge clk)
-    freed_slot <= head_slot;
-
-  // Count the queue from the held issues, a cycle late, as only the high-water mark reads it
+  // Count the issues of this cycle
   logic [3:0] freed_count;
 
   always_comb begin
     freed_count = '0;
     for (int b = 0; b < BANKS; b++)
-      freed_count = freed_count + 4'(issue_q[b]);
+      freed_count = freed_count + 4'(issue[b]);
   end
+
+  // Count what the slice holds from the kept groups and the issues, two cycles late, as only the
+  // high-water mark reads it
+  logic [3:0]       issued_q;
+  logic [3:0]       kept_q;
+  logic [3:0]       kept_qq;
+  logic [6:0]       held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      queued <= '0;
-    else
-      queued <= queued + 6'(total_q) - 6'(freed_count);
+    if (!rst_n) begin
+      issued_q <= '0;
+      kept_q   <= '0;
+      kept_qq  <= '0;
+      held     <= '0;
+    end else begin
+      issued_q <= freed_count;
+      kept_q   <= kept_count;
+      kept_qq  <= kept_q;
+      held     <= held + 7'(kept_qq) - 7'(issued_q);
+    end
   end
 
-  assign occupancy = queued;
+  assign occupancy = held[6] ? 6'd63 : held[5:0];
 
-  // Append the freed slots to the free list in bank order
+  // Append the freed slots to the free list in bank order, in the cycle of their issue
   logic [BANKS-1:0][4:0] append_index;
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       append_index[b] = free_tail;
       for (int c = 0; c < b; c++)
-        append_index[b] = append_index[b] + 5'(issue_q[c]);
+        append_index[b] = append_index[b] + 5'(issue[c]);
     end
 
   always_ff @(posedge clk) begin
@@ -479,8 +579,8 @@ module tcc_slice_intake
     end else begin
       logic [5:0] count_in;
       for (int b = 0; b < BANKS; b++)
-        if (issue_q[b])
-          free_slot[append_index[b]] <= freed_slot[b];
+        if (issue[b])
+          free_slot[append_index[b]] <= head_slot[b];
       count_in   = free_count + 6'(freed_count) - 6'(accept_count);
       free_head  <= free_head + 5'(accept_count);
       free_tail  <= free_tail + 5'(freed_count);
