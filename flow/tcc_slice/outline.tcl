@@ -7,9 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 set utilization 0.54
 
 # Change in standard cell area from the scan netlist to detailed placement.
-# On the last run repair sized down more area than it added, and the placed
-# cells came to 2.9% under the scan netlist's 6,716 um2.
-set repair_growth -0.029
+# With the intake's overflow, the placed cells came to 1.1% under the scan
+# netlist's 7,927 um2, where the queue alone had come to 2.9% under, and
+# the slice was placed at 54.75% with the old figure.
+set repair_growth -0.011
 
 # Measure the banks
 set banks {}
