@@ -55,6 +55,8 @@
       "+test=latency",
       "+test=resets",
       "+test=replay",
+      "+test=gap_expiry",
+      "+test=half_pairing",
       "+test=hazards",
       "+test=sweep",
       "+test=events"

@@ -68,6 +68,8 @@
       "+test=resets",
       "+test=short_reset",
       "+test=replay",
+      "+test=gap_expiry",
+      "+test=half_pairing",
       "+test=hazards",
       "+test=sweep",
       "+test=events",

@@ -69,7 +69,7 @@ module tcc_ref_model;
   // Tick phase and sweep pass margins, in cycles
   localparam int PHASE_SLACK = 96;
   localparam int PASS_SLACK = 1400;
-  localparam int PASS_CYCLES = 512;
+  localparam int PASS_CYCLES = 640;
 
   // Cycles a drop may take to reach EVENT_DROPS, and the same from the capture of a message
   localparam int DROP_DELAY = 5;
@@ -649,14 +649,6 @@ module tcc_ref_model;
     return -1;
   endfunction
 
-  function automatic int free_places(int dir);
-    int count = 0;
-    for (int m = 0; m < 8; m++)
-      if (!miss_valid[dir][m])
-        count++;
-    return count;
-  endfunction
-
   function automatic void add_missing(int cycle, int dir, int number, bit first_used, logic [4:0] capseq);
     int slot;
     slot = find_missing(dir, number);
@@ -779,9 +771,14 @@ module tcc_ref_model;
 
     // First half
     if (start) begin
-      // A first half while the previous flit still lacks its second half is discarded
-      if (expect_second[dir])
+      // End a flit that still lacks its second half as if that half were bad. The new first
+      // half is discarded, and so is the second half that follows it.
+      if (expect_second[dir]) begin
+        if (flit_mode[dir] == 1)
+          add_missing(cycle, dir, flit_number[dir], 1, seq);
+        flit_mode[dir] = 0;
         return;
+      end
       expect_second[dir] = 1;
       flit_mode[dir] = 0;
       if (crc)
@@ -802,10 +799,7 @@ module tcc_ref_model;
           next_number[dir] = (number + 1) & 1023;
           age_missing(cycle, dir, seq);
 
-          // Which numbers of an overflowing gap are kept is open, so any of them may be named
-          if (distance > free_places(dir))
-            for (int n = 0; n < distance; n++)
-              lost_member[longint'(current_group) * 1024 + ((first_missing + n) & 1023)] = 1;
+          // The oldest numbers of the gap take the free places, the places of expired numbers included
           for (int n = 0; n < distance; n++)
             add_missing(cycle, dir, (first_missing + n) & 1023, 0, seq);
 
@@ -1187,12 +1181,7 @@ module tcc_ref_model;
           fail($sformatf("EVENT_DROPS is %0d, %0d to %0d expected", data, low, high));
       end
       REG_RECORDS: value = records_seen;
-      REG_INTAKE_HWM: begin
-        care = 32'hC0C0_C0C0;
-        for (int s = 0; s < 4; s++)
-          if (data[8 * s +: 6] > 6'd32)
-            fail($sformatf("INTAKE_HWM of slice %0d is %0d, above the 32-entry queue", s, data[8 * s +: 6]));
-      end
+      REG_INTAKE_HWM: care = 32'hC0C0_C0C0;
       default: begin
         if ((addr >= REG_GRANT) && (addr < REG_CREDIT))
           value = grant[addr[6]][addr[5:2]];
@@ -1579,60 +1568,87 @@ module tcc_ref_model;
     drop_cycles = 0;
   endfunction
 
-  // Intake queue of one slice with no sweep pass running. Each planned accept cycle gives the
-  // bank of each of the eight lanes (-1 for none). A bank issues its oldest message two cycles
-  // after its accept cycle at the earliest, and the slot of a message issued in cycle i takes a
-  // new message in cycle i + 2. The count that the high-water mark follows is taken after the
-  // issues of a cycle, over the messages accepted before it.
+  // Intake of one slice with no sweep pass running (Ustaritz-TCC interface, Capacity and loss).
+  // Each planned accept cycle gives the bank of each of the eight lanes (-1 for none). The group
+  // of an accept cycle joins the overflow unless it held eight groups at the end of the cycle
+  // before, which drops the whole group. The oldest group then takes free slots for its messages
+  // in rank order, and leaves the overflow once all have slots. Planned lanes sit in the
+  // allocating direction of their space, so rank order is lane order. A bank issues its oldest
+  // message two cycles after it took its slot at the earliest, and the slot of a message issued
+  // in cycle i can be taken again in cycle i + 1. The count that the high-water mark follows is
+  // taken after the issues of a cycle, over the groups that joined before it.
   localparam int INTAKE_SLOTS = 32;
+  localparam int OVERFLOW_GROUPS = 8;
   localparam int ISSUE_CYCLES = 2;
-  localparam int REUSE_CYCLES = 2;
+  localparam int REUSE_CYCLES = 1;
+  localparam int MARK_LIMIT = 63;
 
   int intake_drop_mask [$];
   int intake_held [$];
 
   function automatic void plan_intake(int banks [$]);
     int cycles;
+    int waiting_bank [$];
+    int waiting_group [$];
+    int groups;
+    int head_group;
     int held_bank [$];
     int held_cycle [$];
     int issued [$];
-    int accepted;
+    int joined [$];
+    int taken;
+    int joined_total;
     int issued_total;
-    int freed;
     int room;
     int mask;
     int bank;
-    int earlier;
+    int count;
     cycles = banks.size() / 8;
     intake_drop_mask.delete();
     intake_held.delete();
-    accepted = 0;
+    taken = 0;
+    joined_total = 0;
     issued_total = 0;
+    groups = 0;
     for (int c = 0; c < cycles + 64; c++) begin
-      freed = 0;
-      for (int i = 0; i <= c - REUSE_CYCLES; i++)
-        freed += issued[i];
-      room = INTAKE_SLOTS - accepted + freed;
-      earlier = accepted;
-
-      // Accept in lane order while slots are free
+      // Join the overflow, or drop the group when it held eight at the end of the last cycle
       mask = 0;
+      count = 0;
       if (c < cycles) begin
         for (int lane = 0; lane < 8; lane++) begin
           bank = banks[8 * c + lane];
           if (bank < 0)
             continue;
-          if (room > 0) begin
-            room--;
-            accepted++;
-            held_bank.push_back(bank);
-            held_cycle.push_back(c);
-          end else begin
+          if (groups >= OVERFLOW_GROUPS) begin
             mask |= 1 << lane;
+          end else begin
+            waiting_bank.push_back(bank);
+            waiting_group.push_back(c);
+            count++;
           end
         end
       end
+      if (count > 0)
+        groups++;
+      joined.push_back(count);
       intake_drop_mask.push_back(mask);
+
+      // The oldest group takes the free slots
+      room = INTAKE_SLOTS - taken;
+      for (int i = 0; i <= c - REUSE_CYCLES; i++)
+        room += issued[i];
+      if (waiting_bank.size() > 0) begin
+        head_group = waiting_group[0];
+        while (room > 0 && waiting_bank.size() > 0 && waiting_group[0] == head_group) begin
+          held_bank.push_back(waiting_bank.pop_front());
+          void'(waiting_group.pop_front());
+          held_cycle.push_back(c);
+          taken++;
+          room--;
+        end
+        if (waiting_bank.size() == 0 || waiting_group[0] != head_group)
+          groups--;
+      end
 
       // Each bank issues its oldest message that is old enough
       issued.push_back(0);
@@ -1647,7 +1663,8 @@ module tcc_ref_model;
             break;
           end
       issued_total += issued[c];
-      intake_held.push_back(earlier - issued_total);
+      intake_held.push_back((joined_total - issued_total > MARK_LIMIT) ? MARK_LIMIT : joined_total - issued_total);
+      joined_total += joined[c];
     end
   endfunction
 

@@ -347,6 +347,7 @@ module tcc_tb;
   int  gen_max_age = 300;
   int  gen_min_age = 0;
   int  gen_limit = 48;
+  int  gen_release_spread = 0;
   bit  gen_dry = 0;
   int  gen_noise = 10;
   bit  gen_upper_noise = 1;
@@ -551,7 +552,7 @@ module tcc_tb;
       busy_tag[space][index] = (space == 0) ? header.tag : {4'd0, header.tag[11:0]};
       open_a[space][index] = part_a;
       open_b[space][index] = part_b;
-      release_after[space][index] = effect;
+      release_after[space][index] = effect + ((gen_release_spread > 0) ? below(gen_release_spread) : 0);
       alloc_cycle[space][index] = effect;
       touched_until[space][index] = (mode == 1) ? late_until : 0;
       busy_list[space].push_back(index);
@@ -611,6 +612,14 @@ module tcc_tb;
     next_flit[dir] = (next_flit[dir] + 1) & 1023;
     return flit;
   endfunction
+
+  // Bursts amid traffic: the next burst_flits flits of a direction carry allocations alone, four
+  // a half, all at burst_slice, and at burst_bank unless it is -1. Their tags become free to
+  // release at random over the next 200 cycles, so the releases join the uniform traffic instead
+  // of following the burst to its bank at once.
+  int  burst_flits [2] = '{0, 0};
+  int  burst_slice = 0;
+  int  burst_bank = -1;
 
   // Stimulus steps
 
@@ -718,6 +727,10 @@ module tcc_tb;
     bit crc_first;
     bit crc_second;
     logic [2047:0] flit;
+    int saved_slice;
+    int saved_bank;
+    bit saved_alloc_only;
+    int saved_full;
 
     half = '{default: '0};
     if (script[dir].size() > 0) begin
@@ -749,7 +762,25 @@ module tcc_tb;
       crc_first = 0;
       crc_second = 0;
     end else begin
+      // Aim a burst flit at its slice, and restore the settings after it
+      saved_slice = gen_slice;
+      saved_bank = gen_bank;
+      saved_alloc_only = gen_alloc_only;
+      saved_full = gen_full_percent;
+      if (burst_flits[dir] > 0) begin
+        gen_slice = burst_slice;
+        gen_bank = burst_bank;
+        gen_alloc_only = 1;
+        gen_full_percent = 100;
+        gen_release_spread = 200;
+        burst_flits[dir] = burst_flits[dir] - 1;
+      end
       flit = random_flit(dir, capture, crc_first, crc_second);
+      gen_slice = saved_slice;
+      gen_bank = saved_bank;
+      gen_alloc_only = saved_alloc_only;
+      gen_full_percent = saved_full;
+      gen_release_spread = 0;
       history[dir].push_back(flit);
       if (history[dir].size() > 16)
         void'(history[dir].pop_front());
@@ -1300,13 +1331,18 @@ module tcc_tb;
       fail($sformatf("%0d records in a workload that should raise none", model.total_records));
   endtask
 
+  // Lost messages of the run, with those counted before each clear, and those of the bursts
+  // amid traffic
+  int lost_before_clear = 0;
+  int lost_in_traffic = 0;
+
   task automatic report_lost();
     logic [31:0] data;
     logic [1:0] resp;
     reg_peek(12'h070, data, resp);
-    $display("FIGURE lost_messages %0d", data);
-    if (data != 0)
-      fail($sformatf("LOST_MESSAGES is %0d", data));
+    $display("FIGURE lost_messages %0d", lost_before_clear + data);
+    if (lost_before_clear + data != 0)
+      fail($sformatf("%0d messages lost in the run", lost_before_clear + data));
   endtask
 
   // All eight lanes at one slice for four cycles
@@ -1314,6 +1350,8 @@ module tcc_tb;
     logic [31:0] data;
     logic [1:0] resp;
     wait_cycles(40);
+    reg_peek(12'h070, data, resp);
+    lost_before_clear += data;
     reg_write(12'h004, 32'h1);
 
     // Check that the clear restarts every mark from the idle queue
@@ -1330,12 +1368,57 @@ module tcc_tb;
     gen_alloc_only = 0;
     gen_full_percent = 80;
     wait_cycles(60);
+    reg_peek(12'h070, data, resp);
+    $display("burst: from idle at slice %0d, %s: lost_messages %0d", slice,
+             (bank >= 0) ? $sformatf("bank %0d", bank) : "spread over the banks", data);
     reg_peek(12'h07C, data, resp);
     $display("burst: slice %0d bank %0d, INTAKE_HWM %08h", slice, bank, data);
     if (data[8 * slice +: 8] > 32)
       fail($sformatf("slice %0d intake high-water mark %0d", slice, data[8 * slice +: 8]));
     if (bank >= 0 && data[8 * slice +: 8] < 6)
       fail($sformatf("slice %0d intake high-water mark %0d after 32 messages to one bank", slice, data[8 * slice +: 8]));
+  endtask
+
+  // Four cycles of all eight lanes at one slice amid uniform traffic at the full rate, at one bank
+  // or spread over the banks, from a tick phase at which a sweep pass is or is not running
+  task automatic burst_in_traffic(int slice, int bank, bit pass);
+    logic [31:0] value [2];
+    logic [1:0] resp;
+    while (model.tick_count != (pass ? 200 : 760))
+      @(posedge clk);
+    reg_peek(12'h070, value[0], resp);
+    burst_slice = slice;
+    burst_bank = bank;
+    burst_flits[0] = 2;
+    burst_flits[1] = 2;
+    wait_cycles(150);
+    reg_peek(12'h070, value[1], resp);
+    $display("burst: amid traffic at slice %0d, %s, %s: lost_messages %0d", slice,
+             (bank >= 0) ? $sformatf("bank %0d", bank) : "spread over the banks",
+             pass ? $sformatf("sweep pass running") : $sformatf("no sweep pass"), value[1] - value[0]);
+    lost_in_traffic += value[1] - value[0];
+    if (value[1] != value[0])
+      fail($sformatf("a burst amid traffic at slice %0d lost %0d messages", slice, value[1] - value[0]));
+  endtask
+
+  // Every half-flit of both directions carries four tag-bearing headers, so each slice receives
+  // two messages a cycle. Each tick period takes one burst in a pass and one outside.
+  task automatic bursts_in_traffic();
+    int io_percent;
+    $display("burst: bursts amid uniform traffic at the full rate");
+    io_percent = gen_io_percent;
+    gen_io_percent = 0;
+    gen_full_percent = 100;
+    gen_left = 100000;
+    wait_cycles(300);
+    for (int slice = 0; slice < 4; slice++) begin
+      burst_in_traffic(slice, (slice % 2 == 0) ? (2 * slice + 1) % 6 : -1, 1);
+      burst_in_traffic(slice, (slice % 2 == 1) ? (2 * slice + 1) % 6 : -1, 0);
+    end
+    gen_left = 0;
+    gen_io_percent = io_percent;
+    gen_full_percent = 80;
+    drain(2000);
   endtask
 
   task automatic test_burst();
@@ -1360,19 +1443,21 @@ module tcc_tb;
     gen_release_only = 0;
     gen_tagged = 4;
     drain(2000);
-    report_lost();
+    reg_peek(12'h070, lost[0], resp);
+    lost_before_clear += lost[0];
 
-    // Eight lanes at one bank for twelve cycles, in every slice in turn. Every message is an
-    // orphan release that leaves its entry free, so each one that the intake loses must be
-    // reported instead.
+    // Eight lanes at one bank for sixteen cycles, in every slice in turn. The overflow ahead of
+    // the queue fills in 13 cycles, so the last three groups are dropped (Ustaritz-TCC
+    // interface, Capacity and loss). Every message is an orphan release that leaves its entry
+    // free, so each one that the intake loses must be reported instead.
     for (int slice = 0; slice < 4; slice++) begin
       bank = (slice + 2) % 6;
-      $display("burst: 96 orphan releases at slice %0d bank %0d in twelve cycles", slice, bank);
+      $display("burst: 128 orphan releases at slice %0d bank %0d in sixteen cycles", slice, bank);
       wait_cycles(20);
       reg_peek(12'h070, lost[0], resp);
       reg_peek(12'h074, drops[0], resp);
       model.open_lossy(cycle, slice);
-      for (int flit = 0; flit < 6; flit++) begin
+      for (int flit = 0; flit < 8; flit++) begin
         for (int half = 0; half < 2; half++)
           for (int lane = 0; lane < 4; lane++) begin
             tag = (12'hE00 | (bank << 2) | slice) + 32 * ((flit * 8 + half * 4 + lane) % 16);
@@ -1434,11 +1519,18 @@ module tcc_tb;
       overload_allocations(slice);
     for (int slice = 0; slice < 4; slice++)
       overload_free_entries(slice, (slice + 3) % 6);
+
+    // The figure covers the bursts from idle and amid traffic, and none of the overloads
+    bursts_in_traffic();
+    $display("FIGURE lost_messages %0d", lost_before_clear + lost_in_traffic);
+    if (lost_before_clear + lost_in_traffic != 0)
+      fail($sformatf("%0d messages lost in the bursts", lost_before_clear + lost_in_traffic));
   endtask
 
   // Overload one bank with allocations of free entries, which raise no event, so the intake-drop
   // records are the only thing the slice has to send. Releasing every entry afterwards gives one
-  // orphan for each allocation that the intake lost.
+  // orphan for each allocation that the intake lost. Sixteen cycles of eight lanes fill the
+  // overflow, and the last three groups are dropped.
   task automatic overload_free_entries(int slice, int bank);
     int m2s [$];
     int cqid [$];
@@ -1446,29 +1538,29 @@ module tcc_tb;
     logic [31:0] lost [2];
     logic [31:0] drops [2];
     logic [1:0] resp;
-    $display("burst: 80 allocations of free entries at slice %0d bank %0d in ten cycles", slice, bank);
+    $display("burst: 128 allocations of free entries at slice %0d bank %0d in sixteen cycles", slice, bank);
 
     // Pick free M2S Tag and D2H CQID entries of the bank
-    for (int word = 0; word < 128 && (m2s.size() < 40 || cqid.size() < 40); word++) begin
+    for (int word = 0; word < 128 && (m2s.size() < 64 || cqid.size() < 64); word++) begin
       tag = overload_tag(slice, bank, word);
-      if (m2s.size() < 40 && model.entry(0, tag) == 0)
+      if (m2s.size() < 64 && model.entry(0, tag) == 0)
         m2s.push_back(tag);
-      if (cqid.size() < 40 && model.entry(2, tag) == 0)
+      if (cqid.size() < 64 && model.entry(2, tag) == 0)
         cqid.push_back(tag);
       @(posedge clk);
     end
-    if (m2s.size() < 40 || cqid.size() < 40) begin
+    if (m2s.size() < 64 || cqid.size() < 64) begin
       fail($sformatf("slice %0d bank %0d has too few free entries for the overload", slice, bank));
       return;
     end
 
-    // Send eight allocations a cycle for ten cycles. Two half-flits are queued a cycle, so the
-    // lanes stay back to back.
+    // Send eight allocations a cycle for sixteen cycles. Two half-flits are queued a cycle, so
+    // the lanes stay back to back.
     wait_cycles(20);
     reg_peek(12'h070, lost[0], resp);
     reg_peek(12'h074, drops[0], resp);
     model.open_guess(cycle, slice);
-    for (int flit = 0; flit < 5; flit++) begin
+    for (int flit = 0; flit < 8; flit++) begin
       for (int half = 0; half < 2; half++)
         for (int lane = 0; lane < 4; lane++) begin
           add(0, half, 7, m2s[flit * 8 + half * 4 + lane] | 16'h3000);
@@ -1491,7 +1583,7 @@ module tcc_tb;
                      slice, lost[1] - lost[0], model.intake_records));
 
     // Release every entry at two messages in three cycles
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 64; k++) begin
       add(1, 0, 6, m2s[k] | 16'h3000);
       add(0, 0, 2, cqid[k]);
       send(0);
@@ -1801,6 +1893,167 @@ module tcc_tb;
       reg_read(12'h014);
       run_through_ready("short_reset");
     end
+    for (int width = 1; width <= 2; width++)
+      short_aresetn(width);
+  endtask
+
+  // Name of the aclk edge that lies a number of edges after E
+  function automatic string edge_name(int relative);
+    return (relative < 0) ? $sformatf("E-%0d", -relative) : $sformatf("E+%0d", relative);
+  endfunction
+
+  // aresetn low at exactly width aclk edges with the slave idle, then two reads and a write from
+  // the first edge after the release. Edge E is the last that samples aresetn low. The release
+  // reaches the slave at edge E + 2 and the first transfer can be taken at edge E + 4
+  // (Ustaritz-TCC interface, Reset), so every valid and ready output must be low from the fall
+  // through edge E + 3, and each access must then be answered once with its own data.
+  task automatic short_aresetn(int width);
+    logic [11:0] read_addr [2] = '{12'h11C, 12'h124};
+    logic [31:0] read_value [2] = '{32'h17, 32'h19};
+    logic [31:0] write_value;
+    logic [4:0]  outputs;
+    int          last_quiet;
+    int          offer;
+    int          relative;
+    int          reads_taken;
+    int          reads_answered;
+    int          writes_answered;
+    int          write_done;
+    int          quiet_after;
+    bit          address_taken;
+    bit          data_taken;
+    bit          read_now;
+    bit          address_now;
+    bit          data_now;
+    bit          reported;
+    string       text;
+
+    $display("short_reset: aresetn low at %0d aclk edge(s) with the slave idle", width);
+    for (int c = 0; c < 12; c++)
+      set_grant(0, c, 16 + c);
+    while (axi_state != 0 || axi_queue.size() > 0)
+      @(posedge clk);
+    write_value = 32'h28;
+
+    // Step clk edges from the middle before edge F, after which aresetn falls. Odd steps are the
+    // clk edges between aclk edges, even step 2j is aclk edge F + j, and E = F + width.
+    aclk_middle();
+    ares_request = 0;
+    @(posedge clk);
+    last_quiet = 2 * (width + 3);
+    offer = 2 * (width + 1) + 1;
+    reads_taken = 0;
+    reads_answered = 0;
+    writes_answered = 0;
+    write_done = -1;
+    quiet_after = -1;
+    address_taken = 0;
+    data_taken = 0;
+    read_now = 0;
+    address_now = 0;
+    data_now = 0;
+    reported = 0;
+    text = "";
+    for (int step = 1; step < last_quiet + 400 && quiet_after != 0; step++) begin
+      @(posedge clk);
+      relative = step / 2 - width;
+      outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+      if (step <= last_quiet && outputs != '0 && !reported) begin
+        fail($sformatf("AXI outputs {awready, wready, arready, bvalid, rvalid} %05b at clk edge %0d after aclk edge F, low expected through clk edge %0d (aclk edge E + 3)",
+                       outputs, step, last_quiet));
+        reported = 1;
+      end
+
+      // Handshakes at aclk edges
+      if (step % 2 == 0) begin
+        read_now = s_axi_arvalid && s_axi_arready;
+        address_now = s_axi_awvalid && s_axi_awready;
+        data_now = s_axi_wvalid && s_axi_wready;
+        if (read_now) begin
+          text = {text, $sformatf(" AR of 0x%03h at %s,", s_axi_araddr, edge_name(relative))};
+          reads_taken++;
+        end
+        if (address_now) begin
+          text = {text, $sformatf(" AW at %s,", edge_name(relative))};
+          address_taken = 1;
+        end
+        if (data_now) begin
+          text = {text, $sformatf(" W at %s,", edge_name(relative))};
+          data_taken = 1;
+        end
+        if (address_taken && data_taken && write_done < 0)
+          write_done = step;
+        if (s_axi_rvalid) begin
+          text = {text, $sformatf(" R 0x%02h at %s,", s_axi_rdata, edge_name(relative))};
+          if (reads_answered >= reads_taken)
+            fail($sformatf("read response at %s with no read taken", edge_name(relative)));
+          else if (reads_answered < 2 && (s_axi_rresp != 2'b00 || s_axi_rdata != read_value[reads_answered]))
+            fail($sformatf("read of 0x%03h answered 0x%08h resp %0d, 0x%08h OKAY expected",
+                           read_addr[reads_answered], s_axi_rdata, s_axi_rresp, read_value[reads_answered]));
+          reads_answered++;
+        end
+        if (s_axi_bvalid) begin
+          text = {text, $sformatf(" B at %s,", edge_name(relative))};
+          if (write_done < 0)
+            fail($sformatf("write response at %s before the write was taken", edge_name(relative)));
+          else if (s_axi_bresp != 2'b00)
+            fail($sformatf("write of 0x120 answered resp %0d, OKAY expected", s_axi_bresp));
+          writes_answered++;
+        end
+        if (quiet_after > 0)
+          quiet_after--;
+        else if (reads_answered >= 2 && writes_answered >= 1 && quiet_after < 0)
+          quiet_after = 20;
+        continue;
+      end
+
+      // Release aresetn behind edge E, and offer the accesses from edge E + 1
+      if (step == 2 * width - 1)
+        ares_request = 1;
+      if (step == offer) begin
+        s_axi_araddr <= read_addr[0];
+        s_axi_arvalid <= 1'b1;
+        s_axi_awaddr <= 12'h120;
+        s_axi_awvalid <= 1'b1;
+        s_axi_wdata <= write_value;
+        s_axi_wstrb <= 4'hF;
+        s_axi_wvalid <= 1'b1;
+      end else if (step > offer) begin
+        if (read_now && reads_taken == 1)
+          s_axi_araddr <= read_addr[1];
+        else if (read_now)
+          s_axi_arvalid <= 1'b0;
+        if (address_now)
+          s_axi_awvalid <= 1'b0;
+        if (data_now)
+          s_axi_wvalid <= 1'b0;
+      end
+      read_now = 0;
+      address_now = 0;
+      data_now = 0;
+    end
+    $display("short_reset: after aresetn low at %0d aclk edge(s):%s", width, text);
+    s_axi_arvalid <= 1'b0;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    if (write_done >= 0)
+      model.register_write(cycle, 12'h120, write_value);
+    if (reads_taken != 2 || reads_answered != 2 || writes_answered != 1 || write_done < 0) begin
+      fail($sformatf("aresetn low at %0d aclk edge(s): %0d reads taken and %0d answered, write %staken and answered %0d times; two reads and one write answered once each expected",
+                     width, reads_taken, reads_answered, (write_done < 0) ? $sformatf("not ") : $sformatf(""), writes_answered));
+
+      // Reset the slave again with a long pulse so the run can go on
+      ares_request = 0;
+      wait_cycles(20);
+      ares_request = 1;
+      wait_cycles(20);
+    end
+    aclk_middle();
+    reg_read(12'h120);
+    reg_read(12'h11C);
+    reg_read(12'h124);
+    for (int c = 0; c < 12; c++)
+      set_grant(0, c, 32);
   endtask
 
   // Flit acceptance around CRC errors and replay
@@ -2157,6 +2410,224 @@ module tcc_tb;
     // Expire the eight listed numbers with another gap of 200
     next_flit[dir] = (next_flit[dir] + 200) & 1023;
     send(dir);
+  endtask
+
+  // Missing list after expiry, and a first half while the previous flit lacks its second half
+
+  int tag_cursor [2] = '{0, 0};
+  int release_list [2][$];
+
+  // Next unused tag of a direction's allocating space, spread over every slice and bank
+  function automatic int fresh_tag(int dir);
+    int index;
+    int tag;
+    index = tag_cursor[dir];
+    tag_cursor[dir] = (index + 1) % 3072;
+    tag = ((index / 24) << 5) | (((index % 24) / 4) << 2) | (index % 4);
+    if (model.entry((dir == 0) ? 0 : 2, tag) != 0)
+      fail($sformatf("tag 0x%03h of direction %0d is not free", tag, dir));
+    return tag;
+  endfunction
+
+  // Queue a flit whose two halves each allocate a fresh tag, with an empty flit of the other
+  // direction beside it that carries the credit returns
+  function automatic void allocating_flit(int dir, int number);
+    int tag;
+    for (int half = 0; half < 2; half++) begin
+      tag = fresh_tag(dir);
+      add(dir, half, (dir == 0) ? 7 : 1, tag);
+      release_list[dir].push_back(tag);
+    end
+    push_flit(dir, 0, 0, 2, number, 16'hFFFF, 0);
+    send(1 - dir);
+  endfunction
+
+  // Release the listed tags of a direction, eight a flit
+  task automatic release_listed(int dir);
+    int count;
+    while (release_list[dir].size() > 0) begin
+      for (int half = 0; half < 2; half++) begin
+        count = 0;
+        while (count < 4 && release_list[dir].size() > 0) begin
+          add(1 - dir, half, (dir == 0) ? 6 : 2, release_list[dir].pop_front());
+          count++;
+        end
+      end
+      send(1 - dir);
+      send(dir);
+      @(posedge clk);
+    end
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    sync_credits();
+  endtask
+
+  // Read a counter of a direction through the model's check, and return its value
+  task automatic read_counter(logic [11:0] base, int dir, output logic [31:0] value);
+    reg_read(12'(base + 12'(4 * dir)));
+    value = axi_rdata;
+  endtask
+
+  function automatic void expect_rise(string name, logic [31:0] first, logic [31:0] last, int wanted);
+    $display("%s rose by %0d, %0d expected", name, last - first, wanted);
+    if (last - first != 32'(wanted))
+      fail($sformatf("%s rose by %0d, %0d expected", name, last - first, wanted));
+  endfunction
+
+  // Send flit n, then n + 9 to n + 128, which leaves n + 1 to n + 8 listed and moves E to
+  // first = n + 129. A flit that then moves E past first + 7 expires all eight.
+  task automatic gap_after_full_list(int dir, output int first);
+    int number;
+    number = take_number(dir);
+    allocating_flit(dir, number);
+    next_flit[dir] = (number + 9) & 1023;
+    for (int k = 9; k <= 128; k++) begin
+      allocating_flit(dir, take_number(dir));
+      @(posedge clk);
+    end
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    first = (number + 129) & 1023;
+  endtask
+
+  task automatic test_gap_expiry();
+    string side [2] = '{"DN", "UP"};
+    logic [31:0] lost [2];
+    logic [31:0] accepted [2];
+    int first;
+    reg_write(12'h014, 32'h3FFF);
+    for (int dir = 0; dir < 2; dir++) begin
+      // Eight numbers expire and a gap of 11 opens at one flit: 8 of the gap are listed, 3 lost
+      $display("gap_expiry: direction %0d, full list expiring as a gap of 11 opens", dir);
+      gap_after_full_list(dir, first);
+      read_counter(12'h058, dir, lost[0]);
+      next_flit[dir] = (first + 11) & 1023;
+      allocating_flit(dir, take_number(dir));
+      align_scripts();
+      wait_traffic();
+      drain(400);
+      read_counter(12'h058, dir, lost[1]);
+      expect_rise($sformatf("gap_expiry: FLIT_LOST_%s at the flit after a gap of 11", side[dir]), lost[0], lost[1], 11);
+
+      // Good replays of the oldest and the newest listed number are both used
+      read_counter(12'h040, dir, accepted[0]);
+      allocating_flit(dir, first);
+      allocating_flit(dir, (first + 7) & 1023);
+      align_scripts();
+      wait_traffic();
+      drain(400);
+      read_counter(12'h040, dir, accepted[1]);
+      expect_rise($sformatf("gap_expiry: HALF_ACCEPT_%s over the replays of E - 12 and E - 5", side[dir]),
+                  accepted[0], accepted[1], 4);
+      release_listed(dir);
+
+      // Expire whatever is listed, with a gap that lists none of its own
+      next_flit[dir] = (next_flit[dir] + 200) & 1023;
+      send(dir);
+      align_scripts();
+      wait_traffic();
+      drain(400);
+
+      // The same with a gap of 131: the 8 oldest numbers of the gap take the places, the first
+      // 4 of them are already more than 128 behind the new E and are lost at once with the 8
+      // expired ones, and the 123 newest are the excess
+      $display("gap_expiry: direction %0d, full list expiring as a gap of 131 opens", dir);
+      gap_after_full_list(dir, first);
+      read_counter(12'h058, dir, lost[0]);
+      next_flit[dir] = (first + 131) & 1023;
+      allocating_flit(dir, take_number(dir));
+      align_scripts();
+      wait_traffic();
+      drain(400);
+      read_counter(12'h058, dir, lost[1]);
+      expect_rise($sformatf("gap_expiry: FLIT_LOST_%s at the flit after a gap of 131", side[dir]), lost[0], lost[1],
+                  135);
+
+      // Replays of the numbers exactly 128 and 125 behind E are used, one 124 behind is a copy
+      read_counter(12'h040, dir, accepted[0]);
+      allocating_flit(dir, (first + 4) & 1023);
+      allocating_flit(dir, (first + 7) & 1023);
+      allocating_flit(dir, (first + 8) & 1023);
+      align_scripts();
+      wait_traffic();
+      drain(400);
+      read_counter(12'h040, dir, accepted[1]);
+      expect_rise($sformatf("gap_expiry: HALF_ACCEPT_%s over the replays of E - 128, E - 125 and E - 124", side[dir]),
+                  accepted[0], accepted[1], 4);
+      release_listed(dir);
+    end
+  endtask
+
+  // Flits a, b and c, with the second half of a lost by the PCS. The first copy of b is
+  // discarded whole and a is listed with its first half used. With replay_first set, a
+  // replay of a then supplies only its second half.
+  task automatic pairing_case(int dir, bit replay_first);
+    string side [2] = '{"DN", "UP"};
+    int alloc_type;
+    int tags [6];
+    int a;
+    int b;
+    int c;
+    logic [31:0] accepted [2];
+    logic [31:0] lost [2];
+    alloc_type = (dir == 0) ? 7 : 1;
+    for (int k = 0; k < 6; k++)
+      tags[k] = fresh_tag(dir);
+    read_counter(12'h040, dir, accepted[0]);
+    read_counter(12'h058, dir, lost[0]);
+    a = take_number(dir);
+    b = take_number(dir);
+    c = take_number(dir);
+
+    // First half of a alone
+    add(dir, 0, alloc_type, tags[0]);
+    add(dir, 1, alloc_type, tags[1]);
+    push_lone_half(dir, 0, a, 1);
+
+    // Both halves of b, the PCS count stepping over the lost half
+    add(dir, 0, alloc_type, tags[2]);
+    add(dir, 1, alloc_type, tags[3]);
+    push_flit(dir, 0, 0, 2, b, 16'hFFFF, 0);
+    script[dir][script[dir].size() - 2].skip = 1;
+
+    // Both halves of c, then b again
+    add(dir, 0, alloc_type, tags[4]);
+    add(dir, 1, alloc_type, tags[5]);
+    push_flit(dir, 0, 0, 2, c, 16'hFFFF, 0);
+    add(dir, 0, alloc_type, tags[2]);
+    add(dir, 1, alloc_type, tags[3]);
+    push_flit(dir, 0, 0, 2, b, 16'hFFFF, 0);
+    if (replay_first) begin
+      add(dir, 0, alloc_type, tags[0]);
+      add(dir, 1, alloc_type, tags[1]);
+      push_flit(dir, 0, 0, 2, a, 16'hFFFF, 0);
+    end
+    align_scripts();
+    wait_traffic();
+    drain(400);
+    read_counter(12'h040, dir, accepted[1]);
+    read_counter(12'h058, dir, lost[1]);
+    expect_rise($sformatf("half_pairing: HALF_ACCEPT_%s", side[dir]), accepted[0], accepted[1], replay_first ? 6 : 5);
+    expect_rise($sformatf("half_pairing: FLIT_LOST_%s", side[dir]), lost[0], lost[1], 0);
+    sync_credits();
+
+    // Release every tag that was allocated
+    for (int k = 0; k < 6; k++)
+      if (k != 1 || replay_first)
+        release_list[dir].push_back(tags[k]);
+    release_listed(dir);
+  endtask
+
+  task automatic test_half_pairing();
+    reg_write(12'h014, 32'h3FFF);
+    for (int dir = 0; dir < 2; dir++) begin
+      $display("half_pairing: direction %0d, second half of a lost, then b, c and a replay of b", dir);
+      pairing_case(dir, 0);
+      $display("half_pairing: direction %0d, the same with a replay of a after b", dir);
+      pairing_case(dir, 1);
+    end
   endtask
 
   // Entry hazards and message rules
@@ -3356,6 +3827,21 @@ module tcc_tb;
     settle_trial();
     check_plan("intake_reuse", first, lost, mark, 1);
 
+    // Ustaritz-TCC interface, Capacity and loss: two more messages for the bank in each of the
+    // next two cycles drop nothing and give a mark of 31
+    $display("intake_reuse: 32 messages at slice 0 bank 0 in four cycles, then two more for bank 0 in each of two cycles");
+    for (int k = 0; k < 4; k++)
+      plan_lanes(4, 0, 4, 0);
+    plan_lanes(1, 0, 1, 0);
+    plan_lanes(1, 0, 1, 0);
+    reg_write(12'h004, 32'h1);
+    intake_trial(0, -1, lost, mark, first);
+    settle_trial();
+    check_plan("intake_reuse", first, lost, mark, 1);
+    if (lost != 0 || mark != 31)
+      fail($sformatf("intake_reuse: LOST_MESSAGES +%0d and INTAKE_HWM %0d, no loss and a mark of 31 expected", lost,
+                     mark));
+
     $display("intake_reuse: 32 messages at slice 0 bank 0 in four cycles, nothing after");
     for (int k = 0; k < 4; k++)
       plan_lanes(4, 0, 4, 0);
@@ -3401,7 +3887,8 @@ module tcc_tb;
   endtask
 
   // Source time, count and trigger of intake-drop records, with drops in the cycle in which the
-  // previous record is sent
+  // previous record is sent. Eight lanes a cycle at one bank fill the queue and then the overflow,
+  // which holds eight groups after 13 cycles, so every later group is dropped whole.
   task automatic test_intake_drop();
     int lost;
     int mark;
@@ -3410,18 +3897,17 @@ module tcc_tb;
     hold_sweep_off();
     learn_stamp();
 
-    $display("intake_drop: burst at slice 0 bank 0, then two lanes in each of two cycles");
-    for (int k = 0; k < 4; k++)
+    $display("intake_drop: eight lanes a cycle at slice 0 bank 0 for 14 cycles");
+    for (int k = 0; k < 14; k++)
       plan_lanes(4, 0, 4, 0);
-    plan_lanes(1, 2, 1, 3);
-    plan_lanes(1, 4, 1, 5);
     intake_trial(0, -1, lost, mark, first);
     settle_trial();
     check_plan("intake_drop", first, lost, mark, 0);
 
     for (int gap = 1; gap <= 4; gap++) begin
-      $display("intake_drop: burst, two lanes, three lanes, and eight lanes %0d cycles later", gap);
-      for (int k = 0; k < 4; k++)
+      $display("intake_drop: 13 cycles of eight lanes at bank 0, two lanes, three lanes, and eight lanes %0d cycles later",
+               gap);
+      for (int k = 0; k < 13; k++)
         plan_lanes(4, 0, 4, 0);
       plan_lanes(1, 2, 1, 3);
       plan_lanes(2, 4, 1, 5);
@@ -3715,6 +4201,8 @@ module tcc_tb;
       "resets": test_resets();
       "short_reset": test_short_reset();
       "replay": test_replay();
+      "gap_expiry": test_gap_expiry();
+      "half_pairing": test_half_pairing();
       "hazards": test_hazards();
       "sweep": test_sweep();
       "events": test_events();

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build="${BANKS_BUILD:-build/test-banks}"
+jobs="${BANKS_JOBS:-4}"
 mkdir -p "${build}"
 failed=0
 
@@ -26,7 +27,7 @@ MODEL
 for banks in 6 7 8; do
   out="${build}/banks${banks}"
   echo "== BANKS=${banks}: build in ${out}"
-  if ! TMPDIR=/tmp verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! TMPDIR=/tmp verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${jobs}" \
       --top-module slice_banks_tb -GBANKS=${banks} --Mdir "${out}" -o slice_banks_tb \
       rtl/tcc_pkg.sv rtl/tcc_clock_gate.sv rtl/tcc_bank_ram.sv rtl/tcc_slice.sv rtl/tcc_slice_bank.sv \
       rtl/tcc_slice_intake.sv tb/models/fakeregfile_128x64.v "${build}/icg_cell.sv" tests/slice_banks_tb.sv \
