@@ -1582,6 +1582,12 @@ module tcc_tb;
       fail($sformatf("the overload of slice %0d lost %0d allocations in %0d records, at least 8 in two expected",
                      slice, lost[1] - lost[0], model.intake_records));
 
+    // Let the intake empty before the releases
+    // Allocations of free entries raise no events, so the drain above can end
+    // while the bank still holds up to 96 messages. It issues three in four
+    // cycles at worst, so 140 cycles empty it.
+    wait_cycles(140);
+
     // Release every entry at two messages in three cycles
     for (int k = 0; k < 64; k++) begin
       add(1, 0, 6, m2s[k] | 16'h3000);
