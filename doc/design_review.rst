@@ -102,8 +102,8 @@ The last column names the testbench run, the model run (``make model``) or the c
    * - 18
      - Slice 0 is empty and a sweep pass runs in bank 0. All eight lanes carry allocations for bank 0 of slice 0 for four cycles, and lanes 0 and 4 then carry one message each for banks 2 and 3, then for banks 4 and 5. Bank 0 still holds 29 messages, and 2 or 3 of the last four are dropped, depending on the phase of the bank's sweep visits. With three messages for bank 0 in the cycle before the burst, lanes 6 and 7 of its last cycle are dropped. The burst alone, from an empty queue with nothing after it, is held.
      - high
-     - Open. The requirements allow no loss for four cycles of all eight lanes at one slice, and on a running link such a burst meets traffic before and after it. Under the queue rule now stated in the interface specification, the review's cases need 35 slots. Enlarging the queue is an RTL change that has not been made, and the bound on the traffic around the burst is still to be agreed for the requirements. The room for it must also be found first. Each slot holds a 42-bit message and a 5-bit link, so the three more slots of these cases add about 140 flops and widen the six bank read multiplexers in every slice, while the slice is placed at its 54% target and the die outline of 425.520 x 265.950 um (113,166 um2) is within 34 um2 of its 113,200 um2 goal.
-     - ``intake_burst``, which fails and stays listed as open
+     - Groups of messages that find no slot wait in an overflow of eight groups ahead of the queue, a slot can be taken again in the cycle after its message issues, and a bank with eight or more messages waiting defers its forced visits for up to 128 cycles of a pass (interface specification, Timeout sweep and Capacity and loss). The review's cases lose nothing. Amid full-rate uniform traffic a cycle model of the rule still loses about one message in 130 to 300 bursts at one bank at 6 and 7 banks, which the specification states. The slice grew by 12% in cells, and the die by 11% beyond its outline goal.
+     - ``intake_burst``, ``burst`` and the bank-count test
    * - 19
      - Slice 0 is empty and no sweep pass runs. After the four-cycle burst at bank 0, lanes 0 and 4 carry one message each in the next two cycles. The specification said only that a freed slot takes a new message two cycles later at the earliest, and left undefined when a bank takes a new message, when the queue is full and what ``INTAKE_HWM`` counts, so the drops, the intake-drop records and the mark could not be predicted. The design drops lane 4 in both cycles, because a bank takes a message two cycles after its accept cycle, not one.
      - medium
@@ -132,4 +132,4 @@ Two changes of the slice came after both rounds. The intake queue keeps its 32 s
 
 The top's ``clk`` and ``rst_n`` pins moved from between the capture groups to the south edge 2 um east of ingest, after a trial global route showed that the clock could not cross ingest. The top's via stacks to the partitions' M6 straps close M7 over every partition, so the clock's root net went round ingest through the strip below it, and hold from ``aclk`` to ``clk`` registers failed by up to 186 ps at FF. This change has not been reviewed again either. The top's global route and flat timing are the runs that show its effect.
 
-The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. It is covered by ``sweep_bound``, ``sweep`` and the bank-count test.
+The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. Nor has the fix of row 18, the intake's overflow with its deferral of forced visits, which changes the slice's architecture and needs a review of its own. It is covered by ``sweep_bound``, ``sweep`` and the bank-count test.

@@ -622,3 +622,58 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - 318 new or resized cells
      - 6aa482a RTL, 0a56c03 flow
+   * - Slice, trial of the spread slot gates on the old intake (:doc:`port_fault_rebuild`)
+     - clock tree; global route stopped by GRT-0116 after repair; first detailed route pass stopped at 80%
+     - -38.2 (after the tree's repair)
+     - -0.49 (after the tree's repair)
+     - -0.3 (after the tree's repair)
+     - 0, then 11 gcells one track over after repair
+     - 23,825 at 80% of pass 0 (router, 8 threads), stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - c161be0 RTL, 1d76018 flow
+   * - Slice, new intake, first placement on the old outline figure (:doc:`port_fault_rebuild`)
+     - detailed placement; stopped in the clock tree
+     - -56.8
+     - -6.69
+     - 0.0 (ideal clocks)
+     - not recorded
+     - not routed
+     - 9,615
+     - 54.75%
+     - 53,093
+     - b0cd113 RTL, 1d76018 flow
+   * - Slice, new intake, rebuilt (:doc:`port_fault_rebuild`)
+     - placement; clock tree; global route; detailed route running
+     - -118.7 (placement), -43.6 (after the tree's repair), -5.5 (after global route repair)
+     - -16.6, -2.05, -1.08
+     - -6.9 (after the tree), -10.6 (after global route repair, RSZ-0064)
+     - 0, and 0 after repair
+     - 33,470 after pass 0 (router, 11 threads), running
+     - 9,620
+     - 54.01%
+     - 53,137
+     - b0cd113 RTL, 0143418 flow
+   * - Ingest, mended acceptance, rebuilt (:doc:`port_fault_rebuild`)
+     - placement; clock tree; global route; detailed route; final; ECO running
+     - -31.7 (after the tree's hold repair), +0.08 (after global route repair), -21.06 (final, ECO's reading), -5.41 (ECO estimate, new nets unrouted)
+     - -2.26, 0, not recorded, not recorded
+     - +1.18 (after global route repair, RSZ-0064), -2.21 (final), +3.06 (ECO estimate)
+     - 0
+     - 13,058, 2,006, 1,440, 59, 4, 0 after passes 0 to 5 (router, 4 threads, 2 h 10 min); ECO route 4,852 after its first pass
+     - not recorded
+     - 51.83%
+     - not recorded
+     - a2ffa79 RTL, 1d76018 flow
+   * - Top, floorplan of the new outline (:doc:`port_fault_rebuild`)
+     - floorplan and grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 126,158 die
+     - not recorded
+     - not recorded
+     - b0cd113 RTL, 922b3e7 pins

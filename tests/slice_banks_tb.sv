@@ -80,16 +80,9 @@ module slice_banks_tb
 
   // Drive one message on one lane for one cycle
   task automatic send(int lane, logic [1:0] space, logic [2:0] action, logic [15:0] tag, logic [3:0] typ);
-    logic [LANE_W-1:0] word;
-    word = '0;
-    word[L_VALID] = 1'b1;
-    word[L_SPACE_LO +: 2] = space;
-    word[L_ACTION_LO +: 3] = action;
-    word[L_TAG_LO +: 16] = tag;
-    word[L_TYPE_LO +: 4] = typ;
     @(posedge clk);
     lane_data <= '0;
-    lane_data[lane * LANE_W +: LANE_W] <= word;
+    lane_data[lane * LANE_W +: LANE_W] <= lane_word(space, action, tag, typ);
     @(posedge clk);
     lane_data <= '0;
     repeat (2) @(posedge clk);

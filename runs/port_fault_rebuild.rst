@@ -1,0 +1,135 @@
+Rebuild with the port faults mended
+===================================
+
+Four faults at the ports were mended in the RTL: the gap listing after expiry and the pairing of halves in ingest's acceptance (a2ffa79), the AXI4-Lite slave after a short ``aresetn`` pulse (e8ead02), and the loss of four-cycle bursts at one slice amid traffic (b0cd113). All three levels change, and the build folder was lost with the machine, so every level is laid out again from synthesis. The flow gained three changes for this round: the top keeps its north M5 pins off the tracks of its M5 supply straps (922b3e7), the slice spreads its intake slot clock gates after global placement (1d76018), and the slice outline takes a new figure for the area that repair removes (0143418).
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the mends
+     - After
+   * - Ingest cells at synthesis
+     - 23,164
+     - 24,814
+   * - Slice cells at synthesis, ``BANKS`` = 6
+     - 49,468
+     - 55,418
+   * - Slice cell area at synthesis, macros included
+     - 7,921 um2
+     - 9,001 um2 (7,927 um2 of cells)
+   * - Slice outline
+     - 82.584 x 193.344 um
+     - 88.632 x 208.320 um
+   * - Die
+     - 425.520 x 265.950 um (113,167 um2)
+     - 449.280 x 280.800 um (126,158 um2)
+
+The intake's overflow (eight groups of eight lanes, written straight from the input register) and the 8-bit message stamps account for most of the slice's growth, and the slice's growth for most of the die's. The die now exceeds the outline goal of 113,200 um2 set at RTL freeze by 11.4%.
+
+Slice outline
+-------------
+
+The first slice placement used the outline's old estimate that repair removes 2.9% of the synthesized cell area. With the overflow in, repair removed only 1.1%, and the slice was placed at 54.75% against 54 +- 0.5; its global placement, judged on the synthesized cells, stood at 55.2% against at most 54.5. The run was stopped in its clock tree, the estimate set to -1.1%, and the slice placed again at 54.01%.
+
+Slice timing
+------------
+
+The new intake paths lead the slice's worst setup list at placement:
+
+::
+
+    WC setup: WNS -118.7 ps, TNS -16621.1 ps
+    -118.7 ps  depth 21  g_bank[2].u_bank/sweep_claim$_SDFF_PN0_/QN -> u_intake/free_slot[16]$_SDFF_PN1_/D
+    -110.4 ps  depth 19  g_bank[2].u_bank/sweep_claim$_SDFF_PN0_/QN -> u_intake/room[1]$_SDFF_PP0_/D
+
+A bank's issue decision now returns the slot to the free list in the same cycle, so that the slot can be taken in the next one, and that path runs from the bank's sweep claim through its issue select into the free list and the room count. The first placement, on the smaller outline, read -56.8 ps on the same path and on ``u_intake/wait_head`` into ``u_intake/rank_index`` (depth 17), from the overflow's head into the rank logic. The old intake was placed at -33.3 ps, with the bank's RAM read into its event register as its worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Old intake (trial below)
+     - New intake
+   * - Placement, WNS and TNS
+     - -33.3 ps, -0.25 ns
+     - -118.7 ps, -16.6 ns
+   * - Clock tree, after its useful skew and repair
+     - -38.2 ps, -0.49 ns
+     - -43.6 ps, -2.05 ns (hold -6.9 ps)
+   * - Global route, overflow
+     - 0, then GRT-0116 after repair (below)
+     - 0, and 0 after repair
+
+Registering the issue decision before the free list, as the old intake did, would cut the worst path, but the slot would then be taken again a cycle later, and the cycle model of the intake lost more messages in bursts at one bank with that lag. It has not been tried on the layout.
+
+Slot clock gates
+----------------
+
+The hook spread the 32 slot gates of the new slice on a 5 x 7 grid from x = 37.7 um, y = 56.2 um, around the point where placement had put them, (68.1, 69.4) um, over slot registers spanning x = 3.5 to 71.5 um and y = 52.8 to 137.0 um. The new slice's detailed route (11 threads) had 33,470 markers after its first pass, against 27,876 for the fourth slice on the smaller intake. The route shared the machine with ingest's route and ECO and with bench builds, and it was held stopped for 40 minutes while they ran, so its pass times are not comparable. Whether the spread gates shorten the late passes has not been judged.
+
+A trial on the old RTL, before the mends landed, took the spread gates through the tree (-38.2 ps after repair, as in the table) and global routing. The first route had no overflow, but the incremental route after repair stopped with GRT-0116 at 11 gcells, each one track over: 10 at the pin column of the east banks (x = 72.96 to 73.53 um), on nets that repair had made between a bank's outputs and its new buffers, and one in the intake. That trial went on without the incremental repair, and its first detailed route pass was stopped at 80% (23,825 markers) when the new intake landed, so it judged nothing. The slice on the new RTL passed the same incremental route with no overflow.
+
+Top pins
+--------
+
+On the new top's floorplan the pin script kept 2,080 north M5 tracks free beside the straps. Read after the grid was built, every one of the 87 north M5 pins stands at least 72 nm from the 416 M5 straps that reach the north edge (``s_axi_awaddr[2]`` is nearest, 72 nm from a VSS strap).
+
+Ingest
+------
+
+Ingest was rebuilt on 4 threads. It was placed at 51.83% (target 52). The tree's setup repair reached +1.1 ps, and its hold repair then put 4,946 hold buffers on the capture inputs and left setup at -31.7 ps (TNS -2.26 ns). Repair after global routing brought setup to +0.08 ps and hold to +1.18 ps (RSZ-0064, within its 10 ps margin), with no overflow. The detailed route ended with no markers after six passes (13,058, 2,006, 1,440, 59, 4 and 0), in 2 h 10 min on 4 threads beside the slice's flow and bench builds, where the ingest of the old RTL had taken 44 minutes.
+
+The ECO stage (``make tcc_ingest-eco``) read the routed database at -21.06 ps of setup and -2.21 ps of hold. Its hold step, its setup step of Vt swaps and its repair left the estimate, with the new nets unrouted, at -5.41 ps of setup and +3.06 ps of hold, with 163 new or resized cells and 6,427 nets to route again. Its route had 4,852 markers after the first pass when this was written, and the ingest of the mended RTL has not been signed off.
+
+Bursts amid traffic
+-------------------
+
+The lost-message figure is now measured on four-cycle bursts of all eight lanes at one slice amid full-rate uniform traffic, in which every half-flit of both directions carries four tag-bearing headers, as well as on bursts from idle. The burst run sends eight such bursts, one bank and spread over the banks, with a sweep pass running and without, and the bank-count test sends eight at each of 6, 7 and 8 banks. The figures of the old intake come from the RTL of b16014a, those of the new from e07c2be, with the benches built by Verilator outside signoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst run, case
+     - Old intake
+     - New intake
+   * - slice 0, bank 1, pass running
+     - 17
+     - 0
+   * - slice 0, spread, no pass
+     - 1
+     - 0
+   * - slice 1, spread, pass running
+     - 0
+     - 0
+   * - slice 1, bank 3, no pass
+     - 14
+     - 0
+   * - slice 2, bank 5, pass running
+     - 17
+     - 0
+   * - slice 2, spread, no pass
+     - 0
+     - 0
+   * - slice 3, spread, pass running
+     - 0
+     - 0
+   * - slice 3, bank 1, no pass
+     - 0
+     - 0
+   * - bank-count test, 8 bursts each at 6, 7 and 8 banks
+     - 82, 38 and 29
+     - 0, 0 and 0
+
+The first run of the new intake lost 2 messages in its first case and failed on 90 other errors. They came from the run itself: its allocation overload (eight lanes at one bank for sixteen cycles) leaves up to 96 messages in the slice, allocations of free entries raise no events, so the drain that followed ended while the bank still held them, and the releases that came next filled the overflow behind them until a group was dropped, as the specification says it must be. The run now waits 140 cycles for the intake to empty before the releases (e07c2be), and then loses nothing.
+
+These 32 bursts do not show that no burst is ever lost. A cycle model of the intake's rule, outside the repository, with 40 seeds of 16 bursts 200 cycles apart, lost no message of a burst spread over the banks at any bank count, and none at one bank at 8 banks, but lost 5 and 4 messages at one bank at 6 banks (with a pass and without) and 2 and 3 at 7 banks. Banks 0 and 1 take twice the share of uniform traffic at 6 and 7 banks, so a backlog there drains at half a message a cycle.
+
+Not run
+-------
+
+- Static timing of the new RTL outside the flow, and every sign-off of the new layouts, except where a later section gives one.
+- The slice's detailed route, the top's placement and route, and the top's ECO stage.

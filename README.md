@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off. Ingest is routed, and its ECO (`make tcc_ingest-eco`) gives its hand-off database. As rebuilt from synthesis with the present flow, and with the ECO's new setup step of Vt swaps on short capture paths, it meets setup (+0.45 ps at SS) and hold (+2.6 ps at FF) at sign-off, and its full `signoff run` passed every other check; it failed only on the pending row of the setup miss that the step fixed, which is now removed, and has not been run again without it (runs/ingest_hold_eco.rst). The slice, with the sweep fix of review row 22 (c161be0), was built again from synthesis and is in its detailed route, held at 6 markers from pass 15 on; its late markers gather where the intake's 32 slot clock gates sit (runs/slice_fourth_route.rst). The third routed slice (runs/slice_third_route.rst) passes its drop but fails setup, hold, data and clock slew around its intake queue. The top is laid out on views of the placed partitions, beside the slice's route, and its hand-off is an ECO stage on the views of the routed partitions. The eleventh routed top, with its clock gates balanced, routed clean; judged on the placed views it misses setup by 31.1 ps and hold by 11.7 ps at FF (runs/top_tenth_route.rst). A trial of the ECO stage on it, with the placed views, repaired both by estimate, but its route breaks at the north edge's AXI4-Lite pins (router connectivity check DRT-0206, three nets in turn, with 38 markers left along that edge), so the stage has not yet finished on any top. The figures below say where it stands, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to eight groups of messages in an overflow ahead of its 32-slot intake queue, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. The slice grew by 12% in cells, so the outline grows to 449.280 x 280.800 um, 11% over the die area goal set at RTL freeze (listed in `signoff/pending`). Every level is being laid out again from synthesis (runs/port_fault_rebuild.rst): ingest is routed with no markers and its ECO stage is routing, the slice is in its detailed route after a global route with no overflow and -5.5 ps of setup, and the top has been floorplanned with its north M5 pins kept off its M5 supply straps, where the ECO trial's route broke. The slice's worst path at placement (-118.7 ps) now runs from a bank's issue decision into the intake's free list. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -12,19 +12,20 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -14.2 ps (TNS -0.18 ns) | slice placement, 6c702b2 |
+| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -118.7 ps (TNS -16.6 ns), from a bank's issue decision into the intake's free list; -5.5 ps after global route repair; before the intake's overflow, -14.2 ps | slice placement and global route, b0cd113 RTL and 0143418 flow (runs/port_fault_rebuild.rst); 6c702b2 |
 | Clock, placed setup WNS at SS, ingest | as above | -3.6 ps (TNS -0.004 ns) | ingest placement, d75478f |
 | Clock, placed setup WNS at SS, top | as above | -17.4 ps (TNS -0.03 ns) | top placement, a92a7b3 with the slice views of 6c702b2 |
 | Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, a128325 |
-| Messages lost, uniform workload and one-slice burst | 0 | 0 | bench `test=workload` and `test=burst`, a128325 |
+| Messages lost, uniform workload and four-cycle bursts of all eight lanes at one slice | 0 | 0 in the workload, the bursts from idle and eight bursts amid full-rate uniform traffic (one bank and spread, with and without a sweep pass), and in the bank-count test's 24 bursts amid traffic at 6, 7 and 8 banks; the old intake lost 49, and 82, 38 and 29. A cycle model of the intake still loses about one message in 130 to 300 bursts at one bank at 6 and 7 banks | bench `test=workload` and `test=burst` and `make test-banks`, built outside signoff, e07c2be (runs/port_fault_rebuild.rst) |
 | Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, a128325 |
 | Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, a128325 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 of 30 and 20 of 20, ingest 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | `signoff --only lock,design,bench,mutants` on each level, 1ce5850 |
-| Die aspect ratio | 1.6:1, long edges north and south | 425.520 x 265.950 um, 1.6000:1 | top floorplan, a92a7b3 |
-| Slice utilization | 54% | 54% | slice placement, 6c702b2 |
+| Die aspect ratio | 1.6:1, long edges north and south | 449.280 x 280.800 um, 1.6000:1 | top floorplan, b0cd113 RTL |
+| Die area | at most 113,200 um2 (the outline at RTL freeze) | 126,158 um2, over by 11.4% since the intake's overflow; 113,167 um2 before | top floorplan, b0cd113 RTL |
+| Slice utilization | 54% | 54.01% | slice placement, b0cd113 RTL and 0143418 flow |
 | Ingest utilization, placed | 52% | 52% | ingest placement, d75478f |
 | SLVT share | at most 25% of cells | slice 0.02%, ingest 0% | placements above |
-| Cells per slice | about 23,000, `BANKS` 6 to 8 | 46,293 placed at `BANKS` = 6 | slice placement, 6c702b2 |
+| Cells per slice | about 23,000, `BANKS` 6 to 8 | 53,137 placed (55,418 at synthesis) at `BANKS` = 6; 46,293 before the intake's overflow | slice placement, b0cd113 RTL and 0143418 flow; 6c702b2 |
 | Ingest, setup and hold at SS and FF, extracted | 0 ps slack or more | setup +0.45 ps, hold +2.6 ps on the ECO database rebuilt from synthesis, with the ECO's setup step (without it, setup -4.3 ps at 21 capture inputs); at 1ce5850, +0.9 and +0.7 ps | `signoff run`, rebuilt ingest ECO database, 7bbb8c7 flow (runs/ingest_hold_eco.rst); 1ce5850 (SIGNOFF PASS, runs/signoff.csv) |
 | Ingest, static IR drop | at most 0.5% inside a partition | 0.45% (3.13 mV) on VDD and 0.42% (2.94 mV) on VSS, fed every 2.7 um where the top's M7 straps cross the M6 straps; 0.48% fed every 5.4 um (1ce5850), 1.11% and 1.15% fed every 10.8 um (6b7c62e) | `signoff run --record`, ingest ECO database, c266397 (SIGNOFF PASS) |
 | Ingest, DRC and LVS | no class of error beyond a stock block's | pass (LVS traces metal and vias to the cells' pins) | same run |
@@ -49,7 +50,7 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench with all nine runs passing and its mutant bars met, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench, whose runs all pass on the present RTL of every level when built outside signoff (its function lanes with coverage and mutants had not finished on it when this was written), the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the rebuilt slice is placed at -118.7 ps). The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
 
 Open, and listed in `signoff/pending`:
 
@@ -57,7 +58,13 @@ Open, and listed in `signoff/pending`:
 - The top (eleventh routed top, runs/top_tenth_route.rst), judged on the views of the placed partitions before its ECO, misses setup by 31.1 ps at SS and hold by 11.7 ps at FF, and 8 data pins are over the slew limit (the tenth: -59.4 and -45.8 ps, 6 pins). The ninth (runs/top_ninth_route.rst) also missed the clock slew limit (198.6 ps at 56 pins), port skew at the trigger outputs (54.6 ps against 44.4) and the VDD drop (5.2% on the lowest rail of the capture rows, which is now tied to the rail above it but has not been judged again). The ECO stage on the views of the routed partitions, now the top's hand-off, has not run. Its one trial, on the placed views, stopped in its route with DRT-0206 (runs/top_tenth_route.rst), and an earlier timing ECO on the third top ended with 1,317 routing violations and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst). That configuration now passes a register beside each slice; flat timing has not been run since.
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
-- The rebuilt slice intake had its own review (rows 18 to 22 of the review table). Three of its faults were gaps of the specification, now closed with passing bench runs. The sweep fault of row 22 is fixed in the RTL (c161be0): a visit now marks every due entry of its word and counts the events that find no room, and `sweep_bound` passes. Row 18 stays open: a four-cycle burst at one bank loses 2 or 3 messages when traffic comes before or after it (`intake_burst` fails). Its cases need 35 slots against 32, and the room for more slots has not been found, since the slice sits at its utilization target and the die within 34 um2 of its outline goal. While `intake_burst` fails, the slice's coverage and mutant checks cannot run, and both are listed.
+- The die of the present RTL, 449.280 x 280.800 um on the top's floorplan (126,158 um2), is 11.4% over the outline goal of 113,200 um2 that was set at RTL freeze, because the intake's overflow grew the slice. The requirements set no die area.
+
+Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
+
+- The intake's fix for bursts amid traffic (review row 18) has not been reviewed, although it changes the slice's architecture. A cycle model of its rule, outside the repository, still lost about one message in 130 to 300 bursts at one bank amid full-rate uniform traffic at 6 and 7 banks (none at 8 banks, none in bursts spread over the banks), and the specification says that loss amid traffic is not excluded. The bench's eight bursts amid traffic and the bank-count test's 24 lose none, so the bench figure meets its goal while the requirement is met only in the measured cases.
+- The slice's new worst path runs from a bank's issue decision into the intake's free list (-118.7 ps at placement, -5.5 ps after global route repair), because a slot is now returned in the cycle of its issue. Ingest of the present RTL is routed, with its ECO stage running, the slice is in its detailed route, and the top has not been placed.
+- The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, but that exception has not yet been seen to fail on a bad input, and sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
 
