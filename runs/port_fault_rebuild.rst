@@ -126,6 +126,8 @@ The lost-message figure is now measured on four-cycle bursts of all eight lanes 
 
 The first run of the new intake lost 2 messages in its first case and failed on 90 other errors. They came from the run itself: its allocation overload (eight lanes at one bank for sixteen cycles) leaves up to 96 messages in the slice, allocations of free entries raise no events, so the drain that followed ended while the bank still held them, and the releases that came next filled the overflow behind them until a group was dropped, as the specification says it must be. The run now waits 140 cycles for the intake to empty before the releases (e07c2be), and then loses nothing.
 
+With that wait, a bench of e07c2be built by Verilator at -O0 outside signoff passes all 16 runs that the three levels' designs name, with the figures ``halfflit_rate`` 1.0000, ``lost_messages`` 0 (workload and burst), ``trigger_latency_cycles`` 16 and ``broadcast_skew_cycles`` 0. signoff's own function lanes on this RTL, with coverage and mutants, had not finished when this was written.
+
 These 32 bursts do not show that no burst is ever lost. A cycle model of the intake's rule, outside the repository, with 40 seeds of 16 bursts 200 cycles apart, lost no message of a burst spread over the banks at any bank count, and none at one bank at 8 banks, but lost 5 and 4 messages at one bank at 6 banks (with a pass and without) and 2 and 3 at 7 banks. Banks 0 and 1 take twice the share of uniform traffic at 6 and 7 banks, so a backlog there drains at half a message a cycle.
 
 Not run
