@@ -192,4 +192,5 @@ check-targets-negative:
 	$(call check_negative,partition_m7,tcc_slice,tcc_slice,tcc_slice:routing-layers tcc_slice:power-layers,bad)
 	$(call check_negative,slvt_swap,tcc_slice,tcc_slice tcc_ingest tcc_top,tcc_slice:slvt-share assembled:slvt-share,bad)
 	$(call check_negative,unrouted,tcc_ingest,tcc_ingest,tcc_ingest:routing-layers,5_route)
+	$(call check_negative,reset_stage,tcc_top,tcc_top,tcc_top:scan-flops,bad)
 	@echo "PASS: the check failed every bad copy on its item"
