@@ -83,6 +83,16 @@ Ingest
 
 Ingest was rebuilt on 4 threads. It was placed at 51.83% (target 52). The tree's setup repair reached +1.1 ps, and its hold repair then put 4,946 hold buffers on the capture inputs and left setup at -31.7 ps (TNS -2.26 ns). Repair after global routing brought setup to +0.08 ps and hold to +1.18 ps (RSZ-0064, within its 10 ps margin), with no overflow. The detailed route ended with no markers after six passes (13,058, 2,006, 1,440, 59, 4 and 0), in 2 h 10 min on 4 threads beside the slice's flow and bench builds, where the ingest of the old RTL had taken 44 minutes.
 
+Sign-off's timing of the routed base database (``signoff run signoff/tcc_ingest.toml -D variant=base --only slack,electrical``) passed slew, capacitance and fanout and failed slack:
+
+::
+
+    fail setup/func/SS: -0.021059 ns (at least 0), u_dn/in_data[4]$_DFF_P_/QN to u_dn/u_accept/missing_valid[4]$_SDFF_PP0_/D; 27 of 11852 endpoints miss, by 0.08603 ns in all
+    fail output_setup/func/SS: -0.005048 ns (at least 0), u_dn/fields_n[29]$_DFF_P_/QN to crd_dn_ret[15]; 2 of 548 endpoints miss, by 0.008717 ns in all
+    fail hold/func/FF: -0.002291 ns (at least 0), cap_dn_data[77] to u_dn/in_data[77]$_DFF_P_/D; 2 of 11852 endpoints miss, by 0.003615 ns in all
+
+The worst setup paths end at the missing list's valid bits, which the gap listing now sets from the places that expiring numbers free, so the mended acceptance stage is deeper in the layout than its synthesis showed.
+
 The ECO stage (``make tcc_ingest-eco``) read the routed database at -21.06 ps of setup and -2.21 ps of hold. Its hold step, its setup step of Vt swaps and its repair left the estimate, with the new nets unrouted, at -5.41 ps of setup and +3.06 ps of hold, with 163 new or resized cells and 6,427 nets to route again. Its route had 4,852 markers after the first pass when this was written, and the ingest of the mended RTL has not been signed off.
 
 Bursts amid traffic

@@ -657,9 +657,9 @@ Every flow run that decided something is listed here, in the order in which it w
      - b0cd113 RTL, 0143418 flow
    * - Ingest, mended acceptance, rebuilt (:doc:`port_fault_rebuild`)
      - placement; clock tree; global route; detailed route; final; ECO running
-     - -31.7 (after the tree's hold repair), +0.08 (after global route repair), -21.06 (final, ECO's reading), -5.41 (ECO estimate, new nets unrouted)
+     - -31.7 (after the tree's hold repair), +0.08 (after global route repair), -21.1 (sign-off of the routed base, 27 endpoints), -5.41 (ECO estimate, new nets unrouted)
      - -2.26, 0, not recorded, not recorded
-     - +1.18 (after global route repair, RSZ-0064), -2.21 (final), +3.06 (ECO estimate)
+     - +1.18 (after global route repair, RSZ-0064), -2.3 (sign-off of the routed base, FF, 2 endpoints), +3.06 (ECO estimate)
      - 0
      - 13,058, 2,006, 1,440, 59, 4, 0 after passes 0 to 5 (router, 4 threads, 2 h 10 min); ECO route 4,852 after its first pass
      - not recorded
