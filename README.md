@@ -63,7 +63,7 @@ Open, and listed in `signoff/pending`:
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The intake's fix for bursts amid traffic (review row 18) has not been reviewed, although it changes the slice's architecture. A cycle model of its rule, outside the repository, still lost about one message in 130 to 300 bursts at one bank amid full-rate uniform traffic at 6 and 7 banks (none at 8 banks, none in bursts spread over the banks), and the specification says that loss amid traffic is not excluded. The bench's eight bursts amid traffic and the bank-count test's 24 lose none, so the bench figure meets its goal while the requirement is met only in the measured cases.
-- The slice's new worst path runs from a bank's issue decision into the intake's free list (-118.7 ps at placement, -5.5 ps after global route repair), because a slot is now returned in the cycle of its issue. Ingest of the present RTL is routed, with its ECO stage running, the slice is in its detailed route, and the top has not been placed.
+- The slice's new worst path runs from a bank's issue decision into the intake's free list (-118.7 ps at placement, -5.5 ps after global route repair), because a slot is now returned in the cycle of its issue. Ingest of the present RTL is routed, and before its ECO misses setup by 21.1 ps at SS at sign-off, on the mended acceptance's paths into the missing list's valid bits, and hold by 2.3 ps at FF (runs/port_fault_rebuild.rst). Its ECO stage is running, the slice is in its detailed route, and the top has not been placed.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
