@@ -93,7 +93,14 @@ Sign-off's timing of the routed base database (``signoff run signoff/tcc_ingest.
 
 The worst setup paths end at the missing list's valid bits, which the gap listing now sets from the places that expiring numbers free, so the mended acceptance stage is deeper in the layout than its synthesis showed.
 
-The ECO stage (``make tcc_ingest-eco``) read the routed database at -21.06 ps of setup and -2.21 ps of hold. Its hold step, its setup step of Vt swaps and its repair left the estimate, with the new nets unrouted, at -5.41 ps of setup and +3.06 ps of hold, with 163 new or resized cells and 6,427 nets to route again. Its route had 4,852 markers after the first pass when this was written, and the ingest of the mended RTL has not been signed off.
+The ECO stage (``make tcc_ingest-eco``) read the routed database at -21.06 ps of setup and -2.21 ps of hold. Its hold step, its setup step of Vt swaps and its repair left the estimate, with the new nets unrouted, at -5.41 ps of setup and +3.06 ps of hold, with 163 new or resized cells and 6,427 nets to route again. Its route ended with no markers after seven passes (4,852, 427, 186, 4, 2, 2 and 0). Sign-off's timing of the ECO database (``signoff run signoff/tcc_ingest.toml --only slack,electrical``) passed slew, capacitance and fanout and every slack item but one:
+
+::
+
+    fail output_setup/func/SS: -0.006116 ns (at least 0), u_dn/fields_n[29]$_DFF_P_/QN to crd_dn_ret[15]; 2 of 548 endpoints miss, by 0.01085 ns in all
+    figures: period_ns=0.8888 setup_slack_ns=-0.006116 hold_slack_ns=0.002195
+
+Register setup and hold now pass (hold +2.2 ps). The full ``signoff run`` of this database, with its drop, DRC, LVS, equivalence and gate-level simulation, has not been made, and the supply feed points (``make ir-sources``) have not been written again for ingest's new outline.
 
 Bursts amid traffic
 -------------------

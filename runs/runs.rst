@@ -656,12 +656,12 @@ Every flow run that decided something is listed here, in the order in which it w
      - 53,137
      - b0cd113 RTL, 0143418 flow
    * - Ingest, mended acceptance, rebuilt (:doc:`port_fault_rebuild`)
-     - placement; clock tree; global route; detailed route; final; ECO running
-     - -31.7 (after the tree's hold repair), +0.08 (after global route repair), -21.1 (sign-off of the routed base, 27 endpoints), -5.41 (ECO estimate, new nets unrouted)
+     - placement; clock tree; global route; detailed route; final; ECO; sign-off of timing and slew
+     - -31.7 (after the tree's hold repair), +0.08 (after global route repair), -21.1 (sign-off of the routed base, 27 endpoints), -5.41 (ECO estimate, new nets unrouted), -6.1 (sign-off of the ECO database, output crd_dn_ret[15]; registers pass)
      - -2.26, 0, not recorded, not recorded
-     - +1.18 (after global route repair, RSZ-0064), -2.3 (sign-off of the routed base, FF, 2 endpoints), +3.06 (ECO estimate)
+     - +1.18 (after global route repair, RSZ-0064), -2.3 (sign-off of the routed base, FF, 2 endpoints), +3.06 (ECO estimate), +2.2 (sign-off of the ECO database)
      - 0
-     - 13,058, 2,006, 1,440, 59, 4, 0 after passes 0 to 5 (router, 4 threads, 2 h 10 min); ECO route 4,852 after its first pass
+     - 13,058, 2,006, 1,440, 59, 4, 0 after passes 0 to 5 (router, 4 threads, 2 h 10 min); ECO route 4,852 down to 0 in seven passes
      - not recorded
      - 51.83%
      - not recorded

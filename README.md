@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to eight groups of messages in an overflow ahead of its 32-slot intake queue, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. The slice grew by 12% in cells, so the outline grows to 449.280 x 280.800 um, 11% over the die area goal set at RTL freeze (listed in `signoff/pending`). Every level is being laid out again from synthesis (runs/port_fault_rebuild.rst): ingest is routed with no markers and its ECO stage is routing, the slice is in its detailed route after a global route with no overflow and -5.5 ps of setup, and the top has been floorplanned with its north M5 pins kept off its M5 supply straps, where the ECO trial's route broke. The slice's worst path at placement (-118.7 ps) now runs from a bank's issue decision into the intake's free list. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to eight groups of messages in an overflow ahead of its 32-slot intake queue, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. The slice grew by 12% in cells, so the outline grows to 449.280 x 280.800 um, 11% over the die area goal set at RTL freeze (listed in `signoff/pending`). Every level is being laid out again from synthesis (runs/port_fault_rebuild.rst): ingest is routed and through its ECO, where sign-off's timing fails only on one output by 6.1 ps, the slice is in its detailed route after a global route with no overflow and -5.5 ps of setup, and the top has been floorplanned with its north M5 pins kept off its M5 supply straps, where the ECO trial's route broke. The slice's worst path at placement (-118.7 ps) now runs from a bank's issue decision into the intake's free list. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -63,7 +63,7 @@ Open, and listed in `signoff/pending`:
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The intake's fix for bursts amid traffic (review row 18) has not been reviewed, although it changes the slice's architecture. A cycle model of its rule, outside the repository, still lost about one message in 130 to 300 bursts at one bank amid full-rate uniform traffic at 6 and 7 banks (none at 8 banks, none in bursts spread over the banks), and the specification says that loss amid traffic is not excluded. The bench's eight bursts amid traffic and the bank-count test's 24 lose none, so the bench figure meets its goal while the requirement is met only in the measured cases.
-- The slice's new worst path runs from a bank's issue decision into the intake's free list (-118.7 ps at placement, -5.5 ps after global route repair), because a slot is now returned in the cycle of its issue. Ingest of the present RTL is routed, and before its ECO misses setup by 21.1 ps at SS at sign-off, on the mended acceptance's paths into the missing list's valid bits, and hold by 2.3 ps at FF (runs/port_fault_rebuild.rst). Its ECO stage is running, the slice is in its detailed route, and the top has not been placed.
+- The slice's new worst path runs from a bank's issue decision into the intake's free list (-118.7 ps at placement, -5.5 ps after global route repair), because a slot is now returned in the cycle of its issue. Ingest of the present RTL is routed, and before its ECO misses setup by 21.1 ps at SS at sign-off, on the mended acceptance's paths into the missing list's valid bits, and hold by 2.3 ps at FF (runs/port_fault_rebuild.rst). After its ECO (no markers) only the output `crd_dn_ret[15]` misses setup, by 6.1 ps, and hold passes by 2.2 ps; its full sign-off has not run, the slice is in its detailed route, and the top has not been placed.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
