@@ -30,11 +30,11 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 # A placement or route repeats exactly only at the thread count that made
 # it, so each level keeps the count of its recorded runs. FLOW_CORES
 # overrides them all. The slice's detailed route is the longest step of the
-# build (3 h 13 min on 8 threads), and it runs beside ingest's 4 threads on
-# a 15-core machine, so the slice takes the other 11.
+# build (3 h 13 min on 8 threads), and it runs beside ingest's or the top's
+# 4 threads on a 15-core machine, so the slice takes the other 11.
 FLOW_CORES_tcc_slice := 11
 FLOW_CORES_tcc_ingest := 4
-FLOW_CORES_tcc_top := 8
+FLOW_CORES_tcc_top := 4
 level_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)),$(NUM_CORES))
 
 orfs = mkdir -p $(BUILD)/flow/$(1) && cd $(BUILD)/flow/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -645,12 +645,12 @@ Every flow run that decided something is listed here, in the order in which it w
      - 53,093
      - b0cd113 RTL, 1d76018 flow
    * - Slice, new intake, rebuilt (:doc:`port_fault_rebuild`)
-     - placement; clock tree; global route; detailed route running
+     - placement; clock tree; global route; detailed route restarted once and stopped in its first pass, because a review of the intake's overflow found it losing messages (design review rows 23 and 24)
      - -118.7 (placement), -43.6 (after the tree's repair), -5.5 (after global route repair)
      - -16.6, -2.05, -1.08
      - -6.9 (after the tree), -10.6 (after global route repair, RSZ-0064)
      - 0, and 0 after repair
-     - 33,470 after pass 0 (router, 11 threads), running
+     - 33,470 after pass 0 (router, 11 threads); the restart was stopped at 60% of pass 0 (13,585)
      - 9,620
      - 54.01%
      - 53,137
@@ -677,3 +677,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - b0cd113 RTL, 922b3e7 pins
+   * - Top, placement of the mended RTL on the placed views (:doc:`top_event_region`)
+     - placement
+     - -245.8
+     - -10.74
+     - -24.7 (ideal clocks)
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - 36,585
+     - b0cd113 RTL, e8ead02 AXI reset, 922b3e7 pins
+   * - Top, event region trials (:doc:`top_event_region`)
+     - global placement; detailed placement in two
+     - -126.8 to -657.2 (global placement), -258.5 and -291.3 (detailed placement)
+     - -0.48 to -53.1, -1.83 and -16.9
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - b0cd113 RTL, event_region.tcl of this change

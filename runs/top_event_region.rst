@@ -1,0 +1,71 @@
+Top: event sources at the merge
+===============================
+
+The top of the mended RTL (die 449.280 x 280.800 um) was placed on the views of the placed partitions of this round (``make top-place``, 4 threads). Its placement missed setup by far more than any earlier top:
+
+::
+
+    WC setup: WNS -245.8 ps, TNS -10742.5 ps
+    BC hold: WNS -24.7 ps, TNS -5251.2 ps
+    u_ingest_queue.event_flit_seq[1]$_DFF_P_/D  -245.78 (VIOLATED)
+
+Cause
+-----
+
+The merge takes one record a cycle from six sources: the four slice queues, the ingest queue and the ledger. Each source holds its head until the merge takes it, and the take runs from the merge's select register through the source's head logic and back to the source's head registers in one cycle. The slice queues sit in the north channel, and they pulled the merge's registers there (centroid x = 317.5, y = 251.6 um). The ingest queue's entries and the ledger's event flags were placed in the south band next to their inputs from ingest (ingest queue inputs at y = 35.5 um, ledger flags at y = 38.1 um). Both loops therefore crossed the die twice. The worst path ran from the merge's grant register at (395.8, 235.4) um down to the ingest queue's head multiplexer at (304.8, 33.8) um and back up to its head register, with 241 ps of slew at the register's input. Of the failing endpoints, 96 were the ledger's flags and drop flags behind its ``event_valid``, and 22 the ingest queue's head registers.
+
+Trials
+------
+
+A hook before global placement (``flow/tcc_top/event_region.tcl``) puts the merge and the event registers of the ingest queue and the ledger, all but the first register stage of each, in a region in the north-east corner (the north channel east of slice 2 and the east column above the buffer macros). The region guides global placement alone, and the hook after it releases the region, because the legalizer keeps every other cell out of a region and the slice configuration registers must stand in the north channel inside it. Each trial ran global placement again from the same floorplan (variant ``evtrial``, 4 threads). Slack is at SS with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Region members
+     - Global placement, WNS and TNS
+     - Detailed placement, WNS and TNS
+     - Worst paths
+   * - none
+     - none
+     - -482.3 ps, -23.5 ns
+     - -245.8 ps, -10.7 ns
+     - ledger flags and ingest queue head, from the merge's grant
+   * - 1
+     - 868 registers, region kept through legalization
+     - -657.2 ps, -10.7 ns
+     - stopped (DPL-0034, 212 cells, the slice 3 configuration registers among them)
+     - ingest queue head, whose gates stayed outside
+   * - 2
+     - 868 registers and their fan-in gates (6,994)
+     - -126.8 ps, -0.48 ns
+     - -258.5 ps, -1.83 ns
+     - ledger ``delta`` into ``balance``
+   * - 3
+     - 868 registers and 4,272 gates that feed them alone
+     - -171.8 ps, -9.0 ns
+     - -291.3 ps, -16.9 ns
+     - two unnamed ingest queue head registers into the queue
+   * - 4
+     - as 3, with those two registers
+     - -302.5 ps, -21.8 ns
+     - not run
+     - slice queues into ``u_merge.record``, ledger flags
+   * - 5
+     - as 2, less the fan-in of the ledger's own registers
+     - -236.2 ps, -13.3 ns
+     - not run
+     - ledger flags and drop flags behind ``event_valid``
+   * - 6
+     - the whole ledger but its input registers, and the fan-in
+     - -483.1 ps, -53.1 ns
+     - not run
+     - ledger ``return_field`` into ``delta`` and ``gain``
+
+Trial 2 is the hook as committed. It cut the total negative slack from -10.7 to -1.8 ns, but its worst path is 12.7 ps worse than without the region. The ledger computes its next balance and its underflow and overflow flags from one set of compares, so those compares feed both the balance registers, which stay next to ingest's credit outputs, and the event flags, which go north with the merge. With the compares in the region the balance update crosses the die (trial 2), without them the ledger's head logic is left between the two (trial 5), and with the whole ledger in the region its inputs from ingest cross instead (trial 6). The ledger's loop needs a register between its compares and its flags, which changes when a ledger event reaches the merge and ``trig_vec``. That change has not been made. The ingest queue's loop no longer leads the list with the region in place.
+
+Not run
+-------
+
+No trial went through the clock tree, whose repair changes these figures most. The top has not been placed with the hook through ``make``, and it will be placed again on the views of the slice with the packed intake overflow, whose size differs.
