@@ -1,7 +1,7 @@
 Ustaritz-TCC design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. Rows 1 to 11 are the faults of that review. A second review of the plan found the faults in rows 12 to 17. The slice's intake queue was rebuilt after both, and rows 18 to 22 come from a review of the rebuilt queue by a reviewer who had no part in it and was given only the requirements, the design plan and the interface specification. Each row gives the failing case and the fix as it now stands in the interface specification and the design plan, or says that the fault is open and why. The table eases no requirement.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. Rows 1 to 11 are the faults of that review. A second review of the plan found the faults in rows 12 to 17. The slice's intake queue was rebuilt after both, and rows 18 to 22 come from a review of the rebuilt queue by a reviewer who had no part in it and was given only the requirements, the design plan and the interface specification. Rows 23 to 29 come from the same kind of review of the intake's overflow, the change that row 18 brought. Each row gives the failing case and the fix as it now stands in the interface specification and the design plan, or says that the fault is open and why. The table eases no requirement.
 
 The last column names the testbench run, the model run (``make model``) or the check that covers the row.
 
@@ -102,7 +102,7 @@ The last column names the testbench run, the model run (``make model``) or the c
    * - 18
      - Slice 0 is empty and a sweep pass runs in bank 0. All eight lanes carry allocations for bank 0 of slice 0 for four cycles, and lanes 0 and 4 then carry one message each for banks 2 and 3, then for banks 4 and 5. Bank 0 still holds 29 messages, and 2 or 3 of the last four are dropped, depending on the phase of the bank's sweep visits. With three messages for bank 0 in the cycle before the burst, lanes 6 and 7 of its last cycle are dropped. The burst alone, from an empty queue with nothing after it, is held.
      - high
-     - Groups of messages that find no slot wait in an overflow of eight groups ahead of the queue, a slot can be taken again in the cycle after its message issues, and a bank with eight or more messages waiting defers its forced visits for up to 128 cycles of a pass (interface specification, Timeout sweep and Capacity and loss). The review's cases lose nothing. Amid full-rate uniform traffic a cycle model of the rule still loses about one message in 130 to 300 bursts at one bank at 6 and 7 banks, which the specification states. The slice grew by 12% in cells, and the die by 11% beyond its outline goal.
+     - Messages that find no slot wait in an overflow ahead of the queue, a slot can be taken again in the cycle after its message issues, and a bank with eight or more messages waiting in slots defers its forced visits for up to 128 cycles of a pass (interface specification, Timeout sweep and Capacity and loss). The review's cases lose nothing. The overflow first held eight groups, one served a cycle, and rows 23 and 24 show where that lost messages amid traffic.
      - ``intake_burst``, ``burst`` and the bank-count test
    * - 19
      - Slice 0 is empty and no sweep pass runs. After the four-cycle burst at bank 0, lanes 0 and 4 carry one message each in the next two cycles. The specification said only that a freed slot takes a new message two cycles later at the earliest, and left undefined when a bank takes a new message, when the queue is full and what ``INTAKE_HWM`` counts, so the drops, the intake-drop records and the mark could not be predicted. The design drops lane 4 in both cycles, because a bank takes a message two cycles after its accept cycle, not one.
@@ -124,6 +124,41 @@ The last column names the testbench run, the model run (``make model``) or the c
      - medium
      - A visit marks every leaked entry of its word and frees every entry with a parity error in one cycle, and visits each word once. It queues the event of the entry in the lowest space when its bank has room and counts the others in ``EVENT_DROPS``. Each slice passes on up to 15 drops a cycle and holds the rest.
      - ``sweep_bound``, ``sweep``
+   * - 23
+     - The overflow of row 18 gave up one group an accept cycle, so it could shrink only in a cycle that brought the slice no message. With sequential tags (tag 4c + lane in cycle c), every slice receives exactly two messages every cycle. A burst of 32 messages at bank 2 left one group in the overflow for good, with 27 slots free. Each later burst added one more group. After three bursts 200 cycles apart every message of that slice waited 3 cycles for a slot, so its event reached ``trig_vec`` after 19 cycles, and after seven every burst lost messages (34 in 24 bursts at 6, 7 and 8 banks, 132 at bank 0 with a pass at 6 banks).
+     - high
+     - The overflow holds messages in capture order, not groups, and gives up to eight of the oldest a cycle to the free slots, whichever groups they came in, so a backlog drains while every cycle brings a group.
+     - ``steady_bursts``, the intake capacity model
+   * - 24
+     - A four-cycle burst at bank 0 amid full-rate uniform random tags at 6 banks with ``TICK`` 512 fills all 32 slots with that bank's messages, which leave at one a cycle. Every later group finds 0 to 2 free slots, so the overflow grows by a group a cycle and held eight groups with only 19 messages in them, and the next group was dropped (seed 1, cycle 9247). Over 5,985 bursts the review's model lost 8.0 messages per 100 bursts at 6 banks and 8.7 at 7, and 2 in 4,995 bursts at 8 banks, several times the figure that the specification gave. That model decides deferral from the count of cycle t - 3. With the specification's t - 2, the intake capacity model loses 6.8 and 5.3 per 100 bursts on the old rule.
+     - high
+     - The overflow holds 64 messages. A group joins unless more than 64 - n messages were held at the start of the cycle before its accept cycle, a register value that stays off the accept path.
+     - ``bank0_bursts``, the intake capacity model
+   * - 25
+     - The specification did not say whether a cycle with no message for the slice forms a group. If it does, the overflow never shrinks at full rate, and 1,922 of 1,995 bursts lost messages in the model.
+     - medium
+     - A cycle that brings the slice no message forms no group.
+     - ``empty_cycles``
+   * - 26
+     - ``INTAKE_HWM`` was defined twice, once as the messages held after a cycle's issues (30 in the specification's own example) and once from the groups that joined before the cycle (29, as the example and the port timing give).
+     - low
+     - The count of cycle *j* is the messages of groups whose accept cycle is before *j*, less those issued up to the end of *j*.
+     - ``intake_reuse``
+   * - 27
+     - The mark saturated at 63, but with the overflow counted a slice holds up to 96 messages. Twelve cycles of all eight lanes at one bank give a count of 85 with nothing dropped, and the mark read 63.
+     - low
+     - The mark has 7 bits (``evt_slice_hwm`` and ``INTAKE_HWM`` bits [8n+6:8n]).
+     - ``hwm_wide``
+   * - 28
+     - The specification said that lost messages reach ``LOST_MESSAGES`` up to four cycles after they happen. By its own port timing the earliest is seven cycles after the accept cycle, so drops just before a ``CLEAR`` are counted after it.
+     - low
+     - Messages dropped in accept cycle *a* are added in cycle a + 7.
+     - ``lost_clear``
+   * - 29
+     - The design plan deferred a forced visit while the intake held eight messages for the bank anywhere, and the specification only while eight that had taken slots two cycles before were still waiting. With 3 messages in slots and 10 in the overflow for bank 0, the two disagree on the cycle of every later visit in the pass.
+     - low
+     - The design plan follows the specification.
+     - ``sweep_bound``
 
 Changes since the review
 ------------------------
@@ -132,4 +167,4 @@ Two changes of the slice came after both rounds. The intake queue keeps its 32 s
 
 The top's ``clk`` and ``rst_n`` pins moved from between the capture groups to the south edge 2 um east of ingest, after a trial global route showed that the clock could not cross ingest. The top's via stacks to the partitions' M6 straps close M7 over every partition, so the clock's root net went round ingest through the strip below it, and hold from ``aclk`` to ``clk`` registers failed by up to 186 ps at FF. This change has not been reviewed again either. The top's global route and flat timing are the runs that show its effect.
 
-The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. Nor has the fix of row 18, the intake's overflow with its deferral of forced visits, which changes the slice's architecture and needs a review of its own. It is covered by ``sweep_bound``, ``sweep`` and the bank-count test.
+The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. The fix of row 18, the intake's overflow with its deferral of forced visits, had the review of rows 23 to 29. The packed overflow that rows 23 and 24 brought has not been reviewed again.

@@ -414,17 +414,17 @@ With the timeout held to 124 ticks, an age is always read before it wraps. A lea
 Capacity and loss
 ~~~~~~~~~~~~~~~~~
 
-Each slice has a 32-slot intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Ahead of the queue, an overflow holds up to eight groups of messages that have not yet found slots. Under uniform tags a slice receives two messages a cycle and sustains three, because banks 0 and 1 each take a quarter of them and a busy bank issues three messages in four cycles while a pass runs, or one every cycle while it defers its forced visits (see Timeout sweep).
+Each slice has a 32-slot intake queue, and each bank takes the oldest message for it from anywhere in the queue, one per cycle. Ahead of the queue, an overflow holds up to 64 messages that have not yet found slots, in capture order. Under uniform tags a slice receives two messages a cycle and sustains three, because banks 0 and 1 each take a quarter of them and a busy bank issues three messages in four cycles while a pass runs, or one every cycle while it defers its forced visits (see Timeout sweep).
 
-The messages for a slice among the lanes that it registers at edge e + 6 form the group of cycle e + 7, its accept cycle. Within a group the messages are ranked in capture order: first the lanes of the allocating direction of their space (lanes 0 to 3 for M2S Tag and H2D UQID, lanes 4 to 7 for BITag and D2H CQID) in lane order, then the other lanes in lane order. In accept cycle *a* the group of cycle *a* joins the overflow behind the groups already in it, unless the overflow held eight groups at the end of cycle a - 1, in which case every message of the group is dropped. The oldest group in the overflow then takes free slots, one for each of its messages in rank order, as long as slots are free, and at most eight. It leaves the overflow once every one of its messages has a slot. The rest of it stays at the head of the overflow for the next cycle, and no other group takes a slot in that cycle. With the overflow empty, a group takes its slots in its own accept cycle.
+The messages for a slice among the lanes that it registers at edge e + 6 form the group of cycle e + 7, its accept cycle. A cycle that brings the slice no message forms no group. Within a group the messages are ranked in capture order: first the lanes of the allocating direction of their space (lanes 0 to 3 for M2S Tag and H2D UQID, lanes 4 to 7 for BITag and D2H CQID) in lane order, then the other lanes in lane order. In accept cycle *a* the group of cycle *a*, of *n* messages, joins the overflow behind the messages already in it, unless the overflow held more than 64 - n messages at the start of cycle a - 1, in which case every message of the group is dropped. The count at the start of cycle a - 1 includes the group of cycle a - 1 and the messages that take slots in cycle a - 1. The oldest messages in the overflow then take free slots in capture order, one each, as long as slots are free and at most eight in the cycle, whichever groups they came in. The rest stay in the overflow for the next cycle. With the overflow empty, a group takes its slots in its own accept cycle, and behind fewer than eight older messages, the first of its messages can take slots in its accept cycle too.
 
 A message holds its slot from the cycle in which it takes it until its bank issues it. A bank issues its oldest message in every cycle but those of its forced sweep visits, and a message that takes a slot in cycle *a* is issued in cycle a + 2 at the earliest. The slot of a message issued in cycle *i* can be taken again in cycle i + 1, so the free slots in cycle *a* are 32, less the messages that took slots before *a*, plus those issued in cycles up to a - 1.
 
 Dropped messages are added to the lost-message counter and raise the intake-drop trigger, which shows on ``trig_vec`` 16 cycles after the capture, as for every slice event. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is that of a message event of the first of them (the cycle in which the slice registered their lanes, one before the accept cycle). Its direction, space, type, sequence and action fields are zero. A record is sent two cycles after the accept cycle of its first drop at the earliest. While it waits for the slice's output, the drops of later accept cycles are added to it, up to the accept cycle two before the one in which it is sent. The drops of the next accept cycle start a new record. With the output free, every accept cycle with drops therefore gives a record of its own. When both are waiting, the slice sends the intake-drop record and its banks' events in turn.
 
-The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that it held after the issues of a cycle, in its overflow or in its queue. These are the messages of the groups that joined the overflow before that cycle, less those issued up to the end of it. The mark saturates at 63. Writing ``CLEAR`` restarts every mark from that count in cycle A + 5, where *A* is the ``aclk`` edge at which the write's address and data have both been taken (one cycle of it in the register stage beside each slice, see Timeout sweep), and the mark then follows the later cycles. A mark is therefore not cleared to zero while its slice holds messages. For example, 32 messages for one bank in four cycles with no sweep pass running take their slots in their own accept cycles, are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29. If two more messages for that bank follow in each of the next two cycles, one of the last pair waits a cycle in the overflow, nothing is dropped, and the mark is 31.
+The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that it held in its overflow or in its queue. The count of cycle *j* is the messages of the groups whose accept cycle is before *j*, less the messages issued up to the end of cycle *j*. A slice can hold 96 messages, and the mark has 7 bits. Writing ``CLEAR`` restarts every mark from that count in cycle A + 5, where *A* is the ``aclk`` edge at which the write's address and data have both been taken (one cycle of it in the register stage beside each slice, see Timeout sweep), and the mark then follows the later cycles. A mark is therefore not cleared to zero while its slice holds messages. For example, 32 messages for one bank in four cycles with no sweep pass running take their slots in their own accept cycles, are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29. If two more messages for that bank follow in each of the next two cycles, one of the last pair waits a cycle in the overflow, nothing is dropped, and the mark is 31.
 
-A burst of all eight lanes at one slice for four cycles that meets an empty overflow and an empty queue takes its slots in its own accept cycles, at one bank or spread over the banks, with or without a pass. Amid uniform traffic of two messages a cycle, with bursts at one slice starting 200 cycles apart, a cycle model of the rules above lost no message of a burst spread over the banks at 6, 7 or 8 banks, with or without a pass. A burst at one bank lost none at 8 banks, and about one message in 100 bursts at 6 and 7 banks, because uniform traffic can bring more than two messages a cycle for a while. Loss amid traffic is therefore not excluded, and every dropped message is counted and reported as described above.
+A burst of all eight lanes at one slice for four cycles that meets an empty overflow and an empty queue takes its slots in its own accept cycles, at one bank or spread over the banks, with or without a pass. Amid full-rate traffic, a burst at one bank fills the queue with that bank's messages, which leave at one a cycle, and the messages of the other banks then wait in the overflow. The overflow has room for 64 of them and gives up to eight a cycle, so a backlog drains even when every cycle brings the slice a group. The intake capacity model (``make -C model capacity``, see the models page) holds every message of a four-cycle burst at bank 0 or spread over the banks every 200 cycles, amid full-rate uniform random or sequential tags, at 6, 7 and 8 banks, with and without a pass. It held at most 65 messages in those runs. Loss amid random traffic is not excluded by any finite intake, and every dropped message is counted and reported as described above.
 
 Each bank holds up to two events for the slice's output. Whether it has room is decided by the count at the start of the cycle, so an event that meets a full queue is dropped even when an event leaves in the same cycle.
 
@@ -642,7 +642,7 @@ The registers sit on the AXI4-Lite slave at byte addresses in a 4 KB space. All 
      - ``INTAKE_HWM``
      - RO
      - 0
-     - Intake queue high-water mark, bits [8n+5:8n] for slice *n*
+     - Intake high-water mark, bits [8n+6:8n] for slice *n*
    * - 0x100 + 4c
      - ``GRANT_DN[c]``
      - RW
@@ -664,7 +664,7 @@ The registers sit on the AXI4-Lite slave at byte addresses in a 4 KB space. All 
      - 32
      - Upstream channel *c*
 
-Counters are 32 bits and wrap. An event in the same cycle as a clear is counted after the clear. Lost messages reach ``LOST_MESSAGES`` up to four cycles after they happen and drops reach ``EVENT_DROPS`` up to five cycles after (31 with eight banks), so one that happens just before a clear can be counted after it. A read returns the counter's value in the ``clk`` cycle in which the read is taken.
+Counters are 32 bits and wrap. An event in the same cycle as a clear is counted after the clear. Messages dropped in accept cycle *a* are added to ``LOST_MESSAGES`` in cycle a + 7, and event drops reach ``EVENT_DROPS`` up to five cycles after they happen (31 with eight banks), so a drop just before a clear can be counted after it. A read returns the counter's value in the ``clk`` cycle in which the read is taken.
 
 Access rules
 ~~~~~~~~~~~~

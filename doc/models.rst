@@ -1,7 +1,7 @@
 Protocol and pipeline models
 ============================
 
-Two Murphi models check the rules of the interface specification before the RTL is written. The message model follows the tag protocol of both link directions and the flit stream of one direction through the link receiver and the checker's acceptance. The pipeline model runs one slice cycle by cycle, from the intake queue through the Q, R, U and W stages, the timeout sweep and the bank event queue. You run both with ``make model``, which calls ``make -C model``. It translates each model with rumur, compiles the verifier with ``-O2 -mcx16`` and fails when either model finds an error. Generated code, binaries and logs go to ``build/model``. Each verifier prints the rules of any error trace, and its full log is kept beside it.
+Two Murphi models check the rules of the interface specification before the RTL is written. The message model follows the tag protocol of both link directions and the flit stream of one direction through the link receiver and the checker's acceptance. The pipeline model runs one slice cycle by cycle, from the intake queue through the Q, R, U and W stages, the timeout sweep and the bank event queue. You run both with ``make model``, which calls ``make -C model``. It translates each model with rumur, compiles the verifier with ``-O2 -mcx16`` and fails when either model finds an error. Generated code, binaries and logs go to ``build/model``. Each verifier prints the rules of any error trace, and its full log is kept beside it. A third model, in Python, measures the capacity of the slice intake (Intake capacity model, below).
 
 Message model
 -------------
@@ -183,3 +183,220 @@ The pipeline model holds data in one bank only and uses an intake queue of 3 ins
 The pipeline model takes every message into the queue in its accept cycle, so it leaves out the intake's overflow: a group held across cycles in the rank registers, the capture-order ranking of a partly taken group, the drop of a whole group when eight groups wait, and the deferral of forced visits while a bank has a backlog.
 
 The pipeline model still checks two older rules of the slice. A lane can take a slot that an issue frees in the same cycle, where the design frees it for cycle i + 1. A visit marks at most one entry, only with room for its event, writes only when it marks, and visits its word again while it has more to report, so its pass keeps its bound only while the merge takes events. The model therefore checks neither the slot reuse of the design nor the events that a visit drops.
+
+Intake capacity model
+---------------------
+
+The capacity model (``model/intake_capacity.py``) runs the intake of one slice cycle by cycle under the rules of the interface specification, sections Timeout sweep and Capacity and loss. In each accept cycle the group of the cycle joins the overflow, or is dropped whole when the overflow held more than 64 - n messages at the start of the cycle before, counting the group of that cycle and the messages that took slots in it. A cycle with no message for the slice forms no group. The oldest messages in the overflow then take free slots of the 32-slot queue, up to eight a cycle, whichever groups they came in. A slot freed by an issue in cycle *i* can be taken again in cycle i + 1, and a message is issued two cycles after it took its slot at the earliest. Each bank issues its oldest message in every cycle that the sweep does not take. Banks come from tag bits [4:2] with the fold of Tag tracking, so bank 0 takes codes 0 and 6 and bank 1 codes 1 and 7 at 6 banks, and bank 0 takes codes 0 and 7 at 7 banks.
+
+The sweep starts a pass of 128 visits on every tick, or when the running pass ends if a tick came during it. A bank visits in a cycle without a message to issue that is at least three cycles after its previous visit, and by force after three cycles without one. A forced visit of cycle *t* is deferred while at least eight messages that took slots before cycle t - 2 are still in the queue at the end of cycle t - 2, for at most 128 cycles a pass. The model reproduces the examples of Capacity and loss (marks of 29 and 31 with nothing dropped) and an idle pass that ends 381 cycles after its first visit.
+
+The traffic is one of these:
+
+* Uniform. Every lane carries a random 16-bit tag, so the slice receives two messages a cycle on average.
+* Sequential. In cycle *c* downstream lane *i* carries tag 4c + i and upstream lane *i* carries tag 4c + i + 8, so the slice receives exactly two messages every cycle, at bank codes two apart.
+
+A burst replaces the traffic for four cycles with all eight lanes at the slice, either at one bank code (``--burst bank --burst-bank CODE``) or with one lane on each of the eight codes (``--burst spread``). Bursts start after 1,000 cycles and are 200 cycles apart unless you give ``--burst-spacing``. The seed draws the tags and the phases of the bursts and of the tick. ``--tick 0`` runs without a pass.
+
+The model prints its progress every 100,000 cycles and ends with a summary line, for example:
+
+.. code-block:: text
+
+   summary banks 6 tick 512 seed 1 uniform burst bank 0: lost 0, bursts 1995, bursts with loss 0, most held 60, longest wait 50
+
+A burst with loss is one after which a message was dropped before the next burst started. The most held is the largest count of ``INTAKE_HWM``, the messages in the overflow and the queue. The longest wait is counted in cycles from the accept cycle to the issue. The model exits with status 1 when it drops a message.
+
+Running the matrix
+~~~~~~~~~~~~~~~~~~
+
+You run the matrix of the table below with this command:
+
+.. code-block:: text
+
+   make -C model -j 2 capacity
+
+It runs 99 cases of 400,000 cycles each, one per traffic, bank count, tick and seed, and keeps each log in ``build/model/capacity``. A case fails when it drops a message or ends without its summary line, and the target then fails. The matrix takes about 5 minutes with two jobs (4 min 53 s and 5 min 36 s in two runs on a shared host, about 7 s a case and 10 minutes of processor time). You can set ``CYCLES`` for shorter runs. You run one case alone as follows:
+
+.. code-block:: text
+
+   python3 model/intake_capacity.py --banks 6 --tick 512 --seed 1 --burst bank --burst-bank 0
+
+Results
+~~~~~~~
+
+The figures come from the working tree of this change, with Python 3.11.7. Each row covers the three pass settings, and the last two columns give their figures in the order no pass, ``TICK`` 1024 and ``TICK`` 512. Uniform rows run seeds 1, 2 and 3, and sequential rows run seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Banks
+     - Bursts per setting
+     - Lost messages
+     - Most held
+     - Longest wait (cycles)
+   * - Uniform, bursts at bank 0
+     - 6
+     - 5,985
+     - 0
+     - 47, 62, 63
+     - 37, 47, 50
+   * - Uniform, bursts at bank 0
+     - 7
+     - 5,985
+     - 0
+     - 50, 56, 65
+     - 37, 48, 51
+   * - Uniform, bursts at bank 0
+     - 8
+     - 5,985
+     - 0
+     - 41, 43, 44
+     - 33, 36, 36
+   * - Uniform, spread bursts
+     - 6
+     - 5,985
+     - 0
+     - 20, 28, 28
+     - 13, 17, 17
+   * - Uniform, spread bursts
+     - 7
+     - 5,985
+     - 0
+     - 19, 24, 27
+     - 13, 17, 17
+   * - Uniform, spread bursts
+     - 8
+     - 5,985
+     - 0
+     - 12, 20, 20
+     - 8, 11, 10
+   * - Sequential, bursts at bank 0
+     - 6
+     - 1,995
+     - 0
+     - 32, 34, 34
+     - 31, 41, 42
+   * - Sequential, bursts at bank 0
+     - 7
+     - 1,995
+     - 0
+     - 31, 36, 36
+     - 30, 41, 42
+   * - Sequential, bursts at bank 0
+     - 8
+     - 1,995
+     - 0
+     - 30, 30, 30
+     - 30, 30, 30
+   * - Sequential, bursts at bank 2
+     - 6, 7 and 8
+     - 1,995
+     - 0
+     - 30, 30, 30
+     - 30, 30, 30
+   * - Uniform alone
+     - 6
+     - 0
+     - 0
+     - 15, 18, 18
+     - 12, 16, 17
+   * - Uniform alone
+     - 7
+     - 0
+     - 0
+     - 14, 15, 17
+     - 11, 15, 15
+   * - Uniform alone
+     - 8
+     - 0
+     - 0
+     - 10, 12, 13
+     - 8, 10, 11
+
+No case drops a message, and the most held stays below the 96 that a slice can hold. Seeds 12 and 13 with bursts at bank 0 and ``TICK`` 512 lose nothing at 6, 7 or 8 banks either, nor does seed 13 at 8 banks over 1,000,000 cycles (4,995 bursts).
+
+With ``--old-rule`` the model runs the previous overflow instead, which held eight groups, gave slots to the head group alone, one group a cycle, and dropped a group when eight were held at the end of the cycle before. The same bursts at bank 0 amid uniform traffic then lose messages at 6 and 7 banks, and the sequential cases lose at every bank count because the backlog never drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Old rule, traffic
+     - Banks
+     - Pass
+     - Lost messages
+     - Bursts with loss
+     - Lost per 100 bursts
+   * - Uniform, bursts at bank 0
+     - 6
+     - none
+     - 6
+     - 4
+     - 0.1
+   * - Uniform, bursts at bank 0
+     - 6
+     - ``TICK`` 1024
+     - 215
+     - 51
+     - 3.6
+   * - Uniform, bursts at bank 0
+     - 6
+     - ``TICK`` 512
+     - 404
+     - 80
+     - 6.8
+   * - Uniform, bursts at bank 0
+     - 7
+     - none
+     - 26
+     - 6
+     - 0.4
+   * - Uniform, bursts at bank 0
+     - 7
+     - ``TICK`` 1024
+     - 192
+     - 50
+     - 3.2
+   * - Uniform, bursts at bank 0
+     - 7
+     - ``TICK`` 512
+     - 318
+     - 81
+     - 5.3
+   * - Uniform, bursts at bank 0
+     - 8
+     - any
+     - 0
+     - 0
+     - 0
+   * - Sequential, bursts at bank 2
+     - 6, 7 and 8
+     - any
+     - 3,976
+     - 1,988
+     - 199
+   * - Sequential, bursts at bank 0
+     - 6
+     - any
+     - 7,966 to 8,334
+     - 1,992
+     - 399 to 418
+   * - Sequential, bursts at bank 0
+     - 7
+     - any
+     - 7,966 to 12,206
+     - 1,992 to 1,993
+     - 399 to 612
+   * - Sequential, bursts at bank 0
+     - 8
+     - any
+     - 3,976
+     - 1,988
+     - 199
+
+The Ustaritz-TCC design review (row 24) gives 8.0 and 8.7 lost messages per 100 bursts at 6 and 7 banks with ``TICK`` 512. The model gives those figures exactly when the backlog that defers a forced visit of cycle *t* is taken at the end of cycle t - 3, one cycle earlier than the rule states (481 messages in 101 bursts at 6 banks, 518 in 111 at 7, and 243 and 210 with ``TICK`` 1024). At 8 banks, seed 13 over 1,000,000 cycles with ``TICK`` 512 loses 2 messages in one burst of 4,995 under either reading, as row 24 gives.
+
+What the capacity model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model holds one slice, because only the messages of a slice's own lanes reach its intake. It leaves out spaces and directions and ranks every group in lane order, which changes which banks get slots first in a group that does not fit, but not how many slots are taken. It holds no bank contents and no events, so the event queues, the merge, the intake-drop records and ``EVENT_DROPS`` are left out, as are reset, the clear walk and ``CLEAR``. The tick passes no register stage, so a pass starts in the tick's own cycle, and ticks arrive at a fixed phase drawn from the seed. The rule leaves open whether a group of cycle a - 1 that was itself dropped counts at the start of that cycle, and the model does not count it. No case of the matrix drops a group, so its figures do not depend on that choice.
