@@ -141,7 +141,7 @@ Timeout sweep
 
 A sweep visit takes the bank's issue slot in a cycle without an update, reads its word in R and writes the whole word back in U. In U the bank checks all four entries of the word at once. Each entry with a parity error is written back as free, and each pending entry whose age is past its timeout is written back in its leaked state. The write data of an entry depends only on that entry's own checks, so the visit adds no depth to the U loop. The event of the entry in the lowest space goes to the bank's two-entry event queue when it has room, and the bank counts the other events of the visit as dropped. A visit can therefore drop up to four events, and an update at most one.
 
-The cycle after U steps the word pointer and holds off the next visit, so a bank visits at most once every three cycles and visits each word once in a pass. An idle bank visits every third cycle. A busy bank takes the next cycle by force after three cycles without a visit, so a pass of 128 words ends within 512 cycles however slowly the merge takes events. While the intake holds at least eight messages for the bank, the bank defers the forced visit and issues instead, for at most 128 cycles in a pass, so a pass ends within 640 cycles. A burst at one bank then drains at one message a cycle instead of three in four. With 0.5 messages a cycle of uniform traffic at bank 0 or 1, this halves the time for which the burst fills the queue.
+The cycle after U steps the word pointer and holds off the next visit, so a bank visits at most once every three cycles and visits each word once in a pass. An idle bank visits every third cycle. A busy bank takes the next cycle by force after three cycles without a visit, so a pass of 128 words ends within 512 cycles however slowly the merge takes events. While at least eight messages that took slots for the bank two cycles earlier are still waiting, the bank defers the forced visit and issues instead, for at most 128 cycles in a pass, so a pass ends within 640 cycles. A burst at one bank then drains at one message a cycle instead of three in four. With 0.5 messages a cycle of uniform traffic at bank 0 or 1, this halves the time for which the burst fills the queue.
 
 Drop count
 ~~~~~~~~~~
@@ -155,7 +155,7 @@ The top adds the four slices' counts (60 at most), the drops of the ingest queue
 Trigger latency
 ~~~~~~~~~~~~~~~
 
-The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 16, which leaves 1 spare. The slice intake takes two cycles ahead of the Q stage. In the rank stage the matching lanes are counted and ranked in capture order, and the lanes of each bank are linked in that order. The rank registers hold the batch that the accept stage works on. In the accept stage the ranks are compared with the free slots, and the slots of the accepted lanes are read from the free list. In Q the accepted messages are written and linked behind their banks' tails, so a bank takes a message two cycles after its accept stage at the earliest. A bank's issue returns its slot to the free list at the end of the same cycle, and the accept stage can fill the slot in the next one. A batch that does not fit stays in the rank registers with its accepted lanes cleared, and the groups that arrive meanwhile wait in seven entries of eight lanes beside the rank stage, written from the slice input register with their lane positions kept. The rank stage takes the oldest of them through a 2-to-1 multiplexer ahead of its lane inputs, and takes the input register directly when none waits, so the trigger latency without contention does not change. The intake drops that the accept stage finds pass four registers to the slice event register (``evt_slice_trig`` bit 6), level with the bank detections, so class 6 also reaches ``trig_vec`` in 16 cycles.
+The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge after which ``trig_vec`` shows the event. The design spends 16, which leaves 1 spare. The slice intake takes two cycles ahead of the Q stage. In the rank stage the matching lanes of the slice input register are ranked in capture order and written into the overflow, packed behind the messages already in it. The overflow's registers are the only registers between the two stages, so a group that meets an empty overflow is accepted in the next cycle, and the latency without contention does not change. In the accept stage the oldest eight messages of the overflow are compared with the free slots, the slots of the accepted messages are read from the free list, and the accepted messages of each bank are linked in capture order. In Q the accepted messages are written and linked behind their banks' tails, so a bank takes a message two cycles after its accept stage at the earliest. A bank's issue returns its slot to the free list at the end of the same cycle, and the accept stage can fill the slot in the next one. The rank stage decides from the overflow's count at the start of its cycle, a register value, whether the group fits, and drops the whole group when it does not. The drop count is registered with the group and passes four more registers to the slice event register (``evt_slice_trig`` bit 6), level with the bank detections, so class 6 also reaches ``trig_vec`` in 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +192,11 @@ The limit is 17 cycles from the edge that samples ``cap_*_data`` to the edge aft
      - slice
      - 1
      - 7
-   * - Intake rank (lane ranks and bank order)
+   * - Intake rank (lane ranks and overflow write)
      - slice
      - 1
      - 8
-   * - Intake accept and slot read
+   * - Intake accept, bank order and slot read
      - slice
      - 1
      - 9
@@ -477,7 +477,7 @@ Edges below are those of the unmirrored slice (``u_slice0`` and ``u_slice2``). `
      - The clear walk has ended, high after edge k + 128, where *k* is the first edge that samples ``rst_sync_n`` high
    * - ``evt_slice_hwm``
      - out
-     - 6
+     - 7
      - north, M5
      - Intake high-water mark. The count of cycle *j* shows after edge j + 3, so the messages of lanes sampled at edge *k* enter it after edge k + 5. A ``cfg_clear`` sampled at edge *k* restarts the mark after edge k + 1 from the count of cycle k - 2.
    * - ``scan_en``
@@ -646,7 +646,7 @@ The outlines are derived by the floorplan scripts from the synthesized netlists,
 
 The slice is twice the estimate of 23,000 cells. Most of the difference is the intake queue, whose 32 linked slots take eight writes and six reads a cycle, with two pipeline stages of eight lanes ahead of them. ``BANKS`` is set to 6, the accepted count that comes nearest the estimate. ``make bank-sizing`` synthesizes the slice at each accepted count, and gave 49,663 cells at 6 banks, 54,383 at 7 and 58,711 at 8 (commit 6c702b2, macros included).
 
-The intake's overflow holds seven waiting groups of eight lanes (about 330 bits each with their banks, directions and one stamp), because groups of uniform traffic hold two messages on average and a burst at one bank keeps the queue full for tens of cycles. Each entry is written straight from the slice input register under its own clock gate and read through one 7-to-1 multiplexer, so no write multiplexer and no slot is added, and the slot read multiplexers keep their depth. A message can now wait about 130 cycles between the input register and its update, behind a full queue and a full overflow at one bank, so its stamp has 8 bits instead of 6. Synthesis at 6 banks gives 55,418 cells and 9,000.7 um2 with the macros, against 49,468 cells and 7,920.6 um2 without the overflow, the deferral and the wider stamp, so the cell area grows by 1,080 um2 (the intake by 1,040 um2). The slice outline and the die area must be derived again from this area.
+The intake's overflow holds 64 messages in capture order, in eight rows of eight places, because under full-rate traffic a burst at one bank fills every slot with that bank's messages, which leave at one a cycle, while the messages of the other banks wait. Each place holds one message with its bank, direction and stamp (47 bits at 6 banks) under its own clock gate. The rank stage turns the first column of each lane (the write pointer's column, or for the releasing lanes the column after the allocating ones) by the number of lanes of its own kind below it, and steers the lanes into their columns through one 8-to-1 multiplexer per column. The accept stage reads every column from its own row through another 8-to-1 multiplexer. The row that each column uses and the column of each pointer are decoded into registers one cycle ahead. The take is the AND of two registered thermometer codes, one for the waiting messages and one for the free slots, so no row or column select lies between the free list and the accept decision. The free list keeps its tail one-hot, and every entry compares its distance from the tail with the rank of each issue, so no adder lies between a bank's sweep claim and the free list. A message can wait about 130 cycles between the input register and its update, behind a full queue and a full overflow at one bank, so its stamp has 8 bits. Synthesis at 6 banks gives 57,235 cells and 9,400.0 um2 with the macros, against 55,418 cells and 9,000.7 um2 with an overflow of seven groups, so the cell area grows by 399 um2 (the intake by 395 um2, to 5,688 um2). The slice outline and the die area must be derived again from this area.
 
 Each partition outline follows from its area at the target utilization, which counts cells, taps and macros over the core as OpenROAD reports it. The cell area is corrected by the change that repair made in the last placement (-2.9% in the slice, +2.2% in ingest) before the division:
 
@@ -854,7 +854,7 @@ Track counts
      - 446
      - 73%
 
-The north channel carries 101 nets for each slice (its 100 event outputs and the credit) and the 42 configuration nets that all four share. At 11 um it would offer only 401 tracks for the 446 nets, so it is 16.7 um tall.
+The north channel carries 102 nets for each slice (its 101 event outputs and the credit) and the 42 configuration nets that all four share. At 11 um it would offer only 401 tracks for the 450 nets, so it is 16.7 um tall.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ module tcc_slice
   output logic [3:0]               evt_slice_lost,
   output logic [3:0]               evt_slice_drop,
   output logic                     evt_slice_ready,
-  output logic [5:0]               evt_slice_hwm,
+  output logic [6:0]               evt_slice_hwm,
 
   // Scan
   input  logic                     scan_en,
@@ -185,7 +185,7 @@ module tcc_slice
   logic [BANKS-1:0]            sweep_claim;
   logic [BANKS-1:0]            backlog;
   logic [3:0]                  lost;
-  logic [5:0]                  occupancy;
+  logic [6:0]                  occupancy;
 
   tcc_slice_intake #(
     .BANKS (BANKS)

@@ -25,10 +25,14 @@ module tcc_slice_intake
   output logic [BANKS-1:0]            backlog,
 
   output logic [3:0]                  lost,
-  output logic [5:0]                  occupancy
+  output logic [6:0]                  occupancy
 );
 
-  localparam int SLOTS = 32;
+  localparam int SLOTS   = 32;
+  localparam int ROWS    = 8;
+  localparam int COLUMNS = LANES;
+  localparam int PLACES  = ROWS * COLUMNS;
+  localparam int FREED_W = BANKS + 1;
 
   // Slots
   logic [SLOTS-1:0][MSG_W-1:0] slot_msg;
@@ -36,280 +40,197 @@ module tcc_slice_intake
   logic [SLOTS-1:0]            slot_load;
 
   // Free slots, in the order in which they were freed
-  logic [SLOTS-1:0][4:0] free_slot;
-  logic [4:0]            free_head;
-  logic [4:0]            free_tail;
-  logic [5:0]            free_count;
-  logic [3:0]            room;
-  logic [3:0]            accept_count;
+  logic [SLOTS-1:0][4:0]   free_slot;
+  logic [4:0]              free_head;
+  logic [SLOTS-1:0]        free_tail;
+  logic [5:0]              free_count;
+  logic [COLUMNS-1:0]      room;
+  logic [COLUMNS-1:0][4:0] free_index;
 
   // Bank lists
   logic [BANKS-1:0][SLOTS-1:0] head;
   logic [BANKS-1:0][4:0]       tail;
   logic [BANKS-1:0][5:0]       length;
 
-  // Count the set bits of a lane mask
-  function automatic logic [3:0] popcount(logic [LANES-1:0] bits);
-    popcount = '0;
-    for (int i = 0; i < LANES; i++)
-      popcount = popcount + 4'(bits[i]);
+  // Overflow pointers, counted in messages
+  logic [5:0]                   read_pointer;
+  logic [5:0]                   write_pointer;
+  logic [COLUMNS-1:0]           read_column;
+  logic [COLUMNS-1:0]           write_column;
+  logic [COLUMNS-1:0][ROWS-1:0] read_row;
+  logic [COLUMNS-1:0][ROWS-1:0] write_row;
+  logic [6:0]                   waiting;
+  logic [3:0]                   vacancy;
+  logic [COLUMNS-1:0]           available;
+
+  // Mark the values above each of 0 to 7
+  function automatic logic [7:0] thermometer(logic [6:0] value);
+    for (int p = 0; p < 8; p++)
+      thermometer[p] = (value > 7'(p));
   endfunction
 
-  // Groups waiting behind the batch, whole accept cycles with their lane positions kept
-  localparam int WAITING = 7;
+  // Count the set bits of a thermometer code
+  function automatic logic [3:0] thermometer_count(logic [7:0] code);
+    thermometer_count = {code[7],
+                         code[3] & ~code[7],
+                         (code[1] & ~code[3]) | (code[5] & ~code[7]),
+                         (code[0] & ~code[1]) | (code[2] & ~code[3]) | (code[4] & ~code[5]) | (code[6] & ~code[7])};
+  endfunction
 
-  logic [WAITING-1:0]                        wait_valid;
-  logic [WAITING-1:0][LANES-1:0]             wait_match;
-  logic [WAITING-1:0][LANES-1:0][2:0]        wait_bank;
-  logic [WAITING-1:0][LANES-1:0]             wait_late;
-  logic [WAITING-1:0][LANES-1:0][BODY_W-1:0] wait_body;
-  logic [WAITING-1:0][7:0]                   wait_stamp;
-  logic [WAITING-1:0]                        wait_head;
-  logic [WAITING-1:0]                        wait_tail;
-  logic [2:0]                                wait_count;
+  // Find the column of a pointer and the row that every column takes from there on
+  function automatic logic [COLUMNS-1:0] column_of(logic [2:0] column);
+    column_of = COLUMNS'(1) << column;
+  endfunction
 
-  logic waiting;
-  logic load;
-  logic push;
-  logic pop;
+  function automatic logic [COLUMNS-1:0][ROWS-1:0] rows_of(logic [5:0] pointer);
+    for (int c = 0; c < COLUMNS; c++)
+      rows_of[c] = ROWS'(1) << (pointer[5:3] + 3'(3'(c) < pointer[2:0]));
+  endfunction
 
-  assign waiting = |wait_valid;
+  // Turn a one-hot column by a number of places
+  function automatic logic [COLUMNS-1:0] rotate(logic [COLUMNS-1:0] column, logic [2:0] places);
+    rotate = (column << places) | (column >> (3'(COLUMNS - 1) - places + 3'd1));
+  endfunction
 
-  // Read the oldest waiting group
-  logic [LANES-1:0]             oldest_match;
-  logic [LANES-1:0][2:0]        oldest_bank;
-  logic [LANES-1:0]             oldest_late;
-  logic [LANES-1:0][BODY_W-1:0] oldest_body;
-  logic [7:0]                   oldest_stamp;
-
-  always_comb begin
-    oldest_match = '0;
-    oldest_bank  = '0;
-    oldest_late  = '0;
-    oldest_body  = '0;
-    oldest_stamp = '0;
-    for (int k = 0; k < WAITING; k++)
-      if (wait_head[k]) begin
-        oldest_match = oldest_match | wait_match[k];
-        oldest_bank  = oldest_bank | wait_bank[k];
-        oldest_late  = oldest_late | wait_late[k];
-        oldest_body  = oldest_body | wait_body[k];
-        oldest_stamp = oldest_stamp | wait_stamp[k];
-      end
-  end
-
-  // Rank the next batch, the oldest waiting group or else the new lanes
-  logic [LANES-1:0]             match;
-  logic [LANES-1:0][2:0]        bank;
-  logic [LANES-1:0]             late;
-  logic [LANES-1:0][MSG_W-1:0]  lane_msg;
-  logic [LANES-1:0][2:0]        position;
-  logic [3:0]                   match_count;
-  logic [3:0]                   early_count;
-  logic                         arrived;
-
-  assign arrived = |lane_mine;
+  // Find the column of every new lane, the allocating lanes of every space ahead of the others
+  // Each lane turns its first column by the number of lanes of its own kind below it, and the
+  // releasing lanes start where the allocating ones end, so no rank is decoded on the way.
+  logic [LANES-1:0][MSG_W-1:0]   lane_msg;
+  logic [LANES-1:0][COLUMNS-1:0] lane_column;
+  logic [3:0]                    group_count;
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [BODY_W-1:0] body;
-      logic [7:0]        lane_stamp;
-      match[i]    = waiting ? oldest_match[i] : lane_mine[i];
-      bank[i]     = waiting ? oldest_bank[i] : lane_bank[i];
-      late[i]     = waiting ? oldest_late[i] : lane_late[i];
-      body        = waiting ? oldest_body[i] : lane_body[i];
-      lane_stamp  = waiting ? oldest_stamp : stamp;
-      lane_msg[i] = {lane_stamp, body[BODY_W-1 -: 18], i >= 4, body[BODY_W-19:0]};
-    end
-
-    // Rank in capture order, the allocating lanes of every space ahead of the others
+    logic [3:0]         early_count;
+    logic [COLUMNS-1:0] late_start;
     early_count = '0;
-    match_count = '0;
+    group_count = '0;
     for (int i = 0; i < LANES; i++) begin
       logic early;
-      early       = match[i] & ~late[i];
+      early       = lane_mine[i] & ~lane_late[i];
       early_count = early_count + 4'(early);
-      match_count = match_count + 4'(match[i]);
+      group_count = group_count + 4'(lane_mine[i]);
     end
+    late_start = rotate(write_column, early_count[2:0]);
     for (int i = 0; i < LANES; i++) begin
-      logic [3:0] rank;
-      rank = late[i] ? early_count : '0;
+      logic [2:0] below;
+      below = '0;
       for (int j = 0; j < i; j++)
-        rank = rank + 4'(match[j] & (late[j] == late[i]));
-      position[i] = rank[2:0];
+        below = below + 3'(lane_mine[j] & (lane_late[j] == lane_late[i]));
+      lane_column[i] = rotate(lane_late[i] ? late_start : write_column, below);
+      lane_msg[i]    = {stamp, lane_body[i][BODY_W-1 -: 18], i >= 4, lane_body[i][BODY_W-19:0]};
     end
   end
 
-  // Find the next lane of the same bank in rank order
-  logic [LANES-1:0][LANES-1:0] next_lane;
-  logic [LANES-1:0]            next_found;
-  logic [LANES-1:0][2:0]       next_position;
-
-  always_comb
-    for (int i = 0; i < LANES; i++) begin
-      logic [LANES-1:0] same;
-      logic [LANES-1:0] turn;
-      logic [LANES-1:0] follow;
-      for (int j = 0; j < LANES; j++) begin
-        same[j]  = (j > i) & match[j] & (bank[j] == bank[i]) & (late[j] == late[i]);
-        turn[j]  = ~late[i] & match[j] & (bank[j] == bank[i]) & late[j];
-      end
-      follow           = (|same) ? same : turn;
-      next_position[i] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        next_lane[i][j]  = follow[j] & ~|(follow & LANES'((1 << j) - 1));
-        next_position[i] = next_position[i] | ({3{next_lane[i][j]}} & position[j]);
-      end
-      next_found[i] = |follow;
-    end
-
-  // Point every lane at its free slot, counted from the head that the batch leaves
-  logic [4:0]            head_after;
-  logic [LANES-1:0][4:0] slot_index;
-
-  always_comb begin
-    head_after = free_head + 5'(accept_count);
-    for (int i = 0; i < LANES; i++)
-      slot_index[i] = head_after + 5'(position[i]);
-  end
-
-  // Batch registers, held until every message of the batch has a slot
-  logic [LANES-1:0]            rank_match;
-  logic [3:0]                  rank_total;
-  logic [3:0]                  rank_base;
-  logic [LANES-1:0][2:0]       rank_bank;
-  logic [LANES-1:0][2:0]       rank_position;
-  logic [LANES-1:0][4:0]       rank_index;
-  logic [LANES-1:0][LANES-1:0] rank_next_lane;
-  logic [LANES-1:0]            rank_next_found;
-  logic [LANES-1:0][2:0]       rank_next_position;
-  logic [LANES-1:0][MSG_W-1:0] rank_msg;
-  logic [LANES-1:0]            accept;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rank_match <= '0;
-      rank_total <= '0;
-      rank_base  <= '0;
-    end else if (load) begin
-      rank_match <= match;
-      rank_total <= match_count;
-      rank_base  <= '0;
-    end else begin
-      rank_match <= rank_match & ~accept;
-      rank_base  <= rank_base + accept_count;
-    end
-  end
-
-  always_ff @(posedge clk)
-    if (load) begin
-      rank_bank          <= bank;
-      rank_position      <= position;
-      rank_index         <= slot_index;
-      rank_next_lane     <= next_lane;
-      rank_next_found    <= next_found;
-      rank_next_position <= next_position;
-    end
-
-  for (genvar i = 0; i < LANES; i++) begin : g_rank
-    logic rank_clk;
-
-    tcc_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (load & match[i]),
-      .scan_en (scan_en),
-      .gclk    (rank_clk)
-    );
-
-    logic [MSG_W-1:0] msg;
-
-    always_ff @(posedge rank_clk)
-      msg <= lane_msg[i];
-
-    assign rank_msg[i] = msg;
-  end
-
-  // Take the earliest ranks that fit the free slots
-  logic [3:0]            remaining;
-  logic [4:0]            limit;
-  logic [LANES-1:0]      next_taken;
-  logic [LANES-1:0]      pointed;
-  logic [LANES-1:0]      first_lane;
-
-  always_comb begin
-    remaining    = rank_total - rank_base;
-    accept_count = (remaining < room) ? remaining : room;
-    limit        = 5'(rank_base) + 5'(room);
-    for (int i = 0; i < LANES; i++) begin
-      accept[i]     = rank_match[i] & (5'(rank_position[i]) < limit);
-      next_taken[i] = rank_next_found[i] & (5'(rank_next_position[i]) < limit);
-    end
-    for (int i = 0; i < LANES; i++) begin
-      pointed[i] = 1'b0;
-      for (int j = 0; j < LANES; j++)
-        pointed[i] = pointed[i] | (accept[j] & rank_next_lane[j][i]);
-      first_lane[i] = accept[i] & ~pointed[i];
-    end
-  end
-
-  assign load = (remaining <= room);
-
-  // Queue a new group behind the batch, or drop it when every waiting place is taken
+  // Join the overflow when the whole group fits, else drop it
+  logic       keep;
   logic [3:0] drop_count;
 
-  assign pop        = load & waiting;
-  assign push       = arrived & (waiting | ~load) & ~(~load & (wait_count == 3'(WAITING)));
-  assign drop_count = (arrived & ~load & (wait_count == 3'(WAITING))) ? 4'(popcount(lane_mine)) : '0;
+  assign keep       = (group_count <= vacancy);
+  assign drop_count = keep ? '0 : group_count;
 
+  // Steer the lanes into their columns
+  // The column enables come from the group count alone, which is ready well before the columns
+  // of the lanes, because they feed the place clock gates.
+  logic [COLUMNS-1:0]            group_mask;
+  logic [COLUMNS-1:0][LANES-1:0] column_lane;
+  logic [COLUMNS-1:0][MSG_W-1:0] column_msg;
+  logic [COLUMNS-1:0][2:0]       column_bank;
+  logic [COLUMNS-1:0]            column_write;
 
-  for (genvar k = 0; k < WAITING; k++) begin : g_wait
-    logic wait_clk;
+  assign group_mask = thermometer(7'(group_count));
 
-    tcc_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (push & wait_tail[k]),
-      .scan_en (scan_en),
-      .gclk    (wait_clk)
-    );
-
-    logic [LANES-1:0]             entry_match;
-    logic [LANES-1:0][2:0]        entry_bank;
-    logic [LANES-1:0]             entry_late;
-    logic [LANES-1:0][BODY_W-1:0] entry_body;
-    logic [7:0]                   entry_stamp;
-
-    always_ff @(posedge wait_clk) begin
-      entry_match <= lane_mine;
-      entry_bank  <= lane_bank;
-      entry_late  <= lane_late;
-      entry_body  <= lane_body;
-      entry_stamp <= stamp;
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_msg[c]   = '0;
+      column_bank[c]  = '0;
+      column_write[c] = 1'b0;
+      for (int p = 0; p < COLUMNS; p++)
+        column_write[c] = column_write[c] | (write_column[(c - p + COLUMNS) % COLUMNS] & group_mask[p]);
+      column_write[c] = column_write[c] & keep;
+      for (int i = 0; i < LANES; i++) begin
+        column_lane[c][i] = lane_mine[i] & lane_column[i][c];
+        column_msg[c]     = column_msg[c] | ({MSG_W{column_lane[c][i]}} & lane_msg[i]);
+        column_bank[c]    = column_bank[c] | ({3{column_lane[c][i]}} & lane_bank[i]);
+      end
     end
 
-    assign wait_match[k] = entry_match;
-    assign wait_bank[k]  = entry_bank;
-    assign wait_late[k]  = entry_late;
-    assign wait_body[k]  = entry_body;
-    assign wait_stamp[k] = entry_stamp;
+  // Write the overflow places, each under its own clock gate
+  logic [ROWS-1:0][COLUMNS-1:0][MSG_W-1:0] place_msg;
+  logic [ROWS-1:0][COLUMNS-1:0][2:0]       place_bank;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_place
+      logic             place_clk;
+      logic [MSG_W-1:0] msg;
+      logic [2:0]       bank;
+
+      tcc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (column_write[c] & write_row[c][r]),
+        .scan_en (scan_en),
+        .gclk    (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        msg  <= column_msg[c];
+        bank <= column_bank[c];
+      end
+
+      assign place_msg[r][c]  = msg;
+      assign place_bank[r][c] = bank;
+    end
   end
+
+  // Advance the pointers past the messages written and taken
+  // Both outcomes of the join are worked out ahead of the drop decision, which selects one.
+  logic [3:0] take;
+  logic [5:0] read_next;
+  logic [5:0] write_joined;
+  logic [6:0] waiting_left;
+  logic [6:0] waiting_joined;
+  logic [6:0] waiting_next;
+
+  assign read_next      = read_pointer + 6'(take);
+  assign write_joined   = write_pointer + 6'(group_count);
+  assign waiting_left   = waiting - 7'(take);
+  assign waiting_joined = waiting_left + 7'(group_count);
+  assign waiting_next   = keep ? waiting_joined : waiting_left;
+
+  // Count the places left for the next group, up to eight
+  function automatic logic [3:0] places_left(logic [6:0] count);
+    places_left = (count <= 7'(PLACES - 8)) ? 4'd8 : 4'(7'(PLACES) - count);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_valid <= '0;
-      wait_head  <= WAITING'(1);
-      wait_tail  <= WAITING'(1);
-      wait_count <= '0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      read_column   <= column_of('0);
+      write_column  <= column_of('0);
+      read_row      <= rows_of('0);
+      write_row     <= rows_of('0);
+      waiting       <= '0;
+      vacancy       <= 4'd8;
+      available     <= '0;
     end else begin
-      wait_valid <= (wait_valid & ~({WAITING{pop}} & wait_head)) | ({WAITING{push}} & wait_tail);
-      if (pop)
-        wait_head <= {wait_head[WAITING-2:0], wait_head[WAITING-1]};
-      if (push)
-        wait_tail <= {wait_tail[WAITING-2:0], wait_tail[WAITING-1]};
-      wait_count <= wait_count + 3'(push) - 3'(pop);
+      read_pointer <= read_next;
+      read_column  <= column_of(read_next[2:0]);
+      read_row     <= rows_of(read_next);
+      waiting      <= waiting_next;
+      if (keep) begin
+        write_pointer <= write_joined;
+        write_column  <= column_of(write_joined[2:0]);
+        write_row     <= rows_of(write_joined);
+        vacancy       <= places_left(waiting_joined);
+        available     <= thermometer(waiting_joined);
+      end else begin
+        vacancy   <= places_left(waiting_left);
+        available <= thermometer(waiting_left);
+      end
     end
   end
 
-  // Report drops in the cycle of the group's accept cycle
+  // Report drops in the accept cycle of their group
   logic [3:0] kept_count;
 
   always_ff @(posedge clk) begin
@@ -318,23 +239,91 @@ module tcc_slice_intake
       kept_count <= '0;
     end else begin
       lost       <= drop_count;
-      kept_count <= popcount(lane_mine) - drop_count;
+      kept_count <= keep ? group_count : '0;
     end
   end
 
-  // Read the slot of every lane and of the lane that follows it in its bank
-  logic [LANES-1:0][4:0] lane_slot;
-  logic [LANES-1:0][4:0] later_slot;
-  logic [LANES-1:0]      lane_last;
+  // Read the oldest eight places, every column from its own row
+  logic [COLUMNS-1:0][MSG_W-1:0] window_msg;
+  logic [COLUMNS-1:0][2:0]       window_bank;
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      window_msg[c]  = '0;
+      window_bank[c] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        window_msg[c]  = window_msg[c] | ({MSG_W{read_row[c][r]}} & place_msg[r][c]);
+        window_bank[c] = window_bank[c] | ({3{read_row[c][r]}} & place_bank[r][c]);
+      end
+    end
+
+  // Take the oldest messages that fit the free slots
+  // The take is decided in window order from registers alone. Only the eight-bit accept mask is
+  // turned to columns, so the row and column selects of the data stay off the room path.
+  logic [COLUMNS-1:0]              take_mask;
+  logic [COLUMNS-1:0]              accept;
+  logic [COLUMNS-1:0][COLUMNS-1:1] later;
+
+  assign take_mask = available & room;
+  assign take      = thermometer_count(take_mask);
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      accept[c] = 1'b0;
+      for (int p = 0; p < COLUMNS; p++)
+        accept[c] = accept[c] | (read_column[(c - p + COLUMNS) % COLUMNS] & take_mask[p]);
+
+      // Mark the columns that follow this one within the window
+      for (int d = 1; d < COLUMNS; d++) begin
+        later[c][d] = 1'b0;
+        for (int p = 0; p < COLUMNS - d; p++)
+          later[c][d] = later[c][d] | read_column[(c - p + COLUMNS) % COLUMNS];
+      end
+    end
+
+  // Link every message to the next one of its bank in capture order
+  logic [COLUMNS-1:0][COLUMNS-1:0] next_lane;
+  logic [COLUMNS-1:0]              next_taken;
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic found;
+      found        = 1'b0;
+      next_lane[c] = '0;
+      for (int d = 1; d < COLUMNS; d++) begin
+        logic same;
+        same                            = later[c][d] & (window_bank[(c + d) % COLUMNS] == window_bank[c]);
+        next_lane[c][(c + d) % COLUMNS] = same & ~found;
+        found                           = found | same;
+      end
+      next_taken[c] = |(next_lane[c] & accept);
+    end
+
+  // Find the first and last accepted message of every bank
+  logic [COLUMNS-1:0] first_lane;
+  logic [COLUMNS-1:0] lane_last;
+
+  always_comb
+    for (int i = 0; i < COLUMNS; i++) begin
+      logic pointed;
+      pointed = 1'b0;
+      for (int j = 0; j < COLUMNS; j++)
+        pointed = pointed | (accept[j] & next_lane[j][i]);
+      first_lane[i] = accept[i] & ~pointed;
+      lane_last[i]  = accept[i] & ~next_taken[i];
+    end
+
+  // Read the slot of every column and of the column that follows it in its bank
+  logic [COLUMNS-1:0][4:0] lane_slot;
+  logic [COLUMNS-1:0][4:0] later_slot;
 
   always_comb begin
-    for (int i = 0; i < LANES; i++)
-      lane_slot[i] = free_slot[rank_index[i]];
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < COLUMNS; i++)
+      lane_slot[i] = free_slot[free_index[i]];
+    for (int i = 0; i < COLUMNS; i++) begin
       later_slot[i] = '0;
-      for (int j = 0; j < LANES; j++)
-        later_slot[i] = later_slot[i] | ({5{rank_next_lane[i][j]}} & lane_slot[j]);
-      lane_last[i] = accept[i] & ~next_taken[i];
+      for (int j = 0; j < COLUMNS; j++)
+        later_slot[i] = later_slot[i] | ({5{next_lane[i][j]}} & lane_slot[j]);
     end
   end
 
@@ -350,8 +339,8 @@ module tcc_slice_intake
       new_count[b]  = '0;
       first_slot[b] = '0;
       last_slot[b]  = '0;
-      for (int i = 0; i < LANES; i++)
-        if (rank_bank[i] == 3'(b)) begin
+      for (int i = 0; i < COLUMNS; i++)
+        if (window_bank[i] == 3'(b)) begin
           has_new[b]    = has_new[b] | first_lane[i];
           new_count[b]  = new_count[b] + 4'(accept[i]);
           first_slot[b] = first_slot[b] | ({5{first_lane[i]}} & lane_slot[i]);
@@ -360,14 +349,14 @@ module tcc_slice_intake
     end
 
   // Register the intake stage
-  logic [LANES-1:0]            stage_accept;
-  logic [LANES-1:0][4:0]       stage_slot;
-  logic [LANES-1:0][4:0]       stage_later;
-  logic [LANES-1:0][MSG_W-1:0] stage_msg;
-  logic [BANKS-1:0]            stage_new;
-  logic [BANKS-1:0][3:0]       stage_count;
-  logic [BANKS-1:0][4:0]       stage_first;
-  logic [BANKS-1:0][4:0]       stage_last;
+  logic [COLUMNS-1:0]            stage_accept;
+  logic [COLUMNS-1:0][4:0]       stage_slot;
+  logic [COLUMNS-1:0][4:0]       stage_later;
+  logic [COLUMNS-1:0][MSG_W-1:0] stage_msg;
+  logic [BANKS-1:0]              stage_new;
+  logic [BANKS-1:0][3:0]         stage_count;
+  logic [BANKS-1:0][4:0]         stage_first;
+  logic [BANKS-1:0][4:0]         stage_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,12 +376,12 @@ module tcc_slice_intake
     stage_last  <= last_slot;
   end
 
-  for (genvar i = 0; i < LANES; i++) begin : g_stage
+  for (genvar i = 0; i < COLUMNS; i++) begin : g_stage
     logic stage_clk;
 
     tcc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (rank_match[i]),
+      .enable  (accept[i]),
       .scan_en (scan_en),
       .gclk    (stage_clk)
     );
@@ -400,17 +389,17 @@ module tcc_slice_intake
     logic [MSG_W-1:0] msg;
 
     always_ff @(posedge stage_clk)
-      msg <= rank_msg[i];
+      msg <= window_msg[i];
 
     assign stage_msg[i] = msg;
   end
 
-  // Steer every accepted lane into its slot
-  logic [SLOTS-1:0][LANES-1:0] steer;
+  // Steer every accepted message into its slot
+  logic [SLOTS-1:0][COLUMNS-1:0] steer;
 
   always_comb
     for (int k = 0; k < SLOTS; k++) begin
-      for (int i = 0; i < LANES; i++)
+      for (int i = 0; i < COLUMNS; i++)
         steer[k][i] = stage_accept[i] & (stage_slot[i] == 5'(k));
       slot_load[k] = |steer[k];
     end
@@ -448,7 +437,7 @@ module tcc_slice_intake
     always_comb begin
       msg_in  = '0;
       next_in = '0;
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < COLUMNS; i++) begin
         msg_in  = msg_in | ({MSG_W{steer[k][i]}} & stage_msg[i]);
         next_in = next_in | ({5{steer[k][i]}} & stage_later[i]);
       end
@@ -526,21 +515,26 @@ module tcc_slice_intake
     for (int b = 0; b < BANKS; b++)
       backlog[b] = (length[b] >= 6'd8);
 
-  // Count the issues of this cycle
-  logic [3:0] freed_count;
+  // Rank the issues of this cycle in bank order
+  logic [BANKS-1:0][BANKS-1:0] issue_rank;
+  logic [FREED_W-1:0]          freed;
+  logic [3:0]                  freed_count;
 
   always_comb begin
     freed_count = '0;
-    for (int b = 0; b < BANKS; b++)
-      freed_count = freed_count + 4'(issue[b]);
+    for (int b = 0; b < BANKS; b++) begin
+      issue_rank[b] = BANKS'(1) << freed_count;
+      freed_count   = freed_count + 4'(issue[b]);
+    end
+    freed = FREED_W'(1) << freed_count;
   end
 
   // Count what the slice holds from the kept groups and the issues, two cycles late, as only the
   // high-water mark reads it
-  logic [3:0]       issued_q;
-  logic [3:0]       kept_q;
-  logic [3:0]       kept_qq;
-  logic [6:0]       held;
+  logic [3:0] issued_q;
+  logic [3:0] kept_q;
+  logic [3:0] kept_qq;
+  logic [6:0] held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -556,36 +550,83 @@ module tcc_slice_intake
     end
   end
 
-  assign occupancy = held[6] ? 6'd63 : held[5:0];
+  assign occupancy = held;
 
-  // Append the freed slots to the free list in bank order, in the cycle of their issue
-  logic [BANKS-1:0][4:0] append_index;
+  // Append the freed slots behind the tail in bank order, in the cycle of their issue
+  // The tail is one-hot and every entry compares its own distance from it with the rank of each
+  // issue, so no adder sits between the banks' sweep claims and the free list.
+  logic [SLOTS-1:0]      free_write;
+  logic [SLOTS-1:0][4:0] free_value;
+  logic [SLOTS-1:0]      tail_in;
 
   always_comb
-    for (int b = 0; b < BANKS; b++) begin
-      append_index[b] = free_tail;
-      for (int c = 0; c < b; c++)
-        append_index[b] = append_index[b] + 5'(issue[c]);
+    for (int k = 0; k < SLOTS; k++) begin
+      free_write[k] = 1'b0;
+      free_value[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int m = 0; m <= b; m++)
+          hit = hit | (issue_rank[b][m] & free_tail[(k - m + SLOTS) % SLOTS]);
+        hit           = hit & issue[b];
+        free_write[k] = free_write[k] | hit;
+        free_value[k] = free_value[k] | ({5{hit}} & head_slot[b]);
+      end
+      tail_in[k] = 1'b0;
+      for (int f = 0; f < FREED_W; f++)
+        tail_in[k] = tail_in[k] | (freed[f] & free_tail[(k - f + SLOTS) % SLOTS]);
+    end
+
+  // Count the free slots for every number of issues and pick one by the issues
+  logic [5:0]         free_left;
+  logic [5:0]         count_in;
+  logic [COLUMNS-1:0] room_in;
+
+  assign free_left = free_count - 6'(take);
+
+  always_comb begin
+    count_in = '0;
+    room_in  = '0;
+    for (int f = 0; f < FREED_W; f++) begin
+      logic [5:0] total;
+      total    = free_left + 6'(f);
+      count_in = count_in | ({6{freed[f]}} & total);
+      room_in  = room_in | ({COLUMNS{freed[f]}} & thermometer(7'(total)));
+    end
+  end
+
+  // Give every column the free-list entry of its place in the window
+  logic [4:0]              free_head_next;
+  logic [COLUMNS-1:0][4:0] index_in;
+
+  assign free_head_next = free_head + 5'(take);
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [2:0] offset;
+      offset      = 3'(c) - read_next[2:0];
+      index_in[c] = free_head_next + 5'(offset);
     end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < SLOTS; k++)
         free_slot[k] <= 5'(k);
+      for (int c = 0; c < COLUMNS; c++)
+        free_index[c] <= 5'(c);
       free_head  <= '0;
-      free_tail  <= '0;
+      free_tail  <= SLOTS'(1);
       free_count <= 6'(SLOTS);
-      room       <= 4'd8;
+      room       <= '1;
     end else begin
-      logic [5:0] count_in;
-      for (int b = 0; b < BANKS; b++)
-        if (issue[b])
-          free_slot[append_index[b]] <= head_slot[b];
-      count_in   = free_count + 6'(freed_count) - 6'(accept_count);
-      free_head  <= free_head + 5'(accept_count);
-      free_tail  <= free_tail + 5'(freed_count);
+      for (int k = 0; k < SLOTS; k++)
+        if (free_write[k])
+          free_slot[k] <= free_value[k];
+      free_index <= index_in;
+      free_head  <= free_head_next;
+      free_tail  <= tail_in;
       free_count <= count_in;
-      room       <= (count_in > 6'd8) ? 4'd8 : count_in[3:0];
+      room       <= room_in;
     end
   end
 

@@ -168,13 +168,13 @@ module tcc_top
   logic [3:0]         evt_slice_lost [4];
   logic [3:0]         evt_slice_drop [4];
   logic [3:0]         evt_slice_ready;
-  logic [5:0]         evt_slice_hwm [4];
+  logic [6:0]         evt_slice_hwm [4];
 
   logic [4*STRIG_W-1:0] north_trig;
   logic [15:0]        north_lost;
   logic [15:0]        north_drop;
   logic [3:0]         north_ready;
-  logic [23:0]        north_hwm;
+  logic [27:0]        north_hwm;
 
   // Register the configuration again beside each slice
   // The register block sits in the east column, so without this stage the
@@ -297,13 +297,13 @@ module tcc_top
         north_lost[4*n +: 4] <= '0;
         north_drop[4*n +: 4] <= '0;
         north_ready[n] <= 1'b0;
-        north_hwm[6*n +: 6] <= '0;
+        north_hwm[7*n +: 7] <= '0;
       end else begin
         north_trig[STRIG_W*n +: STRIG_W] <= evt_slice_trig[n];
         north_lost[4*n +: 4] <= evt_slice_lost[n];
         north_drop[4*n +: 4] <= evt_slice_drop[n];
         north_ready[n] <= evt_slice_ready[n];
-        north_hwm[6*n +: 6] <= evt_slice_hwm[n];
+        north_hwm[7*n +: 7] <= evt_slice_hwm[n];
       end
     end
   end

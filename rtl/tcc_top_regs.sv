@@ -46,7 +46,7 @@ module tcc_top_regs
   input  logic [5:0]               ledger_drop,
   input  logic                     merge_drop,
   input  logic                     record_written,
-  input  logic [23:0]              slice_hwm
+  input  logic [27:0]              slice_hwm
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5443_4301;
@@ -309,7 +309,7 @@ module tcc_top_regs
 
   assign read_word = read_addr[11:2];
   assign read_channel = read_word[3:0];
-  assign hwm_word = {2'b00, slice_hwm[23:18], 2'b00, slice_hwm[17:12], 2'b00, slice_hwm[11:6], 2'b00, slice_hwm[5:0]};
+  assign hwm_word = {1'b0, slice_hwm[27:21], 1'b0, slice_hwm[20:14], 1'b0, slice_hwm[13:7], 1'b0, slice_hwm[6:0]};
 
   always_ff @(posedge clk) begin
     logic [31:0] pick;

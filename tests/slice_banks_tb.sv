@@ -17,7 +17,7 @@ module slice_banks_tb
   logic [3:0]              evt_slice_lost;
   logic [3:0]              evt_slice_drop;
   logic                    evt_slice_ready;
-  logic [5:0]              evt_slice_hwm;
+  logic [6:0]              evt_slice_hwm;
   logic [1:0]              scan_out;
   logic                    cfg_tick = 1'b0;
   logic [7:0]              cfg_time = 8'd0;
