@@ -61,7 +61,12 @@
       "+test=intake_burst",
       "+test=intake_reuse",
       "+test=intake_drop",
-      "+test=sweep_bound"
+      "+test=sweep_bound",
+      "+test=steady_bursts",
+      "+test=bank0_bursts +bursts=24",
+      "+test=empty_cycles",
+      "+test=hwm_wide",
+      "+test=lost_clear"
     ]
   },
   "macros": [

@@ -1181,7 +1181,7 @@ module tcc_ref_model;
           fail($sformatf("EVENT_DROPS is %0d, %0d to %0d expected", data, low, high));
       end
       REG_RECORDS: value = records_seen;
-      REG_INTAKE_HWM: care = 32'hC0C0_C0C0;
+      REG_INTAKE_HWM: care = 32'h8080_8080;
       default: begin
         if ((addr >= REG_GRANT) && (addr < REG_CREDIT))
           value = grant[addr[6]][addr[5:2]];
@@ -1569,103 +1569,143 @@ module tcc_ref_model;
   endfunction
 
   // Intake of one slice with no sweep pass running (Ustaritz-TCC interface, Capacity and loss).
-  // Each planned accept cycle gives the bank of each of the eight lanes (-1 for none). The group
-  // of an accept cycle joins the overflow unless it held eight groups at the end of the cycle
-  // before, which drops the whole group. The oldest group then takes free slots for its messages
-  // in rank order, and leaves the overflow once all have slots. Planned lanes sit in the
-  // allocating direction of their space, so rank order is lane order. A bank issues its oldest
-  // message two cycles after it took its slot at the earliest, and the slot of a message issued
-  // in cycle i can be taken again in cycle i + 1. The count that the high-water mark follows is
-  // taken after the issues of a cycle, over the groups that joined before it.
+  // Each planned accept cycle gives the bank of each of the eight lanes (-1 for none), and
+  // intake_late marks the lanes outside the allocating direction of their space, which rank
+  // after the others. A cycle with no message forms no group. The group of cycle a, of n
+  // messages, is dropped whole when the overflow held more than 64 - n at the start of cycle
+  // a - 1, a count that takes in the group of a - 1 and the messages that took slots in a - 1.
+  // The oldest messages of the overflow then take free slots, at most eight a cycle, whichever
+  // groups they came in. A bank issues its oldest message two cycles after it took its slot at
+  // the earliest, and the slot of a message issued in cycle i can be taken again in cycle i + 1.
+  // The count that the high-water mark follows in cycle j is the messages that joined before j,
+  // less those issued up to the end of j.
   localparam int INTAKE_SLOTS = 32;
-  localparam int OVERFLOW_GROUPS = 8;
+  localparam int OVERFLOW_SLOTS = 64;
+  localparam int SLOTS_PER_CYCLE = 8;
   localparam int ISSUE_CYCLES = 2;
   localparam int REUSE_CYCLES = 1;
-  localparam int MARK_LIMIT = 63;
+  localparam int DRAIN_CYCLES = 160;
 
+  // A half-flit captured at edge e is accepted in cycle e + 7, messages dropped in accept cycle
+  // a reach LOST_MESSAGES in cycle a + 7, and a clear taken at aclk edge A acts in cycle A + 5
+  localparam int ACCEPT_DELAY = 7;
+  localparam int LOST_DELAY = 7;
+  localparam int CLEAR_DELAY = 5;
+
+  int intake_late [$];
   int intake_drop_mask [$];
   int intake_held [$];
+  int intake_overflow [$];
+  int intake_slot [$];
+  int intake_issue [$];
 
   function automatic void plan_intake(int banks [$]);
     int cycles;
-    int waiting_bank [$];
-    int waiting_group [$];
-    int groups;
-    int head_group;
-    int held_bank [$];
-    int held_cycle [$];
+    int waiting [$];
+    int held [$];
     int issued [$];
-    int joined [$];
+    int order [$];
     int taken;
     int joined_total;
     int issued_total;
+    int start_before;
+    int start_now;
     int room;
+    int moved;
     int mask;
-    int bank;
     int count;
+    int lane;
     cycles = banks.size() / 8;
     intake_drop_mask.delete();
     intake_held.delete();
+    intake_overflow.delete();
+    intake_slot.delete();
+    intake_issue.delete();
+    foreach (banks[i]) begin
+      intake_slot.push_back(-1);
+      intake_issue.push_back(-1);
+    end
     taken = 0;
     joined_total = 0;
     issued_total = 0;
-    groups = 0;
-    for (int c = 0; c < cycles + 64; c++) begin
-      // Join the overflow, or drop the group when it held eight at the end of the last cycle
-      mask = 0;
+    start_before = 0;
+    for (int c = 0; c < cycles + DRAIN_CYCLES; c++) begin
+      // Rank the lanes of the group
+      order.delete();
       count = 0;
       if (c < cycles) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          bank = banks[8 * c + lane];
-          if (bank < 0)
-            continue;
-          if (groups >= OVERFLOW_GROUPS) begin
-            mask |= 1 << lane;
-          end else begin
-            waiting_bank.push_back(bank);
-            waiting_group.push_back(c);
-            count++;
-          end
-        end
+        for (int late = 0; late < 2; late++)
+          for (lane = 0; lane < 8; lane++)
+            if (banks[8 * c + lane] >= 0
+                && ((8 * c + lane < intake_late.size()) ? intake_late[8 * c + lane] : 0) == late)
+              order.push_back(8 * c + lane);
+        count = order.size();
       end
-      if (count > 0)
-        groups++;
-      joined.push_back(count);
-      intake_drop_mask.push_back(mask);
 
-      // The oldest group takes the free slots
+      // Join the overflow, or drop the whole group on the count at the start of the cycle before
+      mask = 0;
+      if (count > 0 && start_before > OVERFLOW_SLOTS - count) begin
+        foreach (order[i])
+          mask |= 1 << (order[i] % 8);
+        count = 0;
+      end else begin
+        foreach (order[i])
+          waiting.push_back(order[i]);
+      end
+      intake_drop_mask.push_back(mask);
+      start_now = waiting.size();
+      intake_overflow.push_back(start_now);
+
+      // Take free slots in capture order
       room = INTAKE_SLOTS - taken;
       for (int i = 0; i <= c - REUSE_CYCLES; i++)
         room += issued[i];
-      if (waiting_bank.size() > 0) begin
-        head_group = waiting_group[0];
-        while (room > 0 && waiting_bank.size() > 0 && waiting_group[0] == head_group) begin
-          held_bank.push_back(waiting_bank.pop_front());
-          void'(waiting_group.pop_front());
-          held_cycle.push_back(c);
-          taken++;
-          room--;
-        end
-        if (waiting_bank.size() == 0 || waiting_group[0] != head_group)
-          groups--;
+      moved = 0;
+      while (room > 0 && moved < SLOTS_PER_CYCLE && waiting.size() > 0) begin
+        intake_slot[waiting[0]] = c;
+        held.push_back(waiting.pop_front());
+        taken++;
+        room--;
+        moved++;
       end
 
       // Each bank issues its oldest message that is old enough
       issued.push_back(0);
       for (int b = 0; b < BANKS; b++)
-        for (int i = 0; i < held_bank.size(); i++)
-          if (held_bank[i] == b) begin
-            if (held_cycle[i] <= c - ISSUE_CYCLES) begin
-              held_bank.delete(i);
-              held_cycle.delete(i);
+        for (int i = 0; i < held.size(); i++)
+          if (banks[held[i]] == b) begin
+            if (intake_slot[held[i]] <= c - ISSUE_CYCLES) begin
+              intake_issue[held[i]] = c;
+              held.delete(i);
               issued[c]++;
             end
             break;
           end
       issued_total += issued[c];
-      intake_held.push_back((joined_total - issued_total > MARK_LIMIT) ? MARK_LIMIT : joined_total - issued_total);
-      joined_total += joined[c];
+      intake_held.push_back(joined_total - issued_total);
+      joined_total += count;
+      start_before = start_now;
     end
+  endfunction
+
+  // Whether messages dropped in an accept cycle are counted after a clear taken at an aclk edge
+  function automatic bit lost_after_clear(int accept, int clear_edge);
+    return accept + LOST_DELAY >= clear_edge + CLEAR_DELAY;
+  endfunction
+
+  // High-water mark after a clear taken at an aclk edge, for a plan whose first half-flit was
+  // captured at the cycle given. The group of plan cycle c is accepted in first + 7 + c.
+  function automatic int mark_after_clear(int first, int clear_edge);
+    int highest = 0;
+    foreach (intake_held[c])
+      if (first + ACCEPT_DELAY + c >= clear_edge + CLEAR_DELAY && intake_held[c] > highest)
+        highest = intake_held[c];
+    return highest;
+  endfunction
+
+  // Plan cycle whose uncontended message would issue when the lane given does
+  function automatic int issue_lag(int index);
+    return (intake_issue[index] < 0) ? -1 : intake_issue[index] - ISSUE_CYCLES;
   endfunction
 
   // Spread of the lane stamps of one capture cycle

@@ -975,6 +975,7 @@ module tcc_tb;
   logic [127:0] drop_records [$];
   logic [127:0] slice_records [$];
   int           drop_pulses [$];
+  int           orphan_pulses [$];
 
   // Leak and late-release records and trigger pulses of each class, for the sweep cases
   logic [127:0] leak_records [$];
@@ -1049,6 +1050,8 @@ module tcc_tb;
       trig_latency = cycle - trig_watch_from;
     if (trig_vec[6])
       drop_pulses.push_back(cycle);
+    if (trig_vec[1])
+      orphan_pulses.push_back(cycle);
     for (int c = 0; c < 14; c++)
       if (trig_vec[c])
         trig_count[c]++;
@@ -1446,10 +1449,10 @@ module tcc_tb;
     reg_peek(12'h070, lost[0], resp);
     lost_before_clear += lost[0];
 
-    // Eight lanes at one bank for sixteen cycles, in every slice in turn. The overflow ahead of
-    // the queue fills in 13 cycles, so the last three groups are dropped (Ustaritz-TCC
-    // interface, Capacity and loss). Every message is an orphan release that leaves its entry
-    // free, so each one that the intake loses must be reported instead.
+    // Eight lanes at one bank for sixteen cycles, in every slice in turn. The queue and the
+    // 64-message overflow ahead of it take the first 13 cycles, so the last three groups are
+    // dropped (Ustaritz-TCC interface, Capacity and loss). Every message is an orphan release
+    // that leaves its entry free, so each one that the intake loses must be reported instead.
     for (int slice = 0; slice < 4; slice++) begin
       bank = (slice + 2) % 6;
       $display("burst: 128 orphan releases at slice %0d bank %0d in sixteen cycles", slice, bank);
@@ -1485,15 +1488,17 @@ module tcc_tb;
     end
 
     // One orphan release a cycle at one bank of every slice. While a pass runs, a busy bank gives
-    // every fourth cycle to a forced visit, so over 600 cycles every slice must lose messages.
+    // every fourth cycle to a forced visit and defers at most 128 of them in a pass. With TICK at
+    // 512 the passes follow each other, and at most three of them meet 1,000 cycles, so the
+    // backlog grows past the 96 messages that a slice holds and every slice must lose messages.
     reg_write(12'h00C, 32'd512);
     for (int bank = 0; bank < 6; bank++) begin
-      $display("burst: one orphan release a cycle at bank %0d of every slice for 600 cycles", bank);
+      $display("burst: one orphan release a cycle at bank %0d of every slice for 1000 cycles", bank);
       wait_cycles(20);
       reg_peek(12'h070, lost[0], resp);
       reg_peek(12'h074, drops[0], resp);
       model.open_lossy(cycle, -1);
-      for (int flit = 0; flit < 300; flit++) begin
+      for (int flit = 0; flit < 500; flit++) begin
         for (int half = 0; half < 2; half++)
           for (int slice = 0; slice < 4; slice++) begin
             tag = (12'hE00 | (bank << 2) | slice) + 32 * ((flit * 2 + half) % 16);
@@ -1512,7 +1517,7 @@ module tcc_tb;
       model.close_lossy(cycle, lost[1] - lost[0], drops[1] - drops[0]);
       for (int slice = 0; slice < 4; slice++)
         if (model.intake_by_slice[slice] == 0)
-          fail($sformatf("bank %0d of slice %0d took one message a cycle for 600 cycles without loss", bank, slice));
+          fail($sformatf("bank %0d of slice %0d took one message a cycle for 1000 cycles without loss", bank, slice));
     end
     reg_write(12'h00C, 32'd1024);
     for (int slice = 0; slice < 4; slice++)
@@ -1530,7 +1535,7 @@ module tcc_tb;
   // Overload one bank with allocations of free entries, which raise no event, so the intake-drop
   // records are the only thing the slice has to send. Releasing every entry afterwards gives one
   // orphan for each allocation that the intake lost. Sixteen cycles of eight lanes fill the
-  // overflow, and the last three groups are dropped.
+  // queue and the overflow, and the last three groups are dropped.
   task automatic overload_free_entries(int slice, int bank);
     int m2s [$];
     int cqid [$];
@@ -3599,6 +3604,7 @@ module tcc_tb;
     plan_banks.delete();
     plan_tags.delete();
     plan_spaces.delete();
+    model.intake_late.delete();
     script_at = cycle + 4;
     for (int k = 0; k < cycles; k++) begin
       for (int dir = 0; dir < 2; dir++) begin
@@ -3627,6 +3633,73 @@ module tcc_tb;
     return script_at;
   endfunction
 
+  // Lane-by-lane plans: -1 for no lane, else the slice and bank of an allocation of a free entry,
+  // or of an orphan release (a marker) when bit 8 is set
+  int lane_spec [$];
+
+  function automatic void plan_lane(int slice, int bank, bit marker);
+    lane_spec.push_back((slice < 0) ? -1 : ((int'(marker) << 8) | (slice << 4) | bank));
+  endfunction
+
+  // Fill one planned cycle with allocations at the other slices
+  function automatic void plan_other_slices(int slice, int step);
+    for (int lane = 0; lane < 8; lane++)
+      plan_lane((slice + 1 + lane % 3) % 4, (step + lane) % 6, 0);
+  endfunction
+
+  // Queue a lane-by-lane plan back to back. Allocations take M2S Tag downstream and BITag
+  // upstream, markers release D2H CQID downstream and H2D UQID upstream, so a marker ranks after
+  // the allocations of its group. Lanes of the given slice go to plan_banks, and the rest to -1.
+  // Returns the capture cycle of the first planned half-flit.
+  function automatic int queue_lanes(int slice);
+    int cycles;
+    int spec;
+    int target;
+    int bank;
+    int tag;
+    bit marker;
+    cycles = lane_spec.size() / 8;
+    plan_banks.delete();
+    plan_tags.delete();
+    plan_spaces.delete();
+    model.intake_late.delete();
+    script_at = cycle + 4;
+    for (int k = 0; k < cycles; k++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        spec = lane_spec[8 * k + lane];
+        if (spec < 0) begin
+          plan_banks.push_back(-1);
+          model.intake_late.push_back(0);
+          continue;
+        end
+        marker = spec[8];
+        target = (spec >> 4) & 15;
+        bank = spec & 15;
+        if (marker) begin
+          tag = (127 << 5) | (bank << 2) | target;
+          add(lane / 4, k % 2, (lane < 4) ? 2 : 4, tag);
+        end else begin
+          tag = free_tag(lane / 4, target, bank);
+          add(lane / 4, k % 2, (lane < 4) ? 7 : 8, tag);
+          held_tags[lane / 4].push_back(tag);
+        end
+        plan_banks.push_back((target == slice) ? bank : -1);
+        model.intake_late.push_back((target == slice) ? int'(marker) : 0);
+        if (target == slice) begin
+          plan_tags.push_back(tag);
+          plan_spaces.push_back(marker ? -1 : lane / 4);
+        end
+      end
+      if (k % 2 == 1 || k == cycles - 1) begin
+        send(0);
+        send(1);
+      end
+    end
+    align_scripts();
+    lane_spec.delete();
+    return script_at;
+  endfunction
+
   // Send the planned lanes to one slice, from a tick phase if one is given, in a window in which
   // lost allocations are allowed and counted. Returns what LOST_MESSAGES gained, the slice's
   // INTAKE_HWM and the capture cycle of the first planned half-flit.
@@ -3641,9 +3714,10 @@ module tcc_tb;
     model.open_guess(cycle, slice);
     drop_records.delete();
     drop_pulses.delete();
+    orphan_pulses.delete();
     while (start_tick >= 0 && model.tick_count != start_tick)
       @(posedge clk);
-    first = queue_plan(slice);
+    first = (lane_spec.size() > 0) ? queue_lanes(slice) : queue_plan(slice);
     wait_traffic();
     model.lossy_until = cycle + 2;
     drain(600);
@@ -3651,7 +3725,7 @@ module tcc_tb;
     reg_peek(12'h074, drops[1], resp);
     reg_peek(12'h07C, marks, resp);
     lost = value[1] - value[0];
-    mark = int'(marks[8 * slice +: 6]);
+    mark = int'(marks[8 * slice +: 7]);
     model.close_lossy(cycle, lost, drops[1] - drops[0]);
   endtask
 
@@ -3674,7 +3748,8 @@ module tcc_tb;
     drain(600);
     plan_lost.delete();
     foreach (plan_tags[i])
-      plan_lost.push_back(!model.guess_orphan.exists(model.key_of(plan_spaces[i], 16'(plan_tags[i]))));
+      plan_lost.push_back(plan_spaces[i] >= 0
+                          && !model.guess_orphan.exists(model.key_of(plan_spaces[i], 16'(plan_tags[i]))));
     model.close_guess(cycle);
   endtask
 
@@ -3885,16 +3960,16 @@ module tcc_tb;
       if (first + 7 + c >= clear_edge + 5 && model.intake_held[c] > highest)
         highest = model.intake_held[c];
     $display("intake_reuse: clear taken at aclk edge %0d, burst accepted from cycle %0d, INTAKE_HWM %0d, %0d expected",
-             clear_edge, first + 7, value[2][5:0], highest);
-    if (int'(value[2][5:0]) != highest)
-      fail($sformatf("INTAKE_HWM %0d after a clear while the queue drained, %0d expected", value[2][5:0], highest));
+             clear_edge, first + 7, value[2][6:0], highest);
+    if (int'(value[2][6:0]) != highest)
+      fail($sformatf("INTAKE_HWM %0d after a clear while the queue drained, %0d expected", value[2][6:0], highest));
     if (value[0] != 0)
       fail($sformatf("LOST_MESSAGES %0d after a burst that fits", value[0]));
   endtask
 
   // Source time, count and trigger of intake-drop records, with drops in the cycle in which the
   // previous record is sent. Eight lanes a cycle at one bank fill the queue and then the overflow,
-  // which holds eight groups after 13 cycles, so every later group is dropped whole.
+  // which holds 63 messages after 13 cycles, so every later group is dropped whole.
   task automatic test_intake_drop();
     int lost;
     int mark;
@@ -3924,6 +3999,532 @@ module tcc_tb;
       settle_trial();
       check_plan("intake_drop", first, lost, mark, 0);
     end
+  endtask
+
+  // Trigger pulses of the markers of a trial against the issue cycles of the model's intake. The
+  // path from issue to trig_vec is fixed, so a marker issued in plan cycle i triggers when an
+  // uncontended message of plan cycle i - 2 would.
+  task automatic check_markers(string name, int first, int pulses [$]);
+    int wanted [int];
+    int seen [int];
+    int pulse;
+    int count;
+    count = 0;
+    foreach (plan_banks[i])
+      if (plan_banks[i] >= 0 && model.intake_late[i] != 0) begin
+        count++;
+        if (model.issue_lag(i) < 0) begin
+          fail($sformatf("%s: the model never issues the marker of cycle %0d lane %0d", name, i / 8, i % 8));
+          continue;
+        end
+        pulse = first + model.issue_lag(i) + TRIGGER_LATENCY;
+        wanted[pulse] = 1;
+        $display("%s: marker of cycle %0d lane %0d at bank %0d takes its slot in cycle %0d and issues in %0d",
+                 name, i / 8, i % 8, plan_banks[i], model.intake_slot[i], model.intake_issue[i]);
+      end
+    foreach (pulses[i])
+      seen[pulses[i]] = 1;
+    foreach (wanted[p])
+      if (!seen.exists(p))
+        fail($sformatf("%s: no orphan trigger pulse in cycle %0d (%0d after the first capture)", name, p, p - first));
+    foreach (seen[p])
+      if (!wanted.exists(p))
+        fail($sformatf("%s: orphan trigger pulse in cycle %0d (%0d after the first capture), none expected", name, p,
+                       p - first));
+    $display("%s: %0d markers, %0d orphan trigger pulses, %0d expected", name, count, seen.size(), wanted.size());
+  endtask
+
+  // Print the overflow that the model holds at the start of each planned cycle
+  function automatic void show_overflow(string name, int cycles);
+    string text;
+    text = "";
+    for (int c = 0; c < cycles && c < model.intake_overflow.size(); c++)
+      text = {text, $sformatf(" %0d", model.intake_overflow[c])};
+    $display("%s: overflow at the start of each accept cycle:%s", name, text);
+  endfunction
+
+  // One empty_cycles trial on slice 0, checked against the model's intake
+  task automatic empty_trial(string name);
+    int lost;
+    int mark;
+    int first;
+    int cycles;
+    int pulses [$];
+    cycles = lane_spec.size() / 8;
+    reg_write(12'h004, 32'h1);
+    intake_trial(0, -1, lost, mark, first);
+    pulses = orphan_pulses;
+    settle_trial();
+    check_plan(name, first, lost, mark, 1);
+    show_overflow(name, cycles + 8);
+    check_markers(name, first, pulses);
+  endtask
+
+  // A backlog in the overflow of slice 0 meets cycles whose lanes all go to the other slices.
+  // Such a cycle forms no group, so it neither counts in the drop decision nor keeps the
+  // overflow from giving messages to free slots.
+  task automatic test_empty_cycles();
+    reg_write(12'h014, 32'h3FFF);
+    hold_sweep_off();
+    learn_stamp();
+
+    // Small groups behind a full queue, then eight empty cycles while they drain several groups
+    // a cycle, then one more marker
+    $display("empty_cycles: 32 messages at bank 0, 16 groups of four with a marker each, 8 empty cycles");
+    for (int k = 0; k < 4; k++)
+      for (int lane = 0; lane < 8; lane++)
+        plan_lane(0, 0, 0);
+    for (int k = 0; k < 16; k++)
+      for (int lane = 0; lane < 8; lane++)
+        if (lane < 3)
+          plan_lane(0, 1 + (k + lane) % 5, 0);
+        else if (lane == 7)
+          plan_lane(0, 1 + (k + 3) % 5, 1);
+        else
+          plan_lane(-1, 0, 0);
+    for (int k = 0; k < 8; k++)
+      plan_other_slices(0, k);
+    for (int lane = 0; lane < 8; lane++)
+      plan_lane((lane == 7) ? 0 : -1, 2, lane == 7);
+    empty_trial("empty_cycles backlog of small groups");
+
+    // A nearly full overflow drains one message a cycle through four empty cycles, so a group of
+    // five after them fits and a group of six is dropped whole
+    for (int size = 5; size <= 6; size++) begin
+      $display("empty_cycles: 13 cycles of eight lanes at bank 0, 4 empty cycles, then a group of %0d", size);
+      for (int k = 0; k < 13; k++)
+        for (int lane = 0; lane < 8; lane++)
+          plan_lane(0, (k == 12 && lane == 7) ? 1 : 0, k == 12 && lane == 7);
+      for (int k = 0; k < 4; k++)
+        plan_other_slices(0, k);
+      for (int lane = 0; lane < 8; lane++)
+        if (lane < size - 1)
+          plan_lane(0, 1 + lane % 5, 0);
+        else if (lane == 7)
+          plan_lane(0, 2, size == 5);
+        else
+          plan_lane(-1, 0, 0);
+      empty_trial($sformatf("empty_cycles group of %0d", size));
+    end
+  endtask
+
+  // Twelve cycles of all eight lanes at one bank with no pass. The count of cycle 12 is 96
+  // messages less the 11 that bank 0 has issued since cycle 2.
+  localparam int WIDE_MARK = 85;
+
+  task automatic test_hwm_wide();
+    int lost;
+    int mark;
+    int first;
+    int highest;
+    reg_write(12'h014, 32'h3FFF);
+    hold_sweep_off();
+    learn_stamp();
+    for (int slice = 0; slice < 4; slice += 3) begin
+      $display("hwm_wide: eight lanes a cycle at slice %0d bank %0d for 12 cycles", slice, slice);
+      for (int k = 0; k < 12; k++)
+        plan_lanes(4, slice, 4, slice);
+      reg_write(12'h004, 32'h1);
+      intake_trial(slice, -1, lost, mark, first);
+      reg_read(12'h07C);
+      settle_trial();
+      check_plan("hwm_wide", first, lost, mark, 1);
+      highest = 0;
+      foreach (model.intake_held[c])
+        if (model.intake_held[c] > highest)
+          highest = model.intake_held[c];
+      $display("hwm_wide: slice %0d INTAKE_HWM %0d, model %0d, %0d expected, LOST_MESSAGES +%0d", slice, mark, highest,
+               WIDE_MARK, lost);
+      if (mark != WIDE_MARK || highest != WIDE_MARK)
+        fail($sformatf("slice %0d INTAKE_HWM %0d and model %0d after 12 cycles at one bank, %0d expected", slice, mark,
+                       highest, WIDE_MARK));
+      if (lost != 0)
+        fail($sformatf("slice %0d lost %0d messages in 12 cycles at one bank", slice, lost));
+    end
+  endtask
+
+  // Drops around a clear. Fourteen cycles of eight lanes at bank 0 drop the group of plan cycle
+  // 13, whose accept cycle is 20 after the first capture. The clear is taken at the aclk edge
+  // that puts that accept cycle from A - 4 to A + 5, and LOST_MESSAGES then holds the drop only
+  // when it reaches the counter in the clear's cycle or later.
+  localparam int CLEAR_EARLIEST = -4;
+  localparam int CLEAR_LATEST = 5;
+
+  function automatic string accept_name(int offset);
+    return (offset < 0) ? $sformatf("A-%0d", -offset) : $sformatf("A+%0d", offset);
+  endfunction
+
+  task automatic test_lost_clear();
+    int parity;
+    int delay;
+    int start;
+    int first;
+    int target;
+    int accept;
+    int clear_edge;
+    int offset;
+    int dropped;
+    int counted;
+    int highest;
+    int lost;
+    int mark;
+    bit seen [int];
+    logic [31:0] value [3];
+    logic [1:0] resp;
+    reg_write(12'h014, 32'h3FFF);
+    hold_sweep_off();
+    learn_stamp();
+
+    // Learn the parity of the aclk edges and the edges from a start to the edge that takes a write
+    reg_write(12'h004, 32'h1);
+    parity = axi_taken % 2;
+    start = cycle + 12;
+    start += (start % 2 != parity) ? 1 : 0;
+    axi_start_at = start;
+    reg_write(12'h004, 32'h1);
+    delay = axi_taken - start;
+    axi_start_at = 0;
+    $display("lost_clear: aclk edges have parity %0d, a write started at an aclk edge is taken %0d cycles later",
+             parity, delay);
+
+    for (int wanted = CLEAR_EARLIEST; wanted <= CLEAR_LATEST; wanted++) begin
+      for (int k = 0; k < 14; k++)
+        plan_lanes(4, 0, 4, 0);
+      wait_traffic();
+      model.open_guess(cycle, 0);
+      drop_records.delete();
+      drop_pulses.delete();
+
+      // Start on the cycle that puts the clear on an aclk edge
+      while ((cycle + 4 + 20 - wanted) % 2 != parity)
+        @(posedge clk);
+      first = queue_plan(0);
+      accept = first + 20;
+      target = accept - wanted;
+      axi_start_at = target - delay;
+      reg_write(12'h004, 32'h1);
+      clear_edge = axi_taken;
+      axi_start_at = 0;
+      offset = accept - clear_edge;
+      seen[offset] = 1;
+      wait_traffic();
+      model.lossy_until = cycle + 2;
+      drain(600);
+      reg_peek(12'h070, value[0], resp);
+      reg_peek(12'h074, value[1], resp);
+      reg_peek(12'h07C, value[2], resp);
+
+      // Count what the model drops and what the clear leaves of it
+      model.plan_intake(plan_banks);
+      dropped = 0;
+      counted = 0;
+      foreach (model.intake_drop_mask[c]) begin
+        dropped += $countones(model.intake_drop_mask[c]);
+        if (model.lost_after_clear(first + 7 + c, clear_edge))
+          counted += $countones(model.intake_drop_mask[c]);
+      end
+      highest = model.mark_after_clear(first, clear_edge);
+      $display("lost_clear: drop in accept cycle %s: LOST_MESSAGES %0d, %0d expected, INTAKE_HWM %0d, %0d expected",
+               accept_name(offset), value[0], counted, value[2][6:0], highest);
+      if (wanted != offset)
+        $display("lost_clear: clear taken at aclk edge %0d, %0d intended", clear_edge, target);
+      if (value[0] != counted)
+        fail($sformatf("LOST_MESSAGES %0d after a clear taken %0d cycles from the accept cycle of %0d drops, %0d expected",
+                       value[0], -offset, dropped, counted));
+      if (int'(value[2][6:0]) != highest)
+        fail($sformatf("INTAKE_HWM %0d after a clear taken %0d cycles from the drops, %0d expected", value[2][6:0],
+                       -offset, highest));
+      model.close_lossy(cycle, dropped, value[1]);
+      settle_trial();
+      check_plan("lost_clear", first, dropped, int'(value[2][6:0]), 0);
+      reg_write(12'h008, 32'h3FFF);
+    end
+
+    for (int wanted = CLEAR_EARLIEST; wanted <= CLEAR_LATEST; wanted++)
+      if (!seen.exists(wanted))
+        fail($sformatf("no trial put the drops in accept cycle %s", accept_name(wanted)));
+
+    // Restart the counters with nothing in flight
+    wait_cycles(40);
+    reg_write(12'h004, 32'h1);
+  endtask
+
+  // Steady traffic: every cycle each direction carries four M2S Tag headers, one for each slice,
+  // so every slice takes two messages a cycle. Downstream allocates tag 4c + lane in cycle c and
+  // upstream releases the allocations of the oldest cycle that is four cycles old or more, which
+  // frees an entry before its folded twin six cycles later is allocated. A burst takes all eight
+  // lanes for four cycles and holds the releases back. Bursts start four cycles into a round of
+  // eight, so a held release never meets its folded twin. A probe replaces one allocation with a
+  // duplicate of the one made two cycles before, and its own release is left out. The bank of the
+  // duplicate then takes its updates two cycles apart, so a sweep pass never forces a visit onto
+  // the probe's cycle, which would delay its trigger by one.
+  localparam int STEADY_RELEASE = 4;
+  localparam int STEADY_LEAD = 404;
+  localparam int STEADY_PERIOD = 200;
+  localparam int STEADY_PROBE = 56;
+  localparam int STEADY_BASELINE = 260;
+
+  int steady_banks [$];
+  int steady_late [$];
+
+  // Burst step: two cycles allocate H2D UQID downstream and D2H CQID upstream in words 8 to 15,
+  // and the next two release them, so the burst leaves its entries free
+  function automatic void burst_step(int slice, int bank, int step, int half);
+    int tag;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag = ((8 + (step % 2) * 4 + lane) << 5) | (bank << 2) | slice;
+      add(0, half, (step < 2) ? 1 : 2, tag);
+      add(1, half, (step < 2) ? 1 : 4, tag);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      steady_banks.push_back(bank);
+      steady_late.push_back(step >= 2);
+    end
+  endfunction
+
+  // Queue the whole run. steady_banks and steady_late keep the lanes of the watched slice.
+  function automatic void queue_steady(int slice, int total, int burst_start [$], int burst_bank [$], bit probe [int]);
+    int pending [$];
+    int step;
+    int bank;
+    int from;
+    int tag;
+    int lanes [8];
+    steady_banks.delete();
+    steady_late.delete();
+    for (int c = 0; c < total; c++) begin
+      step = -1;
+      foreach (burst_start[k])
+        if (c >= burst_start[k] && c < burst_start[k] + 4) begin
+          step = c - burst_start[k];
+          bank = burst_bank[k];
+        end
+      if (step >= 0) begin
+        burst_step(slice, bank, step, c % 2);
+      end else begin
+        for (int lane = 0; lane < 8; lane++)
+          lanes[lane] = -1;
+
+        // Release the oldest allocations that are old enough
+        if (pending.size() > 0 && c - pending[0] >= STEADY_RELEASE) begin
+          from = pending.pop_front();
+          for (int lane = 0; lane < 4; lane++)
+            if (!(probe.exists(from) && lane == slice)) begin
+              add(1, c % 2, 6, 4 * from + lane);
+              if (lane == slice)
+                lanes[4 + lane] = model.bank_of(16'(4 * from + lane));
+            end
+        end
+
+        // Allocate, or repeat an allocation of the watched slice on a probe
+        for (int lane = 0; lane < 4; lane++) begin
+          tag = (probe.exists(c) && lane == slice) ? 4 * (c - 2) + lane : 4 * c + lane;
+          add(0, c % 2, 7, tag);
+          if (lane == slice)
+            lanes[lane] = model.bank_of(16'(tag));
+        end
+        pending.push_back(c);
+        for (int lane = 0; lane < 8; lane++) begin
+          steady_banks.push_back(lanes[lane]);
+          steady_late.push_back(lane >= 4);
+        end
+      end
+      if (c % 2 == 1) begin
+        send(0);
+        send(1);
+      end
+    end
+    align_scripts();
+  endfunction
+
+  // Trigger latency of the duplicate captured in the cycle given
+  task automatic watch_duplicate(int capture, output int latency);
+    while (cycle < capture - 4)
+      @(posedge clk);
+    trig_latency = -1;
+    trig_watch_class = 0;
+    trig_watch_from = capture;
+    while (cycle < capture + 40)
+      @(posedge clk);
+    latency = trig_latency;
+    trig_watch_class = -1;
+  endtask
+
+  // Mark of one burst in the model, from the watched slice's lanes around it, with no pass
+  function automatic int steady_mark(int burst_start);
+    int banks [$];
+    model.intake_late.delete();
+    for (int i = 8 * (burst_start - 40); i < 8 * (burst_start + 160); i++) begin
+      banks.push_back(steady_banks[i]);
+      model.intake_late.push_back(steady_late[i]);
+    end
+    model.plan_intake(banks);
+    return model.mark_after_clear(0, -1000);
+  endfunction
+
+  // Whether a burst at a tick phase surely meets a pass (1), surely meets none (0), or either
+  // (-1). The model knows the phase within 96 cycles, and a pass lasts 381 to 640 cycles.
+  localparam int PHASE_MARGIN = 96;
+
+  function automatic int pass_at(int phase);
+    if (phase >= PHASE_MARGIN && phase < 381 - PHASE_MARGIN)
+      return 1;
+    if (phase > 640 + PHASE_MARGIN && phase < int'(model.tick_period) - PHASE_MARGIN - 20)
+      return 0;
+    return -1;
+  endfunction
+
+  task automatic test_steady_bursts();
+    int slice;
+    int bursts;
+    int total;
+    int first;
+    int begin_at;
+    int phase;
+    int baseline;
+    int latency;
+    int mark;
+    int lost;
+    int in_pass;
+    int clear_of_pass;
+    int burst_start [$];
+    int burst_bank [$];
+    bit probe [int];
+    int first_mark [int];
+    int predicted [int];
+    logic [31:0] value;
+    logic [1:0] resp;
+    slice = 1;
+    bursts = 16;
+    void'($value$plusargs("bursts=%d", bursts));
+    reg_write(12'h014, 32'h3FFF);
+
+    // Plan the bursts, alternately at bank 0 and bank 4, and a probe 56 cycles after each
+    probe[STEADY_BASELINE] = 1;
+    for (int k = 0; k < bursts; k++) begin
+      burst_start.push_back(STEADY_LEAD + k * STEADY_PERIOD);
+      burst_bank.push_back((k % 2 == 0) ? 0 : 4);
+      probe[STEADY_LEAD + k * STEADY_PERIOD + STEADY_PROBE] = 1;
+    end
+    total = STEADY_LEAD + bursts * STEADY_PERIOD + 100;
+    $display("steady_bursts: two messages a cycle for every slice, %0d bursts at slice %0d, TICK %0d", bursts, slice,
+             model.tick_period);
+    queue_steady(slice, total, burst_start, burst_bank, probe);
+    for (int k = 0; k < 2; k++)
+      predicted[burst_bank[k]] = steady_mark(burst_start[k]);
+    $display("steady_bursts: model marks with no pass: %0d at bank 0, %0d at bank 4", predicted[0], predicted[4]);
+    script_at = cycle + 8;
+    first = script_at;
+
+    // Baseline before any burst
+    reg_write(12'h004, 32'h1);
+    watch_duplicate(first + STEADY_BASELINE, baseline);
+    $display("steady_bursts: duplicate before the first burst triggers after %0d cycles", baseline);
+    if (baseline < 0 || baseline > TRIGGER_LATENCY + 1)
+      fail($sformatf("duplicate before the bursts triggered after %0d cycles, at most %0d expected", baseline,
+                     TRIGGER_LATENCY + 1));
+
+    lost = 0;
+    in_pass = 0;
+    clear_of_pass = 0;
+    for (int k = 0; k < bursts; k++) begin
+      begin_at = first + burst_start[k];
+
+      // Clear the marks well ahead of the burst
+      while (cycle < begin_at - 90)
+        @(posedge clk);
+      reg_peek(12'h070, value, resp);
+      lost += value;
+      if (value != 0)
+        fail($sformatf("LOST_MESSAGES %0d before burst %0d", value, k));
+      reg_write(12'h004, 32'h1);
+      phase = (model.tick_count + begin_at - cycle - 1) % int'(model.tick_period);
+
+      watch_duplicate(begin_at + STEADY_PROBE, latency);
+      while (cycle < begin_at + 150)
+        @(posedge clk);
+      reg_peek(12'h07C, value, resp);
+      mark = int'(value[8 * slice +: 7]);
+
+      if (pass_at(phase) == 1)
+        in_pass++;
+      if (pass_at(phase) == 0)
+        clear_of_pass++;
+      $display("steady_bursts: burst %0d at bank %0d, tick phase %0d: INTAKE_HWM %0d, duplicate triggers after %0d cycles",
+               k, burst_bank[k], phase, mark, latency);
+      if (latency < 0 || latency > TRIGGER_LATENCY + 1 || latency != baseline)
+        fail($sformatf("duplicate %0d cycles after burst %0d triggered after %0d cycles, %0d expected", STEADY_PROBE, k,
+                       latency, baseline));
+      if (!first_mark.exists(burst_bank[k]))
+        first_mark[burst_bank[k]] = mark;
+      else if (mark != first_mark[burst_bank[k]])
+        fail($sformatf("INTAKE_HWM %0d after burst %0d at bank %0d, %0d after the first burst there", mark, k,
+                       burst_bank[k], first_mark[burst_bank[k]]));
+      if (pass_at(phase) == 0 && mark != predicted[burst_bank[k]])
+        fail($sformatf("INTAKE_HWM %0d after burst %0d with no pass, %0d expected", mark, k, predicted[burst_bank[k]]));
+    end
+    wait_traffic();
+    drain(2000);
+    reg_peek(12'h070, value, resp);
+    lost += value;
+    $display("steady_bursts: %0d bursts in a pass and %0d clear of one, LOST_MESSAGES %0d, %0d intake-drop records, %0d intake-drop pulses",
+             in_pass, clear_of_pass, lost, drop_records.size(), trig_count[6]);
+    if (lost != 0)
+      fail($sformatf("%0d messages lost in steady traffic with bursts", lost));
+    if (drop_records.size() != 0 || trig_count[6] != 0)
+      fail($sformatf("%0d intake-drop records and %0d intake-drop pulses in steady traffic with bursts",
+                     drop_records.size(), trig_count[6]));
+    if (in_pass == 0 || clear_of_pass == 0)
+      fail("the bursts did not cover both a running pass and none");
+
+    // Restart the counters with nothing in flight, since the clears above met traffic
+    reg_write(12'h004, 32'h1);
+  endtask
+
+  // Uniform traffic at the full rate with a burst at bank 0 of each slice in turn every 200 cycles
+  task automatic test_bank0_bursts();
+    int bursts;
+    int next;
+    int io_percent;
+    logic [31:0] value;
+    logic [1:0] resp;
+    bursts = 100;
+    void'($value$plusargs("bursts=%d", bursts));
+    reg_write(12'h014, 32'h3FFF);
+    reg_write(12'h00C, 32'd512);
+    $display("bank0_bursts: %0d bursts at bank 0 amid uniform traffic at the full rate, TICK 512", bursts);
+    io_percent = gen_io_percent;
+    gen_io_percent = 0;
+    gen_full_percent = 100;
+    gen_left = 1000000;
+    wait_cycles(300);
+    next = cycle;
+    for (int k = 0; k < bursts; k++) begin
+      while (cycle < next)
+        @(posedge clk);
+      burst_slice = k % 4;
+      burst_bank = 0;
+      burst_flits[0] = 2;
+      burst_flits[1] = 2;
+      next += STEADY_PERIOD;
+      if (k % 10 == 9) begin
+        reg_peek(12'h070, value, resp);
+        $display("bank0_bursts: %0d bursts, LOST_MESSAGES %0d, %0d model errors", k + 1, value, model.errors);
+      end
+    end
+    while (cycle < next)
+      @(posedge clk);
+    gen_left = 0;
+    gen_io_percent = io_percent;
+    gen_full_percent = 80;
+    drain(3000);
+    reg_peek(12'h070, value, resp);
+    $display("bank0_bursts: LOST_MESSAGES %0d after %0d bursts, %0d intake-drop records", value, bursts,
+             drop_records.size());
+    if (value != 0)
+      fail($sformatf("%0d messages lost in %0d bursts at bank 0 amid uniform traffic", value, bursts));
+    if (drop_records.size() != 0)
+      fail($sformatf("%0d intake-drop records in the bursts", drop_records.size()));
   endtask
 
   // Partitions leave reset 5 edges after the first edge that samples rst_n high, and the first
@@ -4217,6 +4818,11 @@ module tcc_tb;
       "intake_drop": test_intake_drop();
       "reset_release": test_reset_release();
       "sweep_bound": test_sweep_bound();
+      "steady_bursts": test_steady_bursts();
+      "bank0_bursts": test_bank0_bursts();
+      "empty_cycles": test_empty_cycles();
+      "hwm_wide": test_hwm_wide();
+      "lost_clear": test_lost_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
