@@ -147,8 +147,60 @@ With that wait, a bench of e07c2be built by Verilator at -O0 outside signoff pas
 
 These 32 bursts do not show that no burst is ever lost. A cycle model of the intake's rule, outside the repository, with 40 seeds of 16 bursts 200 cycles apart, lost no message of a burst spread over the banks at any bank count, and none at one bank at 8 banks, but lost 5 and 4 messages at one bank at 6 banks (with a pass and without) and 2 and 3 at 7 banks. Banks 0 and 1 take twice the share of uniform traffic at 6 and 7 banks, so a backlog there drains at half a message a cycle.
 
+Ingest output ECO
+-----------------
+
+The ECO's setup step swaps cells to a faster Vt, and every cell on the path to ``crd_dn_ret[15]`` was already LVT, so the ECO left that output 6.1 ps short. A step now follows it that tries each buffer or inverter driving such an output path alone one drive strength up, and keeps the larger cell only where the output's setup improves, hold keeps its 3 ps margin and no other path falls below the design's worst slack (``flow/scripts/eco_hold.tcl``). On the rebuilt base it sized four port buffers:
+
+::
+
+    ECO: output1164 to BUFx3_ASAP7_75t_L, setup -5.41 to 2.82 ps at crd_dn_ret[15]
+    ECO: output1158 to BUFx3_ASAP7_75t_L, setup -4.03 to 4.26 ps at crd_dn_ret[0]
+    worst slack max 2.82
+    worst slack min 3.06
+
+With 167 new or resized cells, the route ended with no markers after seven passes (4,987, 417, 185, 3, 2, 2 and 0). ``signoff run signoff/tcc_ingest.toml -j 4 --record`` on the new ECO database, from a clean checkout of 4ee2565 with this change, read setup +2.4 ps at SS and hold +2.2 ps at FF in the functional mode, with slew, capacitance and fanout within their limits. Its slack group failed only because the pending row for the output was still listed, and that row is now removed. The supply feed points were written again for ingest's new outline (``make ir-sources`` for ingest alone, 602 points a rail).
+
+Intake overflow after review
+----------------------------
+
+A review of the intake's overflow, given only the requirements, the plan and the interface specification, found that an overflow of eight groups, one served a cycle, never drains when every cycle brings the slice a group (design review rows 23 to 29). The slice's detailed route of that RTL was stopped. The overflow is now 64 message places that give up to eight of the oldest messages a cycle to the free slots. The bench's new runs fail on the old overflow and pass on the new one (built at -O0 outside signoff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Eight groups
+     - 64 messages
+   * - ``steady_bursts``
+     - fail: trigger latency 18 to 23 cycles, 34 messages lost from the fourth burst
+     - pass: latency 16, nothing lost
+   * - ``empty_cycles``
+     - fail: a group of 5 dropped after the empty cycles
+     - pass
+   * - ``hwm_wide``
+     - fail: mark 63 for 85
+     - pass
+   * - ``lost_clear``
+     - fail: mark 63 for 83 to 92
+     - pass
+   * - ``bank0_bursts``, 100 bursts
+     - pass
+     - pass
+
+The intake capacity model (``make -C model capacity``) gives the same picture over 99 longer cases (models page). Synthesis at 6 banks gives 57,235 cells (55,418 before), and the slice outline grows from 88.632 x 208.320 um to 90.504 x 212.928 um. The first placement (11 threads) reads:
+
+::
+
+    WC setup: WNS -115.5 ps, TNS -270760.5 ps
+    Cells: 55092 standard cells (8310 flops), 2543 taps, 6 macros
+    Design area 10088 um^2 54% utilization.
+    -115.5 ps  depth 18  lane_late[7]$_DFF_P_/QN -> u_intake/g_row[0].g_place[0].msg[42]$_DFF_P_/D
+
+Of 3,361 failing endpoints, 2,816 are message bits of the overflow places. The path runs from the lane flags of the slice input register through each lane's rank in capture order, its column from the write pointer and the column's 8-to-1 multiplexer, whose output drives eight rows. The worst path of the eight-group overflow was as deep (-118.7 ps) but failed at far fewer endpoints (TNS -16.6 ns). The write path has to be shortened before the slice goes on to its clock tree.
+
 Not run
 -------
 
-- Static timing of the new RTL outside the flow, and every sign-off of the new layouts, except where a later section gives one.
-- The slice's detailed route, the top's placement and route, and the top's ECO stage.
+- Static timing of the new RTL outside the flow, and every sign-off of the new layouts, except where a section above gives one.
+- The slice's clock tree and route on the packed overflow, the top's placement on its views, the top's route and the top's ECO stage.

@@ -91,6 +91,60 @@ foreach end $ends {
     }
 }
 
+# Upsize the buffers of output paths still short of setup
+# The output crd_dn_ret[15] missed its budget by 6.1 ps at signoff on the
+# mended RTL (fields_n[29] through two LVT buffers, the last a BUFx2 driving
+# the port), and the swap above leaves it alone because every cell on it is
+# LVT already. On each output still under the setup margin, each buffer or
+# inverter that drives that path alone or the port is tried one drive
+# strength up at a time, kept only where setup improves, hold keeps its
+# margin and no other path falls below the worst slack before the step.
+set ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set ports {}
+foreach path [find_timing_paths -path_delay max -scenes WC -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $name]]} {
+        lappend ports [get_ports $name]
+    }
+}
+foreach port $ports {
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -to $port -path_delay max -scenes WC] 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] + [llength [get_ports -quiet -of_objects $net]] != 1} continue
+        lappend cells [get_cells -of_objects $pin]
+    }
+    foreach cell $cells {
+        if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_S?[RL])$} [get_property $cell ref_name] -> size flavor]} continue
+        foreach ladder $ladders {
+            set step [lsearch -exact $ladder $size]
+            if {$step < 0} continue
+            foreach larger [lrange $ladder [expr {$step + 1}] end] {
+                set setup [get_property [lindex [find_timing_paths -to $port -path_delay max -scenes WC] 0] slack]
+                set master [get_property $cell ref_name]
+                if {$setup >= $setup_margin || ![llength [get_lib_cells -quiet */${larger}_$flavor]]} break
+                set worst [sta::worst_slack_cmd max]
+                replace_cell $cell ${larger}_$flavor
+                set faster [get_property [lindex [find_timing_paths -to $port -path_delay max -scenes WC] 0] slack]
+                set hold [get_property [lindex [find_timing_paths -to $port -path_delay min -scenes BC] 0] slack]
+                if {$hold < $hold_margin || $faster <= $setup || [sta::worst_slack_cmd max] < $worst} {
+                    replace_cell $cell $master
+                    break
+                }
+                puts "ECO: [get_full_name $cell] to ${larger}_$flavor, setup [format %.2f $setup] to\
+                    [format %.2f $faster] ps at [get_full_name $port]"
+            }
+        }
+    }
+}
+
 puts "ECO: after repair, with the new nets unrouted"
 report_worst_slack -max
 report_worst_slack -min
