@@ -699,3 +699,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - b0cd113 RTL, event_region.tcl of this change
+   * - Ingest, ECO with the output buffer step (:doc:`port_fault_rebuild`)
+     - ECO; final; sign-off
+     - +2.82 (ECO estimate, new nets unrouted), +2.4 (sign-off)
+     - 0
+     - +3.06 (ECO estimate), +2.2 (sign-off, FF)
+     - 0
+     - 4,987, 417, 185, 3, 2, 2, 0 after passes 0 to 6 (router, 4 threads)
+     - not recorded
+     - not recorded
+     - 167 new or resized cells
+     - a2ffa79 RTL, 9f10af9 flow
+   * - Slice, packed intake overflow, first placement (:doc:`port_fault_rebuild`)
+     - placement
+     - -115.5
+     - -270.76
+     - 0.0 (ideal clocks)
+     - not recorded
+     - not routed
+     - 10,088
+     - 54%
+     - 55,092
+     - 42f3f63 RTL, 0143418 flow

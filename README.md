@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to eight groups of messages in an overflow ahead of its 32-slot intake queue, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. The slice grew by 12% in cells, so the outline grows to 449.280 x 280.800 um, 11% over the die area goal set at RTL freeze (listed in `signoff/pending`). Every level is being laid out again from synthesis (runs/port_fault_rebuild.rst): ingest is routed and through its ECO, where sign-off's timing fails only on one output by 6.1 ps, the slice is in its detailed route after a global route with no overflow and -5.5 ps of setup, and the top has been floorplanned with its north M5 pins kept off its M5 supply straps, where the ECO trial's route broke. The slice's worst path at placement (-118.7 ps) now runs from a bank's issue decision into the intake's free list. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow misses setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow, so it has no clock tree or route yet. The top has been placed only on the views of the slice with the eight-group overflow, in trials of a placement region for its event sources (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -12,21 +12,21 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -118.7 ps (TNS -16.6 ns), from a bank's issue decision into the intake's free list; -5.5 ps after global route repair; before the intake's overflow, -14.2 ps | slice placement and global route, b0cd113 RTL and 0143418 flow (runs/port_fault_rebuild.rst); 6c702b2 |
+| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -115.5 ps (TNS -270.8 ns, 3,361 endpoints) on the write path into the intake overflow; with the overflow of eight groups -118.7 ps (TNS -16.6 ns); before any overflow -14.2 ps | slice placement, 42f3f63 RTL (runs/port_fault_rebuild.rst); b0cd113 RTL and 0143418 flow; 6c702b2 |
 | Clock, placed setup WNS at SS, ingest | as above | -3.6 ps (TNS -0.004 ns) | ingest placement, d75478f |
-| Clock, placed setup WNS at SS, top | as above | -17.4 ps (TNS -0.03 ns) | top placement, a92a7b3 with the slice views of 6c702b2 |
+| Clock, placed setup WNS at SS, top | as above | -245.8 ps (TNS -10.7 ns) on the views of the slice with the eight-group overflow, and -258.5 ps (TNS -1.8 ns) with the event region; -17.4 ps (TNS -0.03 ns) before the mends | top placement and trials, b0cd113 RTL, e0505d7 flow (runs/top_event_region.rst); a92a7b3 |
 | Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, a128325 |
-| Messages lost, uniform workload and four-cycle bursts of all eight lanes at one slice | 0 | 0 in the workload, the bursts from idle and eight bursts amid full-rate uniform traffic (one bank and spread, with and without a sweep pass), and in the bank-count test's 24 bursts amid traffic at 6, 7 and 8 banks; the old intake lost 49, and 82, 38 and 29. A cycle model of the intake still loses about one message in 130 to 300 bursts at one bank at 6 and 7 banks | bench `test=workload` and `test=burst` and `make test-banks`, built outside signoff, e07c2be (runs/port_fault_rebuild.rst) |
+| Messages lost, uniform workload and four-cycle bursts of all eight lanes at one slice | 0 | 0 in the workload, the bursts from idle and amid full-rate uniform traffic, `steady_bursts` (16 bursts while every slice gets two messages a cycle), `bank0_bursts` (100 bursts at bank 0 amid uniform random tags, 24 in the registered run) and the bank-count test at 6, 7 and 8 banks; the eight-group overflow lost 34 in `steady_bursts`. The intake capacity model loses none in 99 cases of 400,000 cycles | bench built at -O0 outside signoff and `make test-banks`, 57f1632 (runs/port_fault_rebuild.rst); `make -C model capacity`, 8ea9ef4 |
 | Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, a128325 |
 | Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, a128325 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 of 30 and 20 of 20, ingest 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | `signoff --only lock,design,bench,mutants` on each level, 1ce5850 |
 | Die aspect ratio | 1.6:1, long edges north and south | 449.280 x 280.800 um, 1.6000:1 | top floorplan, b0cd113 RTL |
-| Die area | at most 113,200 um2 (the outline at RTL freeze) | 126,158 um2, over by 11.4% since the intake's overflow; 113,167 um2 before | top floorplan, b0cd113 RTL |
-| Slice utilization | 54% | 54.01% | slice placement, b0cd113 RTL and 0143418 flow |
+| Die area | at most 113,200 um2 (the outline at RTL freeze) | 126,158 um2 with the eight-group overflow, over by 11.4%; the packed overflow grows the slice outline to 90.504 x 212.928 um, and the top has not been floorplanned on it | top floorplan, b0cd113 RTL; slice outline, 42f3f63 RTL |
+| Slice utilization | 54% | 54% | slice placement, 42f3f63 RTL |
 | Ingest utilization, placed | 52% | 52% | ingest placement, d75478f |
 | SLVT share | at most 25% of cells | slice 0.02%, ingest 0% | placements above |
-| Cells per slice | about 23,000, `BANKS` 6 to 8 | 53,137 placed (55,418 at synthesis) at `BANKS` = 6; 46,293 before the intake's overflow | slice placement, b0cd113 RTL and 0143418 flow; 6c702b2 |
-| Ingest, setup and hold at SS and FF, extracted | 0 ps slack or more | setup +0.45 ps, hold +2.6 ps on the ECO database rebuilt from synthesis, with the ECO's setup step (without it, setup -4.3 ps at 21 capture inputs); at 1ce5850, +0.9 and +0.7 ps | `signoff run`, rebuilt ingest ECO database, 7bbb8c7 flow (runs/ingest_hold_eco.rst); 1ce5850 (SIGNOFF PASS, runs/signoff.csv) |
+| Cells per slice | about 23,000, `BANKS` 6 to 8 | 55,092 placed (57,235 at synthesis) at `BANKS` = 6; 53,137 placed with the eight-group overflow, 46,293 before any | slice placement, 42f3f63 RTL; b0cd113 RTL; 6c702b2 |
+| Ingest, setup and hold at SS and FF, extracted | 0 ps slack or more | setup +2.4 ps at SS, hold +2.2 ps at FF on the ECO database of the mended RTL, with the ECO's output buffer step (without it, -6.1 ps at `crd_dn_ret[15]`) | `signoff run --record`, ingest ECO database, a2ffa79 RTL and 9f10af9 flow (runs/port_fault_rebuild.rst) |
 | Ingest, static IR drop | at most 0.5% inside a partition | 0.45% (3.13 mV) on VDD and 0.42% (2.94 mV) on VSS, fed every 2.7 um where the top's M7 straps cross the M6 straps; 0.48% fed every 5.4 um (1ce5850), 1.11% and 1.15% fed every 10.8 um (6b7c62e) | `signoff run --record`, ingest ECO database, c266397 (SIGNOFF PASS) |
 | Ingest, DRC and LVS | no class of error beyond a stock block's | pass (LVS traces metal and vias to the cells' pins) | same run |
 | Ingest utilization, placed | 52% | 51.68% at detailed placement (58.4% once routed, with the tree, repair and hold buffers) | `make check-floorplan`, 9d98c7c |
@@ -50,7 +50,7 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each), the RTL of every level at full size, the testbench, whose runs all pass on the present RTL of every level when built outside signoff (its function lanes with coverage and mutants had not finished on it when this was written), the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the rebuilt slice is placed at -118.7 ps). The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -115.5 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), against an aim of 20 minutes. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
 
 Open, and listed in `signoff/pending`:
 
@@ -58,12 +58,14 @@ Open, and listed in `signoff/pending`:
 - The top (eleventh routed top, runs/top_tenth_route.rst), judged on the views of the placed partitions before its ECO, misses setup by 31.1 ps at SS and hold by 11.7 ps at FF, and 8 data pins are over the slew limit (the tenth: -59.4 and -45.8 ps, 6 pins). The ninth (runs/top_ninth_route.rst) also missed the clock slew limit (198.6 ps at 56 pins), port skew at the trigger outputs (54.6 ps against 44.4) and the VDD drop (5.2% on the lowest rail of the capture rows, which is now tied to the rail above it but has not been judged again). The ECO stage on the views of the routed partitions, now the top's hand-off, has not run. Its one trial, on the placed views, stopped in its route with DRT-0206 (runs/top_tenth_route.rst), and an earlier timing ECO on the third top ended with 1,317 routing violations and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst). That configuration now passes a register beside each slice; flat timing has not been run since.
 - Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
-- The die of the present RTL, 449.280 x 280.800 um on the top's floorplan (126,158 um2), is 11.4% over the outline goal of 113,200 um2 that was set at RTL freeze, because the intake's overflow grew the slice. The requirements set no die area.
+- The die of the RTL with the eight-group overflow, 449.280 x 280.800 um on the top's floorplan (126,158 um2), is 11.4% over the outline goal of 113,200 um2 that was set at RTL freeze, because the intake's overflow grew the slice, and the packed overflow grows the slice outline again (90.504 x 212.928 um). The requirements set no die area.
 
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
-- The intake's fix for bursts amid traffic (review row 18) has not been reviewed, although it changes the slice's architecture. A cycle model of its rule, outside the repository, still lost about one message in 130 to 300 bursts at one bank amid full-rate uniform traffic at 6 and 7 banks (none at 8 banks, none in bursts spread over the banks), and the specification says that loss amid traffic is not excluded. The bench's eight bursts amid traffic and the bank-count test's 24 lose none, so the bench figure meets its goal while the requirement is met only in the measured cases.
-- The slice's new worst path runs from a bank's issue decision into the intake's free list (-118.7 ps at placement, -5.5 ps after global route repair), because a slot is now returned in the cycle of its issue. Ingest of the present RTL is routed, and before its ECO misses setup by 21.1 ps at SS at sign-off, on the mended acceptance's paths into the missing list's valid bits, and hold by 2.3 ps at FF (runs/port_fault_rebuild.rst). After its ECO (no markers) only the output `crd_dn_ret[15]` misses setup, by 6.1 ps, and hold passes by 2.2 ps; its full sign-off has not run, the slice is in its detailed route, and the top has not been placed.
+- The packed intake overflow that answers review rows 23 and 24 has not been reviewed again. The bench shows its capacity only in the measured cases, and the intake capacity model only for the traffic that it models. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
+- The slice's first placement with the packed overflow misses setup by 115.5 ps with a total of -270.8 ns, on the path from the slice input register's lane flags through each lane's rank and column into the 64 overflow places. The path is being shortened in the RTL; the slice has no clock tree or route of this RTL.
+- The top places its merge and the event registers of ingest and the ledger in a region in the north-east corner during global placement. That cut the total negative slack of the trial placement from -10.7 to -1.8 ns, but the ledger's balance update then crosses the die (-258.5 ps), because the ledger's compares feed both its balances and its event flags. A register between them is the fix that the trials point to, and it has not been made (runs/top_event_region.rst).
+- The slice's bench, coverage and mutant lanes in signoff have not run on the packed overflow; its runs pass when built at -O0 outside signoff.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
@@ -81,6 +83,7 @@ Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 | `make top-place` | The top level through placement, on the views of the placed partitions (`make top-placed-views` writes them once each partition's clock tree stands) |
 | `make check-floorplan` | The floorplan and scan check of the placed levels |
 | `make model` | The Murphi models of the messages and of the slice pipeline (about four minutes) |
+| `make -C model capacity` | The cycle model of the slice intake's capacity over 99 cases (about five minutes), failing if any loses a message |
 | `make test-banks` | The slice's bank-count test at 6, 7 and 8 banks |
 | `make bank-sizing` | Synthesis of the slice at 6, 7 and 8 banks, with the cell count of each |
 | `make tcc_slice-final`, `make tcc_ingest-final` | A partition through clock tree, routing, the final report and its GDS (`-cts`, `-grt` and `-route` stop earlier) |
