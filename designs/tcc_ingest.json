@@ -59,7 +59,9 @@
       "+test=half_pairing",
       "+test=hazards",
       "+test=sweep",
-      "+test=events"
+      "+test=events",
+      "+test=bank0_bursts +bursts=24",
+      "+test=empty_cycles"
     ]
   },
   "macros": [],

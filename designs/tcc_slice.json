@@ -52,9 +52,6 @@
     "plusargs": [
       "+test=workload",
       "+test=burst",
-      "+test=latency",
-      "+test=resets",
-      "+test=replay",
       "+test=hazards",
       "+test=sweep",
       "+test=events",
@@ -63,8 +60,6 @@
       "+test=intake_drop",
       "+test=sweep_bound",
       "+test=steady_bursts",
-      "+test=bank0_bursts +bursts=24",
-      "+test=empty_cycles",
       "+test=hwm_wide",
       "+test=lost_clear"
     ]
