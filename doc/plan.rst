@@ -646,7 +646,7 @@ The outlines are derived by the floorplan scripts from the synthesized netlists,
 
 The slice is twice the estimate of 23,000 cells. Most of the difference is the intake queue, whose 32 linked slots take eight writes and six reads a cycle, with two pipeline stages of eight lanes ahead of them. ``BANKS`` is set to 6, the accepted count that comes nearest the estimate. ``make bank-sizing`` synthesizes the slice at each accepted count, and gave 49,663 cells at 6 banks, 54,383 at 7 and 58,711 at 8 (commit 6c702b2, macros included).
 
-The intake's overflow holds 64 messages in capture order, in eight rows of eight places, because under full-rate traffic a burst at one bank fills every slot with that bank's messages, which leave at one a cycle, while the messages of the other banks wait. Each place holds one message with its bank, direction and stamp (47 bits at 6 banks) under its own clock gate. The rank stage turns the first column of each lane (the write pointer's column, or for the releasing lanes the column after the allocating ones) by the number of lanes of its own kind below it, and steers the lanes into their columns through one 8-to-1 multiplexer per column. The accept stage reads every column from its own row through another 8-to-1 multiplexer. The row that each column uses and the column of each pointer are decoded into registers one cycle ahead. The take is the AND of two registered thermometer codes, one for the waiting messages and one for the free slots, so no row or column select lies between the free list and the accept decision. The free list keeps its tail one-hot, and every entry compares its distance from the tail with the rank of each issue, so no adder lies between a bank's sweep claim and the free list. A message can wait about 130 cycles between the input register and its update, behind a full queue and a full overflow at one bank, so its stamp has 8 bits. Synthesis at 6 banks gives 57,235 cells and 9,400.0 um2 with the macros, against 55,418 cells and 9,000.7 um2 with an overflow of seven groups, so the cell area grows by 399 um2 (the intake by 395 um2, to 5,688 um2). The slice outline and the die area must be derived again from this area.
+The intake's overflow holds 64 messages in capture order, in eight rows of eight places, because under full-rate traffic a burst at one bank fills every slot with that bank's messages, which leave at one a cycle, while the messages of the other banks wait. Each place holds one message with its bank, direction and stamp (47 bits at 6 banks) under its own clock gate. In the rank stage each lane marks the lanes ahead of it in capture order straight from the registered lane flags, counts them as a one-hot code, and turns the registered one-hot write column by that count. The lanes are steered into their columns through one 8-to-1 multiplexer per column. Each column keeps its own one-hot write row, which steps on by one when the column is written, and the group joins when its one-hot size meets a registered code of the sizes that fit. The accept stage reads every column from its own row through another 8-to-1 multiplexer. The row that each column uses and the column of each pointer are decoded into registers one cycle ahead. The take is the AND of two registered thermometer codes, one for the waiting messages and one for the free slots, so no row or column select lies between the free list and the accept decision. The free list keeps its tail one-hot, and every entry compares its distance from the tail with the rank of each issue, so no adder lies between a bank's sweep claim and the free list. A message can wait about 130 cycles between the input register and its update, behind a full queue and a full overflow at one bank, so its stamp has 8 bits. Synthesis at 6 banks gives 56,579 cells and 9,345.0 um2 with the macros, against 55,418 cells and 9,000.7 um2 with an overflow of seven groups, so the cell area grows by 344 um2 (the intake by 330 um2, to 5,623 um2). The slice outline and the die area must be derived again from this area.
 
 Each partition outline follows from its area at the target utilization, which counts cells, taps and macros over the core as OpenROAD reports it. The cell area is corrected by the change that repair made in the last placement (-2.9% in the slice, +2.2% in ingest) before the division:
 

@@ -54,13 +54,12 @@ module tcc_slice_intake
 
   // Overflow pointers, counted in messages
   logic [5:0]                   read_pointer;
-  logic [5:0]                   write_pointer;
   logic [COLUMNS-1:0]           read_column;
   logic [COLUMNS-1:0]           write_column;
   logic [COLUMNS-1:0][ROWS-1:0] read_row;
   logic [COLUMNS-1:0][ROWS-1:0] write_row;
   logic [6:0]                   waiting;
-  logic [3:0]                   vacancy;
+  logic [LANES:0]               fits;
   logic [COLUMNS-1:0]           available;
 
   // Mark the values above each of 0 to 7
@@ -87,57 +86,104 @@ module tcc_slice_intake
       rows_of[c] = ROWS'(1) << (pointer[5:3] + 3'(3'(c) < pointer[2:0]));
   endfunction
 
-  // Turn a one-hot column by a number of places
-  function automatic logic [COLUMNS-1:0] rotate(logic [COLUMNS-1:0] column, logic [2:0] places);
-    rotate = (column << places) | (column >> (3'(COLUMNS - 1) - places + 3'd1));
+  // Count two bits as a one-hot code
+  function automatic logic [2:0] pair_count(logic [1:0] bits);
+    pair_count = {bits[0] & bits[1], bits[0] ^ bits[1], ~bits[0] & ~bits[1]};
+  endfunction
+
+  // Add two one-hot counts of two bits
+  function automatic logic [4:0] quad_count(logic [2:0] low, logic [2:0] high);
+    quad_count = '0;
+    for (int a = 0; a < 3; a++)
+      for (int b = 0; b < 3; b++)
+        quad_count[a + b] = quad_count[a + b] | (low[a] & high[b]);
+  endfunction
+
+  // Count the set bits of eight as a one-hot code
+  function automatic logic [8:0] count_of(logic [7:0] bits);
+    logic [4:0] low;
+    logic [4:0] high;
+    low      = quad_count(pair_count(bits[1:0]), pair_count(bits[3:2]));
+    high     = quad_count(pair_count(bits[5:4]), pair_count(bits[7:6]));
+    count_of = '0;
+    for (int a = 0; a < 5; a++)
+      for (int b = 0; b < 5; b++)
+        count_of[a + b] = count_of[a + b] | (low[a] & high[b]);
+  endfunction
+
+  // Turn a one-hot column by a one-hot count of up to four places
+  function automatic logic [COLUMNS-1:0] turn(logic [COLUMNS-1:0] column, logic [4:0] places);
+    turn = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      for (int p = 0; p < 5; p++)
+        turn[c] = turn[c] | (places[p] & column[(c - p + COLUMNS) % COLUMNS]);
   endfunction
 
   // Find the column of every new lane, the allocating lanes of every space ahead of the others
-  // Each lane turns its first column by the number of lanes of its own kind below it, and the
-  // releasing lanes start where the allocating ones end, so no rank is decoded on the way.
+  // Each lane counts the lanes ahead of it in capture order straight from the registered flags
+  // and turns the write column by that count in one-hot form, so no carry chain, adder or
+  // binary rank lies between the lane register and the column multiplexers.
+  logic [LANES-1:0]              lane_early;
   logic [LANES-1:0][MSG_W-1:0]   lane_msg;
   logic [LANES-1:0][COLUMNS-1:0] lane_column;
-  logic [3:0]                    group_count;
 
-  always_comb begin
-    logic [3:0]         early_count;
-    logic [COLUMNS-1:0] late_start;
-    early_count = '0;
-    group_count = '0;
+  assign lane_early = lane_mine & ~lane_late;
+
+  always_comb
     for (int i = 0; i < LANES; i++) begin
-      logic early;
-      early       = lane_mine[i] & ~lane_late[i];
-      early_count = early_count + 4'(early);
-      group_count = group_count + 4'(lane_mine[i]);
-    end
-    late_start = rotate(write_column, early_count[2:0]);
-    for (int i = 0; i < LANES; i++) begin
-      logic [2:0] below;
-      below = '0;
-      for (int j = 0; j < i; j++)
-        below = below + 3'(lane_mine[j] & (lane_late[j] == lane_late[i]));
-      lane_column[i] = rotate(lane_late[i] ? late_start : write_column, below);
+      logic [LANES-1:0]   ahead;
+      logic [COLUMNS-1:0] start;
+
+      // Mark the lanes ahead, which are the lower lanes of its kind and for a late lane every early one
+      for (int j = 0; j < LANES; j++)
+        if (j < i)
+          ahead[j] = lane_mine[j] & (lane_late[i] | ~lane_late[j]);
+        else if (j > i)
+          ahead[j] = lane_late[i] & lane_early[j];
+        else
+          ahead[j] = 1'b0;
+
+      // Turn the write column by the lower pairs while the upper four are counted
+      start          = turn(write_column, 5'(pair_count(ahead[1:0])));
+      start          = turn(start, 5'(pair_count(ahead[3:2])));
+      lane_column[i] = turn(start, quad_count(pair_count(ahead[5:4]), pair_count(ahead[7:6])));
+      lane_column[i] = lane_column[i] & {COLUMNS{lane_mine[i]}};
       lane_msg[i]    = {stamp, lane_body[i][BODY_W-1 -: 18], i >= 4, lane_body[i][BODY_W-19:0]};
     end
+
+  // Size the group as a one-hot count
+  logic [LANES:0] group_size;
+  logic [3:0]     group_count;
+
+  assign group_size = count_of(lane_mine);
+
+  always_comb begin
+    group_count = '0;
+    for (int n = 1; n <= LANES; n++)
+      group_count = group_count | ({4{group_size[n]}} & 4'(n));
   end
 
   // Join the overflow when the whole group fits, else drop it
   logic       keep;
   logic [3:0] drop_count;
 
-  assign keep       = (group_count <= vacancy);
+  assign keep       = |(group_size & fits);
   assign drop_count = keep ? '0 : group_count;
 
   // Steer the lanes into their columns
-  // The column enables come from the group count alone, which is ready well before the columns
+  // The column enables come from the group size alone, which is ready well before the columns
   // of the lanes, because they feed the place clock gates.
   logic [COLUMNS-1:0]            group_mask;
-  logic [COLUMNS-1:0][LANES-1:0] column_lane;
   logic [COLUMNS-1:0][MSG_W-1:0] column_msg;
   logic [COLUMNS-1:0][2:0]       column_bank;
   logic [COLUMNS-1:0]            column_write;
 
-  assign group_mask = thermometer(7'(group_count));
+  always_comb
+    for (int p = 0; p < COLUMNS; p++) begin
+      group_mask[p] = 1'b0;
+      for (int n = p + 1; n <= LANES; n++)
+        group_mask[p] = group_mask[p] | group_size[n];
+    end
 
   always_comb
     for (int c = 0; c < COLUMNS; c++) begin
@@ -148,9 +194,8 @@ module tcc_slice_intake
         column_write[c] = column_write[c] | (write_column[(c - p + COLUMNS) % COLUMNS] & group_mask[p]);
       column_write[c] = column_write[c] & keep;
       for (int i = 0; i < LANES; i++) begin
-        column_lane[c][i] = lane_mine[i] & lane_column[i][c];
-        column_msg[c]     = column_msg[c] | ({MSG_W{column_lane[c][i]}} & lane_msg[i]);
-        column_bank[c]    = column_bank[c] | ({3{column_lane[c][i]}} & lane_bank[i]);
+        column_msg[c]  = column_msg[c] | ({MSG_W{lane_column[i][c]}} & lane_msg[i]);
+        column_bank[c] = column_bank[c] | ({3{lane_column[i][c]}} & lane_bank[i]);
       end
     end
 
@@ -185,48 +230,65 @@ module tcc_slice_intake
   // Both outcomes of the join are worked out ahead of the drop decision, which selects one.
   logic [3:0] take;
   logic [5:0] read_next;
-  logic [5:0] write_joined;
   logic [6:0] waiting_left;
   logic [6:0] waiting_joined;
   logic [6:0] waiting_next;
 
   assign read_next      = read_pointer + 6'(take);
-  assign write_joined   = write_pointer + 6'(group_count);
   assign waiting_left   = waiting - 7'(take);
   assign waiting_joined = waiting_left + 7'(group_count);
   assign waiting_next   = keep ? waiting_joined : waiting_left;
 
-  // Count the places left for the next group, up to eight
-  function automatic logic [3:0] places_left(logic [6:0] count);
-    places_left = (count <= 7'(PLACES - 8)) ? 4'd8 : 4'(7'(PLACES) - count);
+  // Mark the group sizes that fit beside a number of waiting messages
+  function automatic logic [LANES:0] sizes_fitting(logic [6:0] count);
+    for (int n = 0; n <= LANES; n++)
+      sizes_fitting[n] = (count <= 7'(PLACES - n));
   endfunction
+
+  // Turn the write column by the size of the group
+  logic [COLUMNS-1:0] joined_column;
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++) begin
+      joined_column[c] = 1'b0;
+      for (int n = 0; n <= LANES; n++)
+        joined_column[c] = joined_column[c] | (group_size[n] & write_column[(c - n + 2 * COLUMNS) % COLUMNS]);
+    end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      read_column   <= column_of('0);
-      write_column  <= column_of('0);
-      read_row      <= rows_of('0);
-      write_row     <= rows_of('0);
-      waiting       <= '0;
-      vacancy       <= 4'd8;
-      available     <= '0;
+      read_pointer <= '0;
+      read_column  <= column_of('0);
+      read_row     <= rows_of('0);
+      waiting      <= '0;
+      fits         <= '1;
+      available    <= '0;
     end else begin
       read_pointer <= read_next;
       read_column  <= column_of(read_next[2:0]);
       read_row     <= rows_of(read_next);
       waiting      <= waiting_next;
       if (keep) begin
-        write_pointer <= write_joined;
-        write_column  <= column_of(write_joined[2:0]);
-        write_row     <= rows_of(write_joined);
-        vacancy       <= places_left(waiting_joined);
-        available     <= thermometer(waiting_joined);
+        fits      <= sizes_fitting(waiting_joined);
+        available <= thermometer(waiting_joined);
       end else begin
-        vacancy   <= places_left(waiting_left);
+        fits      <= sizes_fitting(waiting_left);
         available <= thermometer(waiting_left);
       end
+    end
+  end
+
+  // Step every written column on to its next row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_column <= column_of('0);
+      write_row    <= rows_of('0);
+    end else begin
+      if (keep)
+        write_column <= joined_column;
+      for (int c = 0; c < COLUMNS; c++)
+        if (column_write[c])
+          write_row[c] <= {write_row[c][ROWS-2:0], write_row[c][ROWS-1]};
     end
   end
 
@@ -281,9 +343,16 @@ module tcc_slice_intake
       end
     end
 
+  // Compare the banks of every two columns
+  logic [COLUMNS-1:0][COLUMNS-1:0] same_bank;
+
+  always_comb
+    for (int c = 0; c < COLUMNS; c++)
+      for (int d = 0; d < COLUMNS; d++)
+        same_bank[c][d] = (window_bank[c] == window_bank[d]);
+
   // Link every message to the next one of its bank in capture order
   logic [COLUMNS-1:0][COLUMNS-1:0] next_lane;
-  logic [COLUMNS-1:0]              next_taken;
 
   always_comb
     for (int c = 0; c < COLUMNS; c++) begin
@@ -292,25 +361,32 @@ module tcc_slice_intake
       next_lane[c] = '0;
       for (int d = 1; d < COLUMNS; d++) begin
         logic same;
-        same                            = later[c][d] & (window_bank[(c + d) % COLUMNS] == window_bank[c]);
+        same                            = later[c][d] & same_bank[c][(c + d) % COLUMNS];
         next_lane[c][(c + d) % COLUMNS] = same & ~found;
         found                           = found | same;
       end
-      next_taken[c] = |(next_lane[c] & accept);
     end
 
   // Find the first and last accepted message of every bank
   logic [COLUMNS-1:0] first_lane;
   logic [COLUMNS-1:0] lane_last;
 
+  // The accepted columns lead the window, so a message of the same bank ahead of an accepted one
+  // is accepted too. Neither test then waits for the search of the next message of the bank.
   always_comb
     for (int i = 0; i < COLUMNS; i++) begin
-      logic pointed;
-      pointed = 1'b0;
-      for (int j = 0; j < COLUMNS; j++)
-        pointed = pointed | (accept[j] & next_lane[j][i]);
-      first_lane[i] = accept[i] & ~pointed;
-      lane_last[i]  = accept[i] & ~next_taken[i];
+      logic earlier;
+      logic following;
+      earlier   = 1'b0;
+      following = 1'b0;
+      for (int d = 1; d < COLUMNS; d++) begin
+        int j;
+        j         = (i - d + COLUMNS) % COLUMNS;
+        earlier   = earlier | (later[j][d] & same_bank[j][i]);
+        following = following | (later[i][d] & accept[(i + d) % COLUMNS] & same_bank[i][(i + d) % COLUMNS]);
+      end
+      first_lane[i] = accept[i] & ~earlier;
+      lane_last[i]  = accept[i] & ~following;
     end
 
   // Read the slot of every column and of the column that follows it in its bank
@@ -335,17 +411,20 @@ module tcc_slice_intake
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      has_new[b]    = 1'b0;
-      new_count[b]  = '0;
+      logic [COLUMNS-1:0] accepted;
+      logic [LANES:0]     size;
       first_slot[b] = '0;
       last_slot[b]  = '0;
-      for (int i = 0; i < COLUMNS; i++)
-        if (window_bank[i] == 3'(b)) begin
-          has_new[b]    = has_new[b] | first_lane[i];
-          new_count[b]  = new_count[b] + 4'(accept[i]);
-          first_slot[b] = first_slot[b] | ({5{first_lane[i]}} & lane_slot[i]);
-          last_slot[b]  = last_slot[b] | ({5{lane_last[i]}} & lane_slot[i]);
-        end
+      for (int i = 0; i < COLUMNS; i++) begin
+        accepted[i]   = accept[i] & (window_bank[i] == 3'(b));
+        first_slot[b] = first_slot[b] | ({5{first_lane[i] & (window_bank[i] == 3'(b))}} & lane_slot[i]);
+        last_slot[b]  = last_slot[b] | ({5{lane_last[i] & (window_bank[i] == 3'(b))}} & lane_slot[i]);
+      end
+      has_new[b]   = |accepted;
+      size         = count_of(accepted);
+      new_count[b] = '0;
+      for (int n = 1; n <= COLUMNS; n++)
+        new_count[b] = new_count[b] | ({4{size[n]}} & 4'(n));
     end
 
   // Register the intake stage
@@ -521,12 +600,21 @@ module tcc_slice_intake
   logic [3:0]                  freed_count;
 
   always_comb begin
-    freed_count = '0;
+    logic [LANES:0] total;
     for (int b = 0; b < BANKS; b++) begin
-      issue_rank[b] = BANKS'(1) << freed_count;
-      freed_count   = freed_count + 4'(issue[b]);
+      logic [7:0]     lower;
+      logic [LANES:0] rank;
+      lower = '0;
+      for (int m = 0; m < b; m++)
+        lower[m] = issue[m];
+      rank          = count_of(lower);
+      issue_rank[b] = rank[BANKS-1:0];
     end
-    freed = FREED_W'(1) << freed_count;
+    total       = count_of(8'(issue));
+    freed       = total[FREED_W-1:0];
+    freed_count = '0;
+    for (int n = 1; n <= BANKS; n++)
+      freed_count = freed_count | ({4{freed[n]}} & 4'(n));
   end
 
   // Count what the slice holds from the kept groups and the issues, two cycles late, as only the
