@@ -197,10 +197,44 @@ The intake capacity model (``make -C model capacity``) gives the same picture ov
     Design area 10088 um^2 54% utilization.
     -115.5 ps  depth 18  lane_late[7]$_DFF_P_/QN -> u_intake/g_row[0].g_place[0].msg[42]$_DFF_P_/D
 
-Of 3,361 failing endpoints, 2,816 are message bits of the overflow places. The path runs from the lane flags of the slice input register through each lane's rank in capture order, its column from the write pointer and the column's 8-to-1 multiplexer, whose output drives eight rows. The worst path of the eight-group overflow was as deep (-118.7 ps) but failed at far fewer endpoints (TNS -16.6 ns). The write path has to be shortened before the slice goes on to its clock tree.
+Of 3,361 failing endpoints, 2,816 are message bits of the overflow places. The path runs from the lane flags of the slice input register through each lane's rank in capture order, its column from the write pointer and the column's 8-to-1 multiplexer, whose output drives eight rows. The worst path of the eight-group overflow was as deep (-118.7 ps) but failed at far fewer endpoints (TNS -16.6 ns).
+
+The write path was then rebuilt (fa4faaf). Each lane marks the lanes ahead of it in capture order straight from the registered flags and counts them as a one-hot code, which turns the registered one-hot write column. Each column steps its own one-hot write row, the join is one AND-OR of two codes, and the free list's issue ranks are flat one-hot counts. A side-by-side run of the old and new intake files with random traffic, sweep claims and resets matched on every port for 400,000 cycles at 6, 7 and 8 banks, and the bench and the bank-count test pass again. The slice's second placement (11 threads):
+
+::
+
+    WC setup: WNS -23.1 ps, TNS -279.2 ps
+    Cells: 53497 standard cells (8308 flops), 2536 taps, 6 macros
+    -23.1 ps  depth 16  g_bank[0].u_bank/sweep_claim$_SDFF_PN0_/QN -> u_intake/free_slot[140]$_SDFFE_PN0P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS
+     - TNS
+     - Failing endpoints
+     - Cells at synthesis
+   * - Eight-group overflow (b0cd113)
+     - -118.7 ps
+     - -16.6 ns
+     - not recorded
+     - 55,418
+   * - Packed overflow, first (42f3f63)
+     - -115.5 ps
+     - -270.8 ns
+     - 3,361
+     - 57,235
+   * - Packed overflow, one-hot ranks (fa4faaf)
+     - -23.1 ps
+     - -0.28 ns
+     - 53
+     - 56,579
+
+The overflow places now pass by 10.9 ps. Of the 53 failing endpoints, 36 lie on the path from a bank's sweep claim into the free list and 17 in the bank's write and event registers.
 
 Not run
 -------
 
 - Static timing of the new RTL outside the flow, and every sign-off of the new layouts, except where a section above gives one.
-- The slice's clock tree and route on the packed overflow, the top's placement on its views, the top's route and the top's ECO stage.
+- The slice's route on the packed overflow, the top's placement on its views, the top's route and the top's ECO stage.

@@ -721,3 +721,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - 54%
      - 55,092
      - 42f3f63 RTL, 0143418 flow
+   * - Slice, packed intake overflow with one-hot ranks (:doc:`port_fault_rebuild`)
+     - placement
+     - -23.1
+     - -0.28
+     - 0.0 (ideal clocks)
+     - not recorded
+     - not routed
+     - 9,943
+     - 54%
+     - 53,497
+     - fa4faaf RTL, 0143418 flow

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Routed top level](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow misses setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow, so it has no clock tree or route yet. The top has been placed only on the views of the slice with the eight-group overflow, in trials of a placement region for its event sources (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and it has no route yet. The top has been placed only on the views of the slice with the eight-group overflow, in trials of a placement region for its event sources (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -12,7 +12,7 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -115.5 ps (TNS -270.8 ns, 3,361 endpoints) on the write path into the intake overflow; with the overflow of eight groups -118.7 ps (TNS -16.6 ns); before any overflow -14.2 ps | slice placement, 42f3f63 RTL (runs/port_fault_rebuild.rst); b0cd113 RTL and 0143418 flow; 6c702b2 |
+| Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -23.1 ps (TNS -0.28 ns, 53 endpoints), from a bank's sweep claim into the intake's free list; the first placement of the packed overflow read -115.5 ps (TNS -270.8 ns) on its write path, and the eight-group overflow -118.7 ps (TNS -16.6 ns) | slice placement, fa4faaf RTL (runs/port_fault_rebuild.rst); 42f3f63; b0cd113 RTL and 0143418 flow |
 | Clock, placed setup WNS at SS, ingest | as above | -3.6 ps (TNS -0.004 ns) | ingest placement, d75478f |
 | Clock, placed setup WNS at SS, top | as above | -245.8 ps (TNS -10.7 ns) on the views of the slice with the eight-group overflow, and -258.5 ps (TNS -1.8 ns) with the event region; -17.4 ps (TNS -0.03 ns) before the mends | top placement and trials, b0cd113 RTL, e0505d7 flow (runs/top_event_region.rst); a92a7b3 |
 | Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, a128325 |
@@ -22,10 +22,10 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 of 30 and 20 of 20, ingest 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | `signoff --only lock,design,bench,mutants` on each level, 1ce5850 |
 | Die aspect ratio | 1.6:1, long edges north and south | 449.280 x 280.800 um, 1.6000:1 | top floorplan, b0cd113 RTL |
 | Die area | at most 113,200 um2 (the outline at RTL freeze) | 126,158 um2 with the eight-group overflow, over by 11.4%; the packed overflow grows the slice outline to 90.504 x 212.928 um, and the top has not been floorplanned on it | top floorplan, b0cd113 RTL; slice outline, 42f3f63 RTL |
-| Slice utilization | 54% | 54% | slice placement, 42f3f63 RTL |
+| Slice utilization | 54% | 54% | slice placement, fa4faaf RTL |
 | Ingest utilization, placed | 52% | 52% | ingest placement, d75478f |
 | SLVT share | at most 25% of cells | slice 0.02%, ingest 0% | placements above |
-| Cells per slice | about 23,000, `BANKS` 6 to 8 | 55,092 placed (57,235 at synthesis) at `BANKS` = 6; 53,137 placed with the eight-group overflow, 46,293 before any | slice placement, 42f3f63 RTL; b0cd113 RTL; 6c702b2 |
+| Cells per slice | about 23,000, `BANKS` 6 to 8 | 53,497 placed (56,579 at synthesis) at `BANKS` = 6; 53,137 placed with the eight-group overflow, 46,293 before any | slice placement, fa4faaf RTL; b0cd113 RTL; 6c702b2 |
 | Ingest, setup and hold at SS and FF, extracted | 0 ps slack or more | setup +2.4 ps at SS, hold +2.2 ps at FF on the ECO database of the mended RTL, with the ECO's output buffer step (without it, -6.1 ps at `crd_dn_ret[15]`) | `signoff run --record`, ingest ECO database, a2ffa79 RTL and 9f10af9 flow (runs/port_fault_rebuild.rst) |
 | Ingest, static IR drop | at most 0.5% inside a partition | 0.45% (3.13 mV) on VDD and 0.42% (2.94 mV) on VSS, fed every 2.7 um where the top's M7 straps cross the M6 straps; 0.48% fed every 5.4 um (1ce5850), 1.11% and 1.15% fed every 10.8 um (6b7c62e) | `signoff run --record`, ingest ECO database, c266397 (SIGNOFF PASS) |
 | Ingest, DRC and LVS | no class of error beyond a stock block's | pass (LVS traces metal and vias to the cells' pins) | same run |
@@ -50,7 +50,7 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -115.5 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), against an aim of 20 minutes. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -23.1 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), against an aim of 20 minutes. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
 
 Open, and listed in `signoff/pending`:
 
@@ -63,7 +63,7 @@ Open, and listed in `signoff/pending`:
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The packed intake overflow that answers review rows 23 and 24 has not been reviewed again. The bench shows its capacity only in the measured cases, and the intake capacity model only for the traffic that it models. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
-- The slice's first placement with the packed overflow misses setup by 115.5 ps with a total of -270.8 ns, on the path from the slice input register's lane flags through each lane's rank and column into the 64 overflow places. The path is being shortened in the RTL; the slice has no clock tree or route of this RTL.
+- The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. It has no route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, read an occupancy of 127, above the 96 messages that a slice can hold, on the RTL before and after the timing change. It has not been explained, and the bench's marks (up to 92) match the specification.
 - The top places its merge and the event registers of ingest and the ledger in a region in the north-east corner during global placement. That cut the total negative slack of the trial placement from -10.7 to -1.8 ns, but the ledger's balance update then crosses the die (-258.5 ps), because the ledger's compares feed both its balances and its event flags. A register between them is the fix that the trials point to, and it has not been made (runs/top_event_region.rst).
 - The slice's bench, coverage and mutant lanes in signoff have not run on the packed overflow; its runs pass when built at -O0 outside signoff.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
