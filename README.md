@@ -2,7 +2,7 @@
 
 Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol analyzer ASIC. It watches both directions of one link as the capture PCS delivers them, checks that every tag in four tag spaces (M2S Tag, BITag, D2H CQID, H2D UQID) is allocated once and released once, and that no credit channel goes below zero or above its grant. It reports what it finds as time-stamped records on an event stream and as a trigger vector. It is built in ASAP7 at 1.125 GHz from one ingest partition, four copies of one tracker slice partition and a top level with the credit ledger, event merge and buffer, trigger vector and AXI4-Lite registers.
 
-![Routed top level](runs/tcc_top_route.png)
+![Tenth routed top, on the RTL before the port faults were mended](runs/tcc_top_route.png)
 
 The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and it has no route yet. The top has been placed only on the views of the slice with the eight-group overflow, in trials of a placement region for its event sources (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
