@@ -231,7 +231,7 @@ The write path was then rebuilt (fa4faaf). Each lane marks the lanes ahead of it
      - 53
      - 56,579
 
-The overflow places now pass by 10.9 ps. Of the 53 failing endpoints, 36 lie on the path from a bank's sweep claim into the free list and 17 in the bank's write and event registers.
+The overflow places now pass by 10.9 ps. Of the 53 failing endpoints, 36 lie on the path from a bank's sweep claim into the free list and 17 in the bank's write and event registers. The clock tree's repair (11 threads) then left setup at -35.5 ps (TNS -1.12 ns) and hold at -18.0 ps with 183 hold buffers (RSZ-0064), against -43.6 ps (TNS -2.05 ns) and -6.9 ps for the eight-group overflow.
 
 Not run
 -------
