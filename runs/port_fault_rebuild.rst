@@ -231,7 +231,7 @@ The write path was then rebuilt (fa4faaf). Each lane marks the lanes ahead of it
      - 53
      - 56,579
 
-The overflow places now pass by 10.9 ps. Of the 53 failing endpoints, 36 lie on the path from a bank's sweep claim into the free list and 17 in the bank's write and event registers. The clock tree's repair (11 threads) then left setup at -35.5 ps (TNS -1.12 ns) and hold at -18.0 ps with 183 hold buffers (RSZ-0064), against -43.6 ps (TNS -2.05 ns) and -6.9 ps for the eight-group overflow.
+The overflow places now pass by 10.9 ps. Of the 53 failing endpoints, 36 lie on the path from a bank's sweep claim into the free list and 17 in the bank's write and event registers. The clock tree's repair (11 threads) then left setup at -35.5 ps (TNS -1.12 ns) and hold at -18.0 ps with 183 hold buffers (RSZ-0064), against -43.6 ps (TNS -2.05 ns) and -6.9 ps for the eight-group overflow. Global routing had no overflow (M3 at 60% of its resources). Its repair ended at setup -2.3 ps and hold -25.1 ps (TNS -3.0 ns, RSZ-0064), worst at the input port register ``lane_body[256]``, and the flow read clock slack -2.0 ps at the end of the stage. The detailed route was not started in this round.
 
 Not run
 -------

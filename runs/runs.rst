@@ -722,11 +722,11 @@ Every flow run that decided something is listed here, in the order in which it w
      - 55,092
      - 42f3f63 RTL, 0143418 flow
    * - Slice, packed intake overflow with one-hot ranks (:doc:`port_fault_rebuild`)
-     - placement; clock tree
-     - -23.1 (placement), -35.5 (after the tree's repair)
-     - -0.28, -1.12
-     - 0.0 (ideal clocks), -18.0 (after the tree's repair, RSZ-0064)
-     - not recorded
+     - placement; clock tree; global route
+     - -23.1 (placement), -35.5 (after the tree's repair), -2.3 (after global route repair)
+     - -0.28, -1.12, -1.08
+     - 0.0 (ideal clocks), -18.0 (after the tree's repair), -25.1 (after global route repair, RSZ-0064)
+     - 0
      - not routed
      - 9,943
      - 54%

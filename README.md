@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Tenth routed top, on the RTL before the port faults were mended](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and it has no route yet. The top has been placed only on the views of the slice with the eight-group overflow, in trials of a placement region for its event sources (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and after its clock tree and global route (no overflow) repair leaves setup at -2.3 ps and hold at -25.1 ps. Its detailed route has not been started. The top has been placed only on the views of the slice with the eight-group overflow, in trials of a placement region for its event sources (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -63,7 +63,7 @@ Open, and listed in `signoff/pending`:
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The packed intake overflow that answers review rows 23 and 24 has not been reviewed again. The bench shows its capacity only in the measured cases, and the intake capacity model only for the traffic that it models. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
-- The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. It has no route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, read an occupancy of 127, above the 96 messages that a slice can hold, on the RTL before and after the timing change. It has not been explained, and the bench's marks (up to 92) match the specification.
+- The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. After global routing, repair leaves setup at -2.3 ps and hold at -25.1 ps at the input port register `lane_body[256]` (RSZ-0064). It has no detailed route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, read an occupancy of 127, above the 96 messages that a slice can hold, on the RTL before and after the timing change. It has not been explained, and the bench's marks (up to 92) match the specification.
 - The top places its merge and the event registers of ingest and the ledger in a region in the north-east corner during global placement. That cut the total negative slack of the trial placement from -10.7 to -1.8 ns, but the ledger's balance update then crosses the die (-258.5 ps), because the ledger's compares feed both its balances and its event flags. A register between them is the fix that the trials point to, and it has not been made (runs/top_event_region.rst).
 - The slice's bench, coverage and mutant lanes in signoff have not run on the packed overflow; its runs pass when built at -O0 outside signoff.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
