@@ -86,7 +86,7 @@ Both resets are asynchronous at the pins, each passes a two-flop synchronizer in
    * - ``aresetn``
      - AXI4-Lite channel state only
      - Every ``s_axi_*valid`` and ``s_axi_*ready`` output low from the cycle in which the pin falls, and no transfer taken. A pulse low at one rising edge of ``aclk`` is a full reset of the slave. Everything on ``clk`` goes on.
-     - Transfers from the cycle after the release reaches the slave: from edge r + 3, where r is the first ``aclk`` edge that samples ``aresetn`` high. A write that had reached the ``clk`` logic before the reset takes effect, and one that had not is lost.
+     - Transfers from the cycle after the release reaches the slave: from edge r + 3, where r is the first ``aclk`` edge that samples ``aresetn`` high. A write whose address and data were both taken at ``aclk`` edge A is lost if ``aresetn`` is low at ``aclk`` edge A + 2 or A + 4, and otherwise takes effect in cycle A + 5.
 
 Inside, the synchronized ``rst_n`` is held low for at least three cycles, so that a pulse at a single edge resets the whole block, and a register passes it to every partition. Each slice then writes every word of its banks to zero, one word a cycle, in 128 cycles (the clear walk), and the checker is ready when all four walks have ended. Software can poll for this, because a read of any register other than ``ID`` returns SLVERR until then. The banks and buffer macros are not on the scan chains, so assert ``rst_n`` after every scan session.
 

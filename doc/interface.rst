@@ -669,7 +669,7 @@ Counters are 32 bits and wrap. An event in the same cycle as a clear is counted 
 Access rules
 ~~~~~~~~~~~~
 
-The slave takes one write (address and data, in either order) and one read at a time, and answers each with OKAY or SLVERR. SLVERR is returned, with no side effect, for an unmapped address (which includes any address with bits [1:0] not zero), a write with ``s_axi_wstrb`` other than ``4'b1111``, a write to a read-only register, and any access but a read of ``ID`` while the checker is not ready. A read and a write that reach one register in the same cycle are taken in a free order. A register write takes effect in ``clk`` cycle A + 5, where A is the ``aclk`` edge at which its address and data have both been taken: a grant write replaces that cycle's update of its channel, a new ``TICK`` is compared and a new ``TRIG_MASK`` used from cycle A + 6 (a count already past the new ``TICK`` ends the tick at once), and a new ``TIMEOUT`` is used from the first visit after it has passed the register stage beside each slice. A read of the register taken at ``aclk`` edge A + 4 returns the old value, and one taken at A + 6 the new.
+The slave takes one write (address and data, in either order) and one read at a time, and answers each with OKAY or SLVERR. SLVERR is returned, with no side effect, for an unmapped address (which includes any address with bits [1:0] not zero), a write with ``s_axi_wstrb`` other than ``4'b1111``, a write to a read-only register, and any access but a read of ``ID`` while the checker is not ready. A read and a write that reach one register in the same cycle are taken in a free order. A register write takes effect in ``clk`` cycle A + 5, where A is the ``aclk`` edge at which its address and data have both been taken: a grant write replaces the consumption and returns of its channel that the half-flits sampled at ``clk`` edge A carry, a new ``TICK`` is compared and a new ``TRIG_MASK`` used from cycle A + 6 (a count already past the new ``TICK`` ends the tick at once), and a new ``TIMEOUT`` is used from the first visit after it has passed the register stage beside each slice. A read of the register taken at ``aclk`` edge A + 4 returns the old value, and one taken at A + 6 the new.
 
 Reset
 -----
@@ -694,7 +694,7 @@ Reset
 
 The partitions leave reset at edge r + 5, which starts the time base.
 
-``aresetn`` resets only the AXI4-Lite channel state, and is taken when it is low at one rising edge of ``aclk`` or more. From the cycle in which it falls, and until the cycle after its release reaches the slave, every ``s_axi_*valid`` and ``s_axi_*ready`` output is low and no transfer is taken. If edge *r* is the first rising edge of ``aclk`` that samples ``aresetn`` high, the release reaches the slave at edge r + 1, and the first transfer can be taken at edge r + 3. Configuration, counters, tracking and the ledger go on unchanged. A write that had already reached the ``clk`` logic takes effect; one that had not is lost.
+``aresetn`` resets only the AXI4-Lite channel state, and is taken when it is low at one rising edge of ``aclk`` or more. From the cycle in which it falls, and until the cycle after its release reaches the slave, every ``s_axi_*valid`` and ``s_axi_*ready`` output is low and no transfer is taken. If edge *r* is the first rising edge of ``aclk`` that samples ``aresetn`` high, the release reaches the slave at edge r + 1, and the first transfer can be taken at edge r + 3. Configuration, counters, tracking and the ledger go on unchanged. A write whose address and data were both taken at ``aclk`` edge A is lost if ``aresetn`` is low at ``aclk`` edge A + 2 or A + 4, and otherwise takes effect in cycle A + 5.
 
 Scan
 ----
