@@ -421,6 +421,7 @@ module tcc_top
   logic                    ledger_take;
   logic                    underflow;
   logic                    overflow;
+  logic                    ledger_pending;
   logic                    ledger_drop_any;
   logic [5:0]              ledger_drop_count;
 
@@ -449,6 +450,7 @@ module tcc_top
     .event_balance    (ledger_balance),
     .event_time       (ledger_time),
     .event_take       (ledger_take),
+    .event_pending    (ledger_pending),
     .underflow        (underflow),
     .overflow         (overflow),
     .drop_any         (ledger_drop_any),
@@ -485,7 +487,7 @@ module tcc_top
     .ledger_channel  (ledger_channel),
     .ledger_balance  (ledger_balance),
     .ledger_time     (ledger_time),
-    .ledger_detect   ({overflow, underflow}),
+    .ledger_pending  (ledger_pending),
     .ledger_take     (ledger_take),
     .buffer_full     (buffer_full),
     .accept          (accept),

@@ -32,6 +32,7 @@ module tcc_top_ledger
   output logic [7:0]                   event_balance,
   output logic [31:0]                  event_time,
   input  logic                         event_take,
+  output logic                         event_pending,
 
   // Detections and drops
   output logic                         underflow,
@@ -159,6 +160,39 @@ module tcc_top_ledger
     end
   end
 
+  // Register the detections with the balances and time they report
+  // The compares stay beside the balances and ingest's credit outputs, while
+  // the flags stand at the merge across the die, so the detections cross in
+  // a cycle of their own.
+  logic [FLAGS-1:0] detected_q;
+  logic [7:0]       start_balance [LEDGER];
+  logic [31:0]      start_time;
+  logic             counted;
+  logic             start_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      detected_q <= '0;
+      counted <= 1'b0;
+    end else begin
+      detected_q <= detected;
+      counted <= counting;
+    end
+  end
+
+  tcc_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (counting),
+    .scan_en (scan_en),
+    .gclk    (start_gclk)
+  );
+
+  always_ff @(posedge start_gclk) begin
+    for (int i = 0; i < LEDGER; i++)
+      start_balance[i] <= balance[i];
+    start_time <= cycle_received;
+  end
+
   // Hold the events of one cycle and send them lowest flag first
   logic [FLAGS-1:0] flags;
   logic [FLAGS-1:0] first;
@@ -166,7 +200,6 @@ module tcc_top_ledger
   logic [FLAGS-1:0] dropped;
   logic [7:0]       held_balance [LEDGER];
   logic             free;
-  logic             fresh;
 
   // Find the first flag in two levels, eight flags to a group
   localparam int GROUP = 8;
@@ -203,6 +236,7 @@ module tcc_top_ledger
   logic        move;
 
   assign pending = |flags;
+  assign event_pending = pending;
   assign head_free = ~event_valid | event_take;
   assign move = head_free & pending;
   assign last = ~|(flags & ~first);
@@ -214,11 +248,9 @@ module tcc_top_ledger
     if (!rst_sync_n) begin
       flags <= '0;
       dropped <= '0;
-      fresh <= 1'b0;
     end else begin
-      flags <= free ? detected : remaining;
-      dropped <= free ? '0 : detected;
-      fresh <= free;
+      flags <= free ? detected_q : remaining;
+      dropped <= free ? '0 : detected_q;
     end
   end
 
@@ -228,15 +260,15 @@ module tcc_top_ledger
   // come from a cycle without them
   tcc_clock_gate u_held_gate (
     .clk     (clk),
-    .enable  (free & counting),
+    .enable  (free & counted),
     .scan_en (scan_en),
     .gclk    (held_gclk)
   );
 
   always_ff @(posedge held_gclk) begin
     for (int i = 0; i < LEDGER; i++)
-      held_balance[i] <= balance[i];
-    held_time <= cycle_received;
+      held_balance[i] <= start_balance[i];
+    held_time <= start_time;
   end
 
   // Build the event of the first flag
@@ -309,23 +341,19 @@ module tcc_top_ledger
 
   assign event_class = head_over ? EV_CRD_OVER : EV_CRD_UNDER;
 
-  // Report detections of the cycle just loaded, and drops
-  logic [LEDGER-1:0] under_flags;
-  logic [LEDGER-1:0] over_flags;
-  logic [LEDGER-1:0] under_dropped;
-  logic [LEDGER-1:0] over_dropped;
+  // Report the registered detections, and drops
+  logic [LEDGER-1:0] under_detected;
+  logic [LEDGER-1:0] over_detected;
 
   always_comb begin
     for (int i = 0; i < LEDGER; i++) begin
-      under_flags[i] = flags[2*i];
-      over_flags[i] = flags[2*i + 1];
-      under_dropped[i] = dropped[2*i];
-      over_dropped[i] = dropped[2*i + 1];
+      under_detected[i] = detected_q[2*i];
+      over_detected[i] = detected_q[2*i + 1];
     end
   end
 
-  assign underflow = (fresh & |under_flags) | |under_dropped;
-  assign overflow = (fresh & |over_flags) | |over_dropped;
+  assign underflow = |under_detected;
+  assign overflow = |over_detected;
   assign drop_any = |dropped;
 
   // Count the drops over two cycles, eight flags to a group

@@ -30,7 +30,7 @@ module tcc_top_merge
   input  logic [3:0]         ledger_channel,
   input  logic [7:0]         ledger_balance,
   input  logic [31:0]        ledger_time,
-  input  logic [1:0]         ledger_detect,
+  input  logic               ledger_pending,
   output logic               ledger_take,
 
   // Record to the buffer
@@ -104,12 +104,12 @@ module tcc_top_merge
   // Choose next cycle's source from next cycle's requests
   // A source that is not served stays valid. An idle slice queue turns valid
   // one cycle after a record arrives, the idle ingest queue two cycles after a
-  // flag arrives, and the idle ledger one cycle after it reports a detection.
+  // flag arrives, and the idle ledger one cycle after its flags are loaded.
   // The source just served is counted as valid, because it comes last in the
   // round robin and so wins only when no other source requests.
   logic [SOURCES-1:0] expected;
 
-  assign expected = {ledger_valid | (|ledger_detect),
+  assign expected = {ledger_valid | ledger_pending,
                      ingest_valid | ingest_arrived,
                      slice_valid | slice_arriving};
 

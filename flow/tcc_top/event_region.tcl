@@ -40,7 +40,7 @@ if {$group eq "NULL"} {
 
 # Add the merge and every register behind the first stage of each source
 set first {hdr_overflow crc_err cap_loss cap_loss_count flit_lost flit_lost_count discard info}
-set ledger {flags dropped fresh head_over held_balance held_time event_balance event_channel event_dir
+set ledger {flags dropped head_over held_balance held_time event_balance event_channel event_dir
   event_time event_valid group_drops drop_count u_head_gate u_held_gate}
 set members 0
 foreach inst [$block getInsts] {
@@ -57,12 +57,8 @@ set registers $members
 # Add the logic that feeds them, back to the registers and ports before it
 # Flat synthesis leaves the gates without their unit's name, and gates left
 # in the top-level region were placed between the two groups of registers.
-# The ledger's compare logic feeds both its flags and its balance
-# registers, so it moves north with the flags and the balance update
-# crosses the die instead (-258.5 ps, TNS -1.8 ns). Leaving that logic out
-# strands the ledger's head logic between the two (-236 ps at global
-# placement), so the ledger's loop needs a register between its compare
-# and its flags.
+# The ledger's detections and reported balances are registered before its
+# flags, so its compares and balance update stay out of the region.
 set front [$group getInsts]
 while {[llength $front]} {
   set next {}
