@@ -1,7 +1,7 @@
 Ustaritz-TCC design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. Rows 1 to 11 are the faults of that review. A second review of the plan found the faults in rows 12 to 17. The slice's intake queue was rebuilt after both, and rows 18 to 22 come from a review of the rebuilt queue by a reviewer who had no part in it and was given only the requirements, the design plan and the interface specification. Rows 23 to 29 come from the same kind of review of the intake's overflow, the change that row 18 brought. Each row gives the failing case and the fix as it now stands in the interface specification and the design plan, or says that the fault is open and why. The table eases no requirement.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. Rows 1 to 11 are the faults of that review. A second review of the plan found the faults in rows 12 to 17. The slice's intake queue was rebuilt after both, and rows 18 to 22 come from a review of the rebuilt queue by a reviewer who had no part in it and was given only the requirements, the design plan and the interface specification. Rows 23 to 29 come from the same kind of review of the intake's overflow, the change that row 18 brought, and rows 30 to 35 from a review of the packed overflow that rows 23 and 24 brought. Each row gives the failing case and the fix as it now stands in the interface specification and the design plan, or says that the fault is open and why. The table eases no requirement.
 
 The last column names the testbench run, the model run (``make model``) or the check that covers the row.
 
@@ -159,6 +159,36 @@ The last column names the testbench run, the model run (``make model``) or the c
      - low
      - The design plan follows the specification.
      - ``sweep_bound``
+   * - 30
+     - All eight lanes carry messages for bank 0 at ``TICK`` 512. With the bank deferring its forced visits, its passes took 637 to 640 cycles, so every tick came while a pass ran. The specification said that the next pass starts when the running one ends, but not whether a tick that finds another one waiting adds a pass, so the waiting passes could be read as growing without bound, nor whether passes are kept for each bank.
+     - medium
+     - Every bank runs its own passes, and a bank in a pass keeps one waiting pass, however many ticks come before the running pass ends. Passes then run back to back, and two visits of one word stay within 1,280 cycles.
+     - ``sweep_bound``, the intake capacity model
+   * - 31
+     - The high-water mark was defined as the messages of the groups accepted before a cycle less those issued, which counts a dropped group too.
+     - low
+     - The count takes the groups that joined the overflow, so dropped groups are not counted.
+     - ``lost_clear``, ``hwm_wide``
+   * - 32
+     - No document gave when a read of ``INTAKE_HWM`` shows the mark restarted by ``CLEAR``. A read taken at ``aclk`` edge A + 6 returned the old mark, and the restarted mark reached the register block after A + 9.
+     - low
+     - A read taken at A + 8 returns the old mark and one taken at A + 10 the restarted one. The figure is counted from the registers between the register block's clear and the mark it reads, three more than a counter's clear passes.
+     - ``intake_reuse``
+   * - 33
+     - The specification sent an intake-drop record two cycles after the accept cycle of its first drop, and the design plan's port table showed it at the slice's port two cycles later.
+     - low
+     - The record is chosen for the output two cycles after that accept cycle and shows at the port two cycles after it is chosen.
+     - ``intake_drop``
+   * - 34
+     - The design plan still deferred a forced visit while eight messages that took slots two cycles earlier were waiting, which differs from the specification's rule after row 29.
+     - low
+     - The design plan states the specification's rule.
+     - ``sweep_bound``
+   * - 35
+     - Bursts of all eight lanes at bank 1 amid full-rate uniform traffic at 6 banks, at random gaps of 100 to 300 cycles, lost 8 messages in 40,000 bursts in the review's model (seed 16), after a pass had spent its 128 deferrals. The specification's claim rests on bursts 200 cycles apart, which the model held without loss, and it did not say so.
+     - low
+     - The specification states that the claim needs bursts at least 200 cycles apart and that closer bursts can lose messages. The loss is listed as a weakness. The capacity model has no case with random gaps.
+     - none
 
 Changes since the review
 ------------------------
@@ -167,4 +197,4 @@ Two changes of the slice came after both rounds. The intake queue keeps its 32 s
 
 The top's ``clk`` and ``rst_n`` pins moved from between the capture groups to the south edge 2 um east of ingest, after a trial global route showed that the clock could not cross ingest. The top's via stacks to the partitions' M6 straps close M7 over every partition, so the clock's root net went round ingest through the strip below it, and hold from ``aclk`` to ``clk`` registers failed by up to 186 ps at FF. This change has not been reviewed again either. The top's global route and flat timing are the runs that show its effect.
 
-The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. The fix of row 18, the intake's overflow with its deferral of forced visits, had the review of rows 23 to 29. The packed overflow that rows 23 and 24 brought has not been reviewed again.
+The sweep fix of row 22 came after the review of the rebuilt queue and has not been reviewed again. The fix of row 18, the intake's overflow with its deferral of forced visits, had the review of rows 23 to 29. The packed overflow that rows 23 and 24 brought had the review of rows 30 to 35. The review's own model lost no message in the cases of the requirements at 6 to 8 banks, held at most 93 messages, and found a stamp wait of at most 127 cycles, within its 8 bits. The review did not check where the 8-bit stamp is widened to the 32-bit source time.

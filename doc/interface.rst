@@ -403,7 +403,7 @@ Messages to one entry are applied in capture order, which is the order in which 
 Timeout sweep
 ~~~~~~~~~~~~~
 
-The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. The tick, the coarse time, the timeouts and the clear of the high-water mark pass one register beside each slice on their way from the register block, so a slice acts on them one cycle later than it would straight from the register block, and all four slices in the same cycle. Each tick starts a pass of every bank over its 128 words (if a pass is still running, the next one starts when it ends). A pass's first cycle is T + 3, where ``TIME`` shows the new tick count from cycle T. A bank takes its issue slot for a visit in the first cycle without an update that is at least three cycles after its previous visit started, or from the pass's first cycle when no pass was running, and takes it by force after three cycles in a row without a visit while a pass runs. The bank defers a forced visit of cycle *t*, and issues instead, when at least eight of the messages that took slots for it before cycle t - 2 have not issued by the end of cycle t - 2, for at most 128 cycles in a pass (the count restarts when a pass starts). A sweep event's source time is the cycle after that slot. An idle bank therefore visits a word every third cycle and ends a pass 381 cycles after its first visit, and a busy bank ends a pass within 640 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
+The top sends every slice a tick every ``TICK`` cycles together with an 8-bit coarse time that counts ticks. The tick, the coarse time, the timeouts and the clear of the high-water mark pass one register beside each slice on their way from the register block, so a slice acts on them one cycle later than it would straight from the register block, and all four slices in the same cycle. Each tick starts a pass of every bank over its 128 words. Every bank runs its own passes, and a bank that is in a pass when a tick comes starts one more pass when the running one ends, however many ticks came in between. A pass's first cycle is T + 3, where ``TIME`` shows the new tick count from cycle T. A bank takes its issue slot for a visit in the first cycle without an update that is at least three cycles after its previous visit started, or from the pass's first cycle when no pass was running, and takes it by force after three cycles in a row without a visit while a pass runs. The bank defers a forced visit of cycle *t*, and issues instead, when at least eight of the messages that took slots for it before cycle t - 2 have not issued by the end of cycle t - 2, for at most 128 cycles in a pass (the count restarts when a pass starts). A sweep event's source time is the cycle after that slot. An idle bank therefore visits a word every third cycle and ends a pass 381 cycles after its first visit, and a busy bank ends a pass within 640 cycles. An entry is leaked when it is pending and its age, (time - allocation time) mod 128, is greater than the timeout of its space, where a timeout above 124 ticks is used as 124 (with eight banks: mod 256, and the register's limit of 252). The visit marks it leaked. A visit also finds parity errors, and frees each entry that has one.
 
 A visit marks every leaked entry of its word and frees every entry with a parity error in the same cycle, and it visits each word once, so a pass keeps the bound of 640 cycles however slowly the merge takes events. Each entry that a visit reports is one event: a parity event for an entry with a parity error, else a leaked event. The visit queues the event of the entry in the lowest space when its bank can queue an event, and its other events are dropped and counted in ``EVENT_DROPS``, as is the first when the bank's event queue is full. For example, a visit that finds entries 1 and 3 leaked with room in the queue marks both, queues the event of entry 1 and adds 1 to ``EVENT_DROPS``. Every class that a visit reports raises its trigger bit, whether its event is queued or dropped, and a visit with a dropped event also raises the trigger bit of event-dropped.
 
@@ -420,11 +420,11 @@ The messages for a slice among the lanes that it registers at edge e + 6 form th
 
 A message holds its slot from the cycle in which it takes it until its bank issues it. A bank issues its oldest message in every cycle but those of its forced sweep visits, and a message that takes a slot in cycle *a* is issued in cycle a + 2 at the earliest. The slot of a message issued in cycle *i* can be taken again in cycle i + 1, so the free slots in cycle *a* are 32, less the messages that took slots before *a*, plus those issued in cycles up to a - 1.
 
-Dropped messages are added to the lost-message counter and raise the intake-drop trigger, which shows on ``trig_vec`` 16 cycles after the capture, as for every slice event. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is that of a message event of the first of them (the cycle in which the slice registered their lanes, one before the accept cycle). Its direction, space, type, sequence and action fields are zero. A record is sent two cycles after the accept cycle of its first drop at the earliest. While it waits for the slice's output, the drops of later accept cycles are added to it, up to the accept cycle two before the one in which it is sent. The drops of the next accept cycle start a new record. With the output free, every accept cycle with drops therefore gives a record of its own. When both are waiting, the slice sends the intake-drop record and its banks' events in turn.
+Dropped messages are added to the lost-message counter and raise the intake-drop trigger, which shows on ``trig_vec`` 16 cycles after the capture, as for every slice event. They are also reported in an intake-drop record, whose tag field holds the number of messages that it covers (saturating at 65,535) and whose source time is that of a message event of the first of them (the cycle in which the slice registered their lanes, one before the accept cycle). Its direction, space, type, sequence and action fields are zero. A record is chosen for the slice's output two cycles after the accept cycle of its first drop at the earliest, and shows at the slice's output port two cycles after it is chosen. While it waits to be chosen, the drops of later accept cycles are added to it, up to the accept cycle two before the one in which it is chosen. The drops of the next accept cycle start a new record. With the output free, every accept cycle with drops therefore gives a record of its own. When both are waiting, the slice sends the intake-drop record and its banks' events in turn.
 
-The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that it held in its overflow or in its queue. The count of cycle *j* is the messages of the groups whose accept cycle is before *j*, less the messages issued up to the end of cycle *j*. A slice can hold 96 messages, and the mark has 7 bits. Writing ``CLEAR`` restarts every mark from that count in cycle A + 5, where *A* is the ``aclk`` edge at which the write's address and data have both been taken (one cycle of it in the register stage beside each slice, see Timeout sweep), and the mark then follows the later cycles. A mark is therefore not cleared to zero while its slice holds messages. For example, 32 messages for one bank in four cycles with no sweep pass running take their slots in their own accept cycles, are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29. If two more messages for that bank follow in each of the next two cycles, one of the last pair waits a cycle in the overflow, nothing is dropped, and the mark is 31.
+The high-water mark of a slice (``INTAKE_HWM``) is the largest number of messages that it held in its overflow or in its queue. The count of cycle *j* is the messages of the groups that joined the overflow in accept cycles before *j*, less the messages issued up to the end of cycle *j*, so dropped groups are not counted. A slice can hold 96 messages, and the mark has 7 bits. Writing ``CLEAR`` restarts every mark from that count in cycle A + 5, where *A* is the ``aclk`` edge at which the write's address and data have both been taken (one cycle of it in the register stage beside each slice, see Timeout sweep), and the mark then follows the later cycles. A read of ``INTAKE_HWM`` taken at ``aclk`` edge A + 8 returns the old mark, and one taken at A + 10 the restarted one. A mark is therefore not cleared to zero while its slice holds messages. For example, 32 messages for one bank in four cycles with no sweep pass running take their slots in their own accept cycles, are issued one a cycle from two cycles after the first accept cycle, and give a mark of 29. If two more messages for that bank follow in each of the next two cycles, one of the last pair waits a cycle in the overflow, nothing is dropped, and the mark is 31.
 
-A burst of all eight lanes at one slice for four cycles that meets an empty overflow and an empty queue takes its slots in its own accept cycles, at one bank or spread over the banks, with or without a pass. Amid full-rate traffic, a burst at one bank fills the queue with that bank's messages, which leave at one a cycle, and the messages of the other banks then wait in the overflow. The overflow has room for 64 of them and gives up to eight a cycle, so a backlog drains even when every cycle brings the slice a group. The intake capacity model (``make -C model capacity``, see the models page) holds every message of a four-cycle burst at bank 0 or spread over the banks every 200 cycles, amid full-rate uniform random or sequential tags, at 6, 7 and 8 banks, with and without a pass. It held at most 65 messages in those runs. Loss amid random traffic is not excluded by any finite intake, and every dropped message is counted and reported as described above.
+A burst of all eight lanes at one slice for four cycles that meets an empty overflow and an empty queue takes its slots in its own accept cycles, at one bank or spread over the banks, with or without a pass. Amid full-rate traffic, a burst at one bank fills the queue with that bank's messages, which leave at one a cycle, and the messages of the other banks then wait in the overflow. The overflow has room for 64 of them and gives up to eight a cycle, so a backlog drains even when every cycle brings the slice a group. The intake capacity model (``make -C model capacity``, see the models page) holds every message of a four-cycle burst at bank 0 or spread over the banks every 200 cycles, amid full-rate uniform random or sequential tags, at 6, 7 and 8 banks, with and without a pass. It held at most 65 messages in those runs. That claim needs the bursts at least 200 cycles apart. Bursts at one bank that come closer, at random gaps of 100 to 300 cycles, can meet a pass whose 128 deferrals are spent, and then lose messages (design review, row 35). Loss amid random traffic is not excluded by any finite intake, and every dropped message is counted and reported as described above.
 
 Each bank holds up to two events for the slice's output. Whether it has room is decided by the count at the start of the cycle, so an event that meets a full queue is dropped even when an event leaves in the same cycle.
 

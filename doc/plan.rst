@@ -141,7 +141,7 @@ Timeout sweep
 
 A sweep visit takes the bank's issue slot in a cycle without an update, reads its word in R and writes the whole word back in U. In U the bank checks all four entries of the word at once. Each entry with a parity error is written back as free, and each pending entry whose age is past its timeout is written back in its leaked state. The write data of an entry depends only on that entry's own checks, so the visit adds no depth to the U loop. The event of the entry in the lowest space goes to the bank's two-entry event queue when it has room, and the bank counts the other events of the visit as dropped. A visit can therefore drop up to four events, and an update at most one.
 
-The cycle after U steps the word pointer and holds off the next visit, so a bank visits at most once every three cycles and visits each word once in a pass. An idle bank visits every third cycle. A busy bank takes the next cycle by force after three cycles without a visit, so a pass of 128 words ends within 512 cycles however slowly the merge takes events. While at least eight messages that took slots for the bank two cycles earlier are still waiting, the bank defers the forced visit and issues instead, for at most 128 cycles in a pass, so a pass ends within 640 cycles. A burst at one bank then drains at one message a cycle instead of three in four. With 0.5 messages a cycle of uniform traffic at bank 0 or 1, this halves the time for which the burst fills the queue.
+The cycle after U steps the word pointer and holds off the next visit, so a bank visits at most once every three cycles and visits each word once in a pass. An idle bank visits every third cycle. A busy bank takes the next cycle by force after three cycles without a visit, so a pass of 128 words ends within 512 cycles however slowly the merge takes events. The bank defers a forced visit of cycle *t*, and issues instead, when at least eight of the messages that took slots for it before cycle t - 2 have not issued by the end of cycle t - 2, for at most 128 cycles in a pass, so a pass ends within 640 cycles. A burst at one bank then drains at one message a cycle instead of three in four. With 0.5 messages a cycle of uniform traffic at bank 0 or 1, this halves the time for which the burst fills the queue.
 
 Drop count
 ~~~~~~~~~~
