@@ -286,7 +286,7 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. OCV derates
 Resets and the clear walk
 -------------------------
 
-``rst_n`` passes a two-flop ``tcc_reset_sync`` on ``clk`` beside its pin. The top holds the synchronized reset low for at least three cycles, so that a pulse at a single edge resets the whole block, and one register then carries it to every partition, which registers it again at its ``rst_sync_n`` port. With a shorter reset, ingest took the slices' ready from before the reset for one cycle, and the ledger's count registers, which have no reset, added counts from before it to the reset balances. The top's own clk logic takes one more stage so that it leaves reset on the same edge as the partitions, and every cycle count in the block starts from that edge. Counted from edge *r*, the first edge at which the synchronizer samples ``rst_n`` high, the distribution register releases at edge r + 4 and the partitions' port registers at r + 5. The clear walk ends at r + 133, where each slice raises ``evt_slice_ready``. The north channel register and the combine give ``cfg_ready`` at r + 135, and ingest's port register applies it to the flit acceptance stage, so the first half-flit that can be used is the one sampled at r + 136. Half-flits sampled before r + 6 meet ingest in reset and are not counted. ``aresetn`` passes its own ``tcc_reset_sync`` on ``aclk`` and resets only the AXI channel state. Both reset inputs are asynchronous. They are bounded by ``set_max_delay`` (half a period of their own clock) and have no hold check.
+``rst_n`` passes a two-flop ``tcc_reset_sync`` on ``clk`` beside its pin. The top holds the synchronized reset low for at least three cycles, so that a pulse at a single edge resets the whole block, and one register then carries it to every partition, which registers it again at its ``rst_sync_n`` port. With a shorter reset, ingest took the slices' ready from before the reset for one cycle, and the ledger's count registers, which have no reset, added counts from before it to the reset balances. A slice needs at least two cycles too, because its intake's count of the messages staged in the accept cycle has no reset. After a one-cycle reset in a cycle that accepted a message, the bank's list length kept that message, and the occupancy fell below zero and read 127 once the bank's real messages had issued. The top's own clk logic takes one more stage so that it leaves reset on the same edge as the partitions, and every cycle count in the block starts from that edge. Counted from edge *r*, the first edge at which the synchronizer samples ``rst_n`` high, the distribution register releases at edge r + 4 and the partitions' port registers at r + 5. The clear walk ends at r + 133, where each slice raises ``evt_slice_ready``. The north channel register and the combine give ``cfg_ready`` at r + 135, and ingest's port register applies it to the flit acceptance stage, so the first half-flit that can be used is the one sampled at r + 136. Half-flits sampled before r + 6 meet ingest in reset and are not counted. ``aresetn`` passes its own ``tcc_reset_sync`` on ``aclk`` and resets only the AXI channel state. Both reset inputs are asynchronous. They are bounded by ``set_max_delay`` (half a period of their own clock) and have no hold check.
 
 When the clk reset ends, each slice writes every word of every bank to zero, one word a cycle, in 128 cycles. A slice raises ``evt_slice_ready`` when its walk ends. The top combines the four into ``cfg_ready`` for ingest and for the AXI slave. Until then, capture is discarded and counted, no event or trigger is raised, and the slave answers every access but a read of ``ID`` with SLVERR.
 

@@ -61,7 +61,7 @@ Open, and listed in `signoff/pending`:
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The packed intake overflow that answers review rows 23 and 24 has not been reviewed again. The bench shows its capacity only in the measured cases, and the intake capacity model only for the traffic that it models. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
-- The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. After global routing, repair leaves setup at -2.3 ps and hold at -25.1 ps at the input port register `lane_body[256]` (RSZ-0064). It has no detailed route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, read an occupancy of 127, above the 96 messages that a slice can hold, on the RTL before and after the timing change. It has not been explained, and the bench's marks (up to 92) match the specification.
+- The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. After global routing, repair leaves setup at -2.3 ps and hold at -25.1 ps at the input port register `lane_body[256]` (RSZ-0064). It has no detailed route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, had read an occupancy of 127, above the 96 messages that a slice can hold. A new test of the intake alone and of the slice with its banks, also outside the repository, traced it to a reset held for one cycle, in the cycle after a message was accepted, which the slice never gets, since the top holds its reset for at least three cycles: the intake's count of staged messages has no reset, so the occupancy falls below zero and reads 127 (design plan, Resets and the clear walk). With inputs that the slice can give, 800 seeds of the intake alone (200,000 cycles each, at 6, 7 and 8 banks) and 150 seeds of the slice with resets of three to five cycles (100,000 cycles each) held at most 93 messages, and the intake's count matched the test's own model of the overflow.
 - The top places its merge and the event registers of ingest and the ledger in a region in the north-east corner during global placement. That cut the total negative slack of the trial placement from -10.7 to -1.8 ns, but the ledger's balance update then crosses the die (-258.5 ps), because the ledger's compares feed both its balances and its event flags. A register between them is the fix that the trials point to, and it has not been made (runs/top_event_region.rst).
 - The slice's bench, coverage and mutant lanes in signoff have not run on the packed overflow; its runs pass when built at -O0 outside signoff.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
