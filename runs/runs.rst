@@ -732,3 +732,36 @@ Every flow run that decided something is listed here, in the order in which it w
      - 54%
      - 53,497
      - fa4faaf RTL, 0143418 flow
+   * - Top, placement with the ledger's registered detections, two-box region, packed-overflow slice's placed views (:doc:`top_event_region`)
+     - placement
+     - -1,571.5
+     - -179
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 58eb43f
+   * - Top, one-box region trials on the same floorplan (:doc:`top_event_region`), variants of 4 threads
+     - placement; global placement stopped in one
+     - -272.5 and -342.0
+     - -25.4 and -25.1
+     - -25.1 and -26.3 (ideal clocks)
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 58eb43f RTL, trial hooks outside the tree
+   * - Top, placement without the event region (:doc:`top_event_region`)
+     - placement
+     - -172.4
+     - -7.26
+     - -24.8 (ideal clocks)
+     - not recorded
+     - not routed
+     - 92,383
+     - 71%
+     - 36,554
+     - 58eb43f RTL, flow of this change

@@ -65,7 +65,52 @@ A hook before global placement (``flow/tcc_top/event_region.tcl``) puts the merg
 
 Trial 2 is the hook as committed. It cut the total negative slack from -10.7 to -1.8 ns, but its worst path is 12.7 ps worse than without the region. The ledger computes its next balance and its underflow and overflow flags from one set of compares, so those compares feed both the balance registers, which stay next to ingest's credit outputs, and the event flags, which go north with the merge. With the compares in the region the balance update crosses the die (trial 2), without them the ledger's head logic is left between the two (trial 5), and with the whole ledger in the region its inputs from ingest cross instead (trial 6). The ledger's loop needs a register between its compares and its flags, which changes when a ledger event reaches the merge and ``trig_vec``. That change has not been made. The ingest queue's loop no longer leads the list with the region in place.
 
+Trials on the packed-overflow slice
+-----------------------------------
+
+The ledger now registers its detections before its flags (58eb43f), and the slice with the packed overflow gives a die of 456.192 x 285.120 um (slices at x = 0, 102.24, 196.56 and 298.8 um, buffer macros at y = 100.416 to 184.416 um). The first placement on it, with the two-box region of this hook, missed setup far worse than before:
+
+::
+
+    WC setup: WNS -1571.5 ps, TNS -179 ns
+    u_ingest_queue.entry_flags[2][7] -> u_ingest_queue.entry_flags[2][5], 20 levels
+
+The region's cells were spread between x = 294 and 400 um and y = 150 and 272 um, over and around slice 3, not in the two boxes. Global placement handles a region as the bounding box of its boxes, and the two boxes (the north channel east of slice 2 and the east column above the buffers) span slice 3. The hook was changed to one box, and four trials then ran from one floorplan (``make top-floorplan`` on the placed views of this round, variants of 4 threads each, slack at SS with placement parasitics and ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Region
+     - Detailed placement, WNS and TNS
+     - Hold at FF
+     - Worst paths
+   * - east
+     - east column above the buffers, x = 391.1 to 456.2 um, y = 186.4 um to the top (6,428 um2), merge, ingest queue and ledger heads
+     - stopped in global placement (GPL-0307, divergence)
+     - not reached
+     - none
+   * - column
+     - east column from the slices' base, y = 56.1 um to the top (14,918 um2, buffers inside), same members
+     - -272.5 ps, -25.4 ns
+     - -25.1 ps
+     - ``u_ingest_queue.entry_flags[0][5]`` and the queue's other entry flags
+   * - ledger
+     - as column, without the ingest queue (526 registers, 3,722 gates)
+     - -342.0 ps, -25.1 ns
+     - -26.3 ps
+     - the buffer's RAM enable and read pointer, the tick counter
+   * - none
+     - none
+     - -172.4 ps, -7.26 ns
+     - -24.8 ps
+     - ``u_ledger.flags[41]`` to ``flags[23]``, through the flag search and the select of the flag register's load
+
+For both one-box regions global placement reported 11,605 um2 of fixed instances in the region, while only 764 tap cells (22 um2) stand in the smaller box. In the smaller box that left a negative density target (-0.15) and the placement diverged. The cause was not found.
+
+Without a region the flags stand beside the balances in the south (x = 354 to 372 um, y = 10 to 32 um), and the ledger's head registers at the merge in the north (y = 234 to 277 um). The worst path runs from the flags' search up to the gate that decides the move from the merge's take, at (365.6, 270.3) um, and back down to the flags' load at y = 14 um, through BUFx6f stages of 86 to 116 ps. So the ledger's take loop still crosses the die, now between its flags and its head, and the register on the detections did not pull the flags north. The ingest queue's entries stand at (400, 229) um beside the merge, and its loop is no longer on the list. Any region put either the ingest queue or the buffer's read side further from its partners than placement left them, so the region hook was taken out, and the top is placed without it (``make top-place``). The ledger's flags belong beside its head at the merge, with only the registered detections crossing the die.
+
 Not run
 -------
 
-No trial went through the clock tree, whose repair changes these figures most. The top has not been placed with the hook through ``make``, and it will be placed again on the views of the slice with the packed intake overflow, whose size differs.
+No trial went through the clock tree, whose repair changes these figures most. The fixed area that global placement reported for the one-box regions was not traced in the placer.

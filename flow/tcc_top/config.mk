@@ -72,11 +72,6 @@ export DONT_BUFFER_PORTS = 0
 # registers send up channels A and C to all four slices (x 82 to 276 um).
 export SLEW_MARGIN = 20
 
-# Global placement keeps the merge and the event queues of ingest and the
-# ledger together in the north-east corner, in a region that the hook after
-# it releases.
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/event_region.tcl
-
 # Scan: the top's own flops take chains 12 to 15, after those of the
 # partitions. The hook after global placement stitches them and fences the
 # capture buffers into the rows under ingest, again before legalizing.

@@ -122,7 +122,7 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 # Placement
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.done FORCE
 	@$(call hash,tcc_top,Placement,place) $(TOP_STAMPS)/floorplan.hash \
-	    flow/scripts/scan_stitch.tcl flow/tcc_top/event_region.tcl flow/tcc_top/place_post.tcl \
+	    flow/scripts/scan_stitch.tcl flow/tcc_top/place_post.tcl \
 	    flow/tcc_top/capture_fence.tcl flow/tcc_top/slice_cfg_place.tcl
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
