@@ -765,3 +765,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - 71%
      - 36,554
      - 58eb43f RTL, flow of this change
+   * - Top without the event region, clock tree (:doc:`top_event_region`)
+     - clock tree, failed (RSZ-0060); again with repair replaced by reports
+     - -568.2 (after the tree, before repair), -159.3 (after setup repair)
+     - -36.3 (after the tree)
+     - -219.9 (after the tree), -122.3 after 7,578 hold buffers
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 58eb43f RTL, 58bdf52 flow
+   * - Top, trial of a region for the ledger's flags, head and held registers alone (:doc:`top_event_region`)
+     - placement
+     - -195.8
+     - -22.9
+     - -25.5 (ideal clocks)
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 58eb43f RTL, trial hooks outside the tree

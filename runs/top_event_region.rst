@@ -110,7 +110,25 @@ For both one-box regions global placement reported 11,605 um2 of fixed instances
 
 Without a region the flags stand beside the balances in the south (x = 354 to 372 um, y = 10 to 32 um), and the ledger's head registers at the merge in the north (y = 234 to 277 um). The worst path runs from the flags' search up to the gate that decides the move from the merge's take, at (365.6, 270.3) um, and back down to the flags' load at y = 14 um, through BUFx6f stages of 86 to 116 ps. So the ledger's take loop still crosses the die, now between its flags and its head, and the register on the detections did not pull the flags north. The ingest queue's entries stand at (400, 229) um beside the merge, and its loop is no longer on the list. Any region put either the ingest queue or the buffer's read side further from its partners than placement left them, so the region hook was taken out, and the top is placed without it (``make top-place``). The ledger's flags belong beside its head at the merge, with only the registered detections crossing the die.
 
+Clock tree without the region
+-----------------------------
+
+The clock tree step of the top placed without a region (``make tcc_top-final``, 4 threads) stopped with RSZ-0060 after its hold repair had put in 7,578 buffers and left hold at -122.3 ps. The step was run again in variant ``ctsdbg`` with both repairs replaced by reports. After the tree, setup stood at -568.2 ps and hold at -219.9 ps. The tree hook's useful-skew step found 12 clock gates missing setup at their enables, the worst being the gate of the ledger's held balances and its clone (-631.8 and -507.5 ps), then the ingest queue's entry gates and the merge's gate, and it delayed each by up to four buffers:
+
+::
+
+    ECO: 12 clock gates miss setup at their enables
+    ECO: clone_1_u_ledger.u_held_gate.u_icg clock delayed by 4 buffers, ENA slack -568.1 ps
+    ECO: u_merge.u_gate.u_icg clock delayed by 4 buffers, ENA slack -97.4 ps
+    ECO: 43 buffers of useful skew ahead of clock gates
+
+The held gate's enable is the flags' load select, so it carries the ledger's take loop across the die as well. The hold misses that stopped the repair follow from that skew and from the branch balancing. The merge's registers behind its delayed gate are clocked about 260 ps after the mean register arrival that the scan input budgets count from (``scan_in[14]`` into ``u_merge.record[53]``, -219.9 ps). At the fast corner the configuration registers on ``clk`` are clocked 217 ps after the AXI4-Lite write registers on ``aclk`` that feed them (``u_regs.held_strobe[1]``, -188.1 ps), and at the slow corner those write registers stand 93 ps after the mean arrival that their input budgets count from (``s_axi_wstrb[3]`` into ``u_axi.write_strobe[3]``, -85.0 ps). The branch balance, made at the slow corner alone, does not hold at the fast one there.
+
+A last trial put only the ledger's flags, head and held registers and their fan-in (399 registers, 1,118 gates) in the east column region and released it after global placement. It placed at -195.8 ps (TNS -22.9 ns), worst on the ledger's drop flags. The take loop then runs from the merge to the region and back.
+
+The top is therefore not routed on this RTL. The ledger's head must take the merge's grant from a register, or keep a second head entry so that a take does not reach the flags in the same cycle, before the top can close. That changes when a ledger record reaches the merge, and it has not been made.
+
 Not run
 -------
 
-No trial went through the clock tree, whose repair changes these figures most. The fixed area that global placement reported for the one-box regions was not traced in the placer.
+Only the top without a region went through the clock tree. The fixed area that global placement reported for the one-box regions was not traced in the placer.
