@@ -526,7 +526,7 @@ A sweep event carries direction, type, sequences and action as zero, and the tag
 
 Events from one bank, from ingest and from the ledger keep their order. Ingest events of one cycle leave downstream first, then in class order. Ledger events of one cycle leave downstream first, then by channel, with an underflow ahead of an overflow. The order between banks, slices and sources is free, so compare records as a set ordered by source.
 
-The ledger holds the events of one cycle and sends one a cycle. Events raised while earlier ones are still waiting are dropped and counted in ``EVENT_DROPS``, so one ledger event a cycle is sustained without loss while no other source has events waiting at the merge.
+The ledger holds the events of one cycle and passes them on one a cycle, to a head that the merge reads and one spare place behind it. Events raised while events of an earlier cycle are still held, short of those two places, are dropped and counted in ``EVENT_DROPS``, so one ledger event a cycle is sustained without loss while no other source has events waiting at the merge.
 
 Event buffer and stream
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -861,7 +861,7 @@ Inside the partitions
 
 In a slice the six banks stand in two columns of three along the west and east edges of the core, flush with its north edge, from y = 91.44 um to 192.24 um. The west column is mirrored (MY) and the east column is not, so every bank's pins face the logic between the columns. Each bank's pipeline sits beside its bank. The intake queue and scheduler sit at the south end near the lane pins.
 
-In the east column the two buffer macros stand side by side in the middle of its height. The west macro is mirrored (MY), so the pin edges face each other across the merge logic, which is about 22 um wide. The ledger sits south of them next to the credit pins from ingest, and the trigger and AXI4-Lite registers sit north of them. The ledger's compares feed both its balances and its event flags, and the flags stand at the merge, so the detections and the balances that they report are registered beside the balances first and load the flags a cycle later. The trigger bits come from that register, so a ledger detection reaches ``trig_vec`` as before, and its record reaches the merge one cycle later.
+In the east column the two buffer macros stand side by side in the middle of its height. The west macro is mirrored (MY), so the pin edges face each other across the merge logic, which is about 22 um wide. The ledger sits south of them next to the credit pins from ingest, and the trigger and AXI4-Lite registers sit north of them. The ledger's compares feed both its balances and its event flags, so the detections and the balances that they report are registered beside the balances first and load the flags a cycle later. The trigger bits come from that register, so a ledger detection reaches ``trig_vec`` as before, and its record reaches the merge one cycle later. The flags stay beside the balances, and the ledger's head stands at the merge across the die. A flag moves out whenever the spare place behind the head is empty, into the head if the merge takes or has no head that cycle and into the spare otherwise, so the merge's take reaches only the head and the spare, never the flags.
 
 Clock tree
 ----------

@@ -229,16 +229,20 @@ module tcc_top_ledger
     end
   end
 
-  // Move the first flag into the head register when the merge has room
+  // Move the first flag out whenever the spare entry is empty
+  // The flags stand beside the balances and the head at the merge, so the
+  // move is decided from the registered spare alone. A move in a cycle in
+  // which the merge does not take the head goes to the spare.
   logic [31:0] held_time;
   logic        pending;
   logic        head_free;
   logic        move;
+  logic        spare_valid;
 
   assign pending = |flags;
   assign event_pending = pending;
   assign head_free = ~event_valid | event_take;
-  assign move = head_free & pending;
+  assign move = pending & ~spare_valid;
   assign last = ~|(flags & ~first);
   assign remaining = flags & ~(first & {FLAGS{move}});
   assign free = ~pending | (last & move);
@@ -313,30 +317,56 @@ module tcc_top_ledger
     end
   end
 
-  // Register the head for the merge
-  logic head_over;
-  logic head_gclk;
+  // Register the head for the merge, with one spare entry behind it
+  logic        head_over;
+  logic        head_gclk;
+  logic        spare_over;
+  logic        spare_dir;
+  logic [3:0]  spare_channel;
+  logic [7:0]  spare_balance;
+  logic [31:0] spare_time;
+  logic        spare_gclk;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n)
+    if (!rst_sync_n) begin
       event_valid <= 1'b0;
-    else if (head_free)
-      event_valid <= pending;
+      spare_valid <= 1'b0;
+    end else if (head_free) begin
+      event_valid <= spare_valid | move;
+      spare_valid <= 1'b0;
+    end else if (move) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  tcc_clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (move & ~head_free),
+    .scan_en (scan_en),
+    .gclk    (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare_over <= first_over;
+    spare_dir <= first_dir;
+    spare_channel <= first_channel;
+    spare_balance <= first_balance;
+    spare_time <= held_time;
   end
 
   tcc_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (move),
+    .enable  (head_free & (spare_valid | move)),
     .scan_en (scan_en),
     .gclk    (head_gclk)
   );
 
   always_ff @(posedge head_gclk) begin
-    head_over <= first_over;
-    event_dir <= first_dir;
-    event_channel <= first_channel;
-    event_balance <= first_balance;
-    event_time <= held_time;
+    head_over <= spare_valid ? spare_over : first_over;
+    event_dir <= spare_valid ? spare_dir : first_dir;
+    event_channel <= spare_valid ? spare_channel : first_channel;
+    event_balance <= spare_valid ? spare_balance : first_balance;
+    event_time <= spare_valid ? spare_time : held_time;
   end
 
   assign event_class = head_over ? EV_CRD_OVER : EV_CRD_UNDER;
