@@ -233,8 +233,12 @@ The write path was then rebuilt (fa4faaf). Each lane marks the lanes ahead of it
 
 The overflow places now pass by 10.9 ps. Of the 53 failing endpoints, 36 lie on the path from a bank's sweep claim into the free list and 17 in the bank's write and event registers. The clock tree's repair (11 threads) then left setup at -35.5 ps (TNS -1.12 ns) and hold at -18.0 ps with 183 hold buffers (RSZ-0064), against -43.6 ps (TNS -2.05 ns) and -6.9 ps for the eight-group overflow. Global routing had no overflow (M3 at 60% of its resources). Its repair ended at setup -2.3 ps and hold -25.1 ps (TNS -3.0 ns, RSZ-0064), worst at the input port register ``lane_body[256]``, and the flow read clock slack -2.0 ps at the end of the stage. The detailed route was not started in this round.
 
+On the next machine every level was built again from synthesis with the same commits and thread counts. The slice's clock tree and global route gave the same figures (-35.52 ps and -18.01 ps after the tree, hold -25.1 ps at ``lane_body[256]`` after global routing), and ingest's ECO gave the same estimate (+2.82 ps setup, +3.06 ps hold). The slice's detailed route on 11 threads reached 37,255 markers after pass 0 and 11,786 after pass 1. The kernel then stopped it for lack of memory, 1 h 33 min into the route (router at 26.2 GB), while ingest's ECO route (11 GB), top placements and bench builds ran beside it. It was not started again in that round, because it would not have ended before the round's landing.
+
+A signoff run of the rebuilt ingest ECO database with every layout, logic, decks and timing group (``--only`` without the function lanes) passed placement, size, structure, grid, design, equivalence, crossings, parasitics, electrical, slack (30 of 30), corners, LVS, routing, RTL match, DRC, exceptions, clocks, constrained and sdc.
+
 Not run
 -------
 
 - Static timing of the new RTL outside the flow, and every sign-off of the new layouts, except where a section above gives one.
-- The slice's route on the packed overflow, the top's placement on its views, the top's route and the top's ECO stage.
+- The slice's route on the packed overflow (stopped once for memory), the top's route and the top's ECO stage.

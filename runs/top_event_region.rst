@@ -128,6 +128,20 @@ A last trial put only the ledger's flags, head and held registers and their fan-
 
 The top is therefore not routed on this RTL. The ledger's head must take the merge's grant from a register, or keep a second head entry so that a take does not reach the flags in the same cycle, before the top can close. That changes when a ledger record reaches the merge, and it has not been made.
 
+A spare entry behind the ledger's head
+--------------------------------------
+
+The ledger now moves a flag whenever the spare place behind its head is empty, into the head when the merge takes it or it is empty and into the spare otherwise (e739b7f), so the merge's take reaches the head and the spare but never the flags. The top was synthesized and placed again from the same views (``make top-place``, 4 threads):
+
+::
+
+    WC setup: WNS -108.5 ps, TNS -1140.7 ps
+    BC hold: WNS -25.3 ps, TNS -6613.6 ps
+    u_ingest_queue.event_cap_seq[0]  -108.47 (VIOLATED)
+    u_buffer.occupancy[8]            -108.13 (VIOLATED)
+
+The ledger is off the list of worst paths. The clock tree step then completed. After the tree, setup read -514.9 ps and hold -186.9 ps. The useful-skew step again delayed the clones of the ingest queue's entry gates (enables at -578.6 ps) and of the ledger's held gate (-424.5 ps). Repair left setup at -7.4 ps (TNS -0.03 ns) and hold at -142.1 ps after 294 hold buffers (RSZ-0064), worst on scan inputs beside the delayed gates' registers (``u_merge.record[54]`` SI at -186.9 ps before repair, ``north_hwm[0]`` SI at -125.3 ps after).
+
 Not run
 -------
 
