@@ -1429,6 +1429,9 @@ module tcc_tb;
     int up_release [4] = '{4, 5, 6, 7};
     int tag;
     int bank;
+    int trial_lost;
+    int mark;
+    int first;
     logic [31:0] lost [2];
     logic [31:0] drops [2];
     logic [1:0] resp;
@@ -1530,6 +1533,25 @@ module tcc_tb;
     $display("FIGURE lost_messages %0d", lost_before_clear + lost_in_traffic);
     if (lost_before_clear + lost_in_traffic != 0)
       fail($sformatf("%0d messages lost in the bursts", lost_before_clear + lost_in_traffic));
+
+    // Keep a backlog at bank 0 of slice 0 while each other bank takes one message a cycle, with
+    // no pass. All six banks then issue in every cycle and free their slots together, in another
+    // order than the slots were taken. Bank 4 misses a message every 16 cycles, which moves the
+    // six frees of a cycle onto the other half of the free list.
+    $display("burst: backlog at bank 0 of slice 0 beside one message a cycle at every other bank, no sweep pass");
+    hold_sweep_off();
+    for (int k = 0; k < 75; k++)
+      for (int lane = 0; lane < 8; lane++)
+        if ((lane < 6 && !(k > 10 && k % 16 == 10 && (lane + k) % 6 == 4)) || (lane == 6 && k < 10))
+          plan_lane(0, (lane < 6) ? (lane + k) % 6 : 0, 0);
+        else
+          plan_lane(-1, 0, 0);
+    reg_write(12'h004, 32'h1);
+    intake_trial(0, -1, trial_lost, mark, first);
+    settle_trial();
+    check_plan("burst", first, trial_lost, mark, 1);
+    if (trial_lost != 0)
+      fail($sformatf("slice 0 lost %0d messages with every bank busy", trial_lost));
   endtask
 
   // Overload one bank with allocations of free entries, which raise no event, so the intake-drop
@@ -3316,7 +3338,27 @@ module tcc_tb;
     reg_write(12'h010, 32'hC8C8_C8C8);
     sweep_pair();
     sweep_pace();
+    sweep_backlog();
     sweep_wrap();
+  endtask
+
+  // Twelve cycles of eight lanes at slice 3 bank 3 in a pass. The bank defers its forced visits
+  // while eight or more of its messages wait, within the 128 cycles that a pass allows, so it
+  // issues one a cycle and must match the intake with no pass.
+  task automatic sweep_backlog();
+    int lost;
+    int mark;
+    int first;
+    $display("sweep: eight lanes a cycle at slice 3 bank 3 for 12 cycles in a pass");
+    reg_write(12'h00C, 32'd512);
+    for (int k = 0; k < 12; k++)
+      plan_lanes(4, 3, 4, 3);
+    reg_write(12'h004, 32'h1);
+    intake_trial(3, 150, lost, mark, first);
+    settle_trial();
+    check_plan("sweep", first, lost, mark, 1);
+    if (lost != 0)
+      fail($sformatf("slice 3 bank 3 lost %0d messages of a burst in a pass", lost));
   endtask
 
   // Leaks first due in the tick at which the seven-bit coarse time wraps. The window of young
@@ -3453,6 +3495,26 @@ module tcc_tb;
     drain(400);
     read_credits();
     set_grant(0, 3, 32);
+
+    // Overflow every channel from balances 0xA5 and 0x5A, which set and clear every bit of the
+    // record's balance field. Send each return a few cycles after its grant write, so that the
+    // write does not replace it.
+    $display("events: credit overflow on every channel from balances 0xA5 and 0x5A");
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 12; c++) begin
+        for (int k = 0; k < 2; k++) begin
+          set_grant(d, c, (k == 0) ? 8'hA5 : 8'h5A);
+          wait_cycles(4);
+          push_flit(1 - d, 0, 0, 2, take_number(1 - d), {8'hFF, 4'd1, 4'(c)}, 0);
+          align_scripts();
+          wait_traffic();
+          wait_cycles(12);
+        end
+        set_grant(d, c, 32);
+      end
+    end
+    drain(400);
+    read_credits();
 
     // Three ledger events in one cycle hold the ledger for two more, whose events are dropped
     $display("events: ledger holding, drops in the two cycles after three events");
