@@ -787,3 +787,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - 58eb43f RTL, trial hooks outside the tree
+   * - Top, spare entry behind the ledger's head (:doc:`top_event_region`), 4 threads
+     - placement; clock tree; global route
+     - -108.5 (placement), -7.4 (after the tree's repair), -26.6 (after global route repair)
+     - -1.14, -0.03, -0.085
+     - -25.3 (ideal clocks), -142.1 (after the tree's repair), -78.1 (after global route repair, RSZ-0064)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, 58bdf52 flow

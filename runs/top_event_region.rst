@@ -142,6 +142,16 @@ The ledger now moves a flag whenever the spare place behind its head is empty, i
 
 The ledger is off the list of worst paths. The clock tree step then completed. After the tree, setup read -514.9 ps and hold -186.9 ps. The useful-skew step again delayed the clones of the ingest queue's entry gates (enables at -578.6 ps) and of the ledger's held gate (-424.5 ps). Repair left setup at -7.4 ps (TNS -0.03 ns) and hold at -142.1 ps after 294 hold buffers (RSZ-0064), worst on scan inputs beside the delayed gates' registers (``u_merge.record[54]`` SI at -186.9 ps before repair, ``north_hwm[0]`` SI at -125.3 ps after).
 
+Global routing had no overflow (M2 at 20% of its resources, M4 at 19%). Its repair ended at setup -26.6 ps (TNS -0.085 ns, 8 endpoints, worst ``u_ingest_queue.event_flit_seq[6]``) and hold -78.1 ps after 38 more hold buffers (RSZ-0064). A timing session on the global-route database (``5_1_grt.odb`` with its SDC, global-route parasitics) read the worst hold at FF inside the register block:
+
+::
+
+    u_regs.g_direction[0].u_half_accept.count[5] (clock at 350.0 ps)
+      -> u_regs.counter_pick[5] (clock at 564.1 ps)   -78.11 (VIOLATED, BC)
+    u_axi.s_axi_bresp[1] -> u_axi.write_data[8] SI   -12.28 (VIOLATED, WC)
+
+The counter's gated register is clocked 214 ps ahead of the read register that takes it at the fast corner. The tree hook balances gates and branches at the slow corner alone, and at the fast corner the delay buffers that it adds do not keep that balance. The detailed route was not started, because hold is far from met. The hook's balance needs a fast-corner check, or a hold-aware limit on the delay it adds, before the top is routed.
+
 Not run
 -------
 
