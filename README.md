@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Tenth routed top, on the RTL before the port faults were mended](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and after its clock tree and global route (no overflow) repair leaves setup at -2.3 ps and hold at -25.1 ps. The top, on the views of the placed partitions, places at -172.4 ps without its former event region, but its clock tree step fails, because the ledger's take loop runs between its flags beside the balances and its head at the merge across the die (runs/top_event_region.rst). It is not routed on the present RTL. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and after its clock tree and global route (no overflow) repair leaves setup at -2.3 ps and hold at -25.1 ps. The slice's detailed route on this machine was stopped for lack of memory in its third pass and has not been run again. The top, on the views of the placed partitions, first placed at -172.4 ps without its former event region and failed its clock tree, because the ledger's take loop crossed the die. With a spare entry behind the ledger's head, it places at -108.5 ps, builds its tree and routes globally with no overflow, at setup -26.6 ps and hold -78.1 ps after repair. The hold miss lies inside the register block at the fast corner, because the tree hook balances at the slow corner alone, so the top has not been routed in detail on the present RTL (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -14,7 +14,7 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 |---|---|---|---|
 | Clock, placed setup WNS at SS, slice | 888.8 ps period, WNS within about 44 ps at placement | -23.1 ps (TNS -0.28 ns, 53 endpoints), from a bank's sweep claim into the intake's free list; the first placement of the packed overflow read -115.5 ps (TNS -270.8 ns) on its write path, and the eight-group overflow -118.7 ps (TNS -16.6 ns) | slice placement, fa4faaf RTL (runs/port_fault_rebuild.rst); 42f3f63; b0cd113 RTL and 0143418 flow |
 | Clock, placed setup WNS at SS, ingest | as above | -3.6 ps (TNS -0.004 ns) | ingest placement, d75478f |
-| Clock, placed setup WNS at SS, top | as above | -172.4 ps (TNS -7.26 ns) on the views of the packed-overflow slice, on the ledger's take loop; regions for the event sources placed at -195.8 to -1,571.5 ps; -245.8 ps (TNS -10.7 ns) on the views of the slice with the eight-group overflow; -17.4 ps (TNS -0.03 ns) before the mends | top placement and trials, 58eb43f RTL, 58bdf52 flow (runs/top_event_region.rst); b0cd113 RTL, e0505d7 flow; a92a7b3 |
+| Clock, placed setup WNS at SS, top | as above | -108.5 ps (TNS -1.14 ns) on the views of the packed-overflow slice, with the ledger's spare head entry, worst on the ingest queue's head and the buffer's occupancy; -172.4 ps (TNS -7.26 ns) without it, on the ledger's take loop; regions for the event sources placed at -195.8 to -1,571.5 ps; -245.8 ps (TNS -10.7 ns) on the views of the slice with the eight-group overflow; -17.4 ps (TNS -0.03 ns) before the mends | top placement, e739b7f RTL, 58bdf52 flow; placement and trials, 58eb43f RTL (runs/top_event_region.rst); b0cd113 RTL, e0505d7 flow; a92a7b3 |
 | Half-flits accepted per direction per cycle | at least 1.0 | 1.0 | bench `test=workload`, a128325 |
 | Messages lost, uniform workload and four-cycle bursts of all eight lanes at one slice | 0 | 0 in the workload, the bursts from idle and amid full-rate uniform traffic, `steady_bursts` (16 bursts while every slice gets two messages a cycle), `bank0_bursts` (100 bursts at bank 0 amid uniform random tags, 24 in the registered run) and the bank-count test at 6, 7 and 8 banks; the eight-group overflow lost 34 in `steady_bursts`. The intake capacity model loses none in 99 cases of 400,000 cycles | bench built at -O0 outside signoff and `make test-banks`, 57f1632 (runs/port_fault_rebuild.rst); `make -C model capacity`, 8ea9ef4 |
 | Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, a128325 |
@@ -62,7 +62,7 @@ Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The packed intake overflow that answers review rows 23 and 24 had a review of its own (design review rows 30 to 35), whose faults in the documents are fixed. Its model lost 8 messages in 40,000 bursts at one bank when the bursts came at random gaps of 100 to 300 cycles, after a pass had spent its 128 deferrals (row 35). The specification's no-loss claim amid traffic now states that it needs bursts at least 200 cycles apart, no test or model of the project has a case with closer bursts, and the requirement is met only in the measured cases. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
 - The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. After global routing, repair leaves setup at -2.3 ps and hold at -25.1 ps at the input port register `lane_body[256]` (RSZ-0064). It has no detailed route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, had read an occupancy of 127, above the 96 messages that a slice can hold. A new test of the intake alone and of the slice with its banks, also outside the repository, traced it to a reset held for one cycle, in the cycle after a message was accepted, which the slice never gets, since the top holds its reset for at least three cycles: the intake's count of staged messages has no reset, so the occupancy falls below zero and reads 127 (design plan, Resets and the clear walk). With inputs that the slice can give, 800 seeds of the intake alone (200,000 cycles each, at 6, 7 and 8 banks) and 150 seeds of the slice with resets of three to five cycles (100,000 cycles each) held at most 93 messages, and the intake's count matched the test's own model of the overflow.
-- The ledger now registers its detections before its event flags, so its compares stay beside its balances. The top's placement then puts the flags beside the balances in the south and the ledger's head at the merge in the north, and the loop from the merge's take through the flags' search back to the head crosses the die twice. Placement misses setup by 172.4 ps on it, the clock gate of the held balances, enabled from that loop, misses by 631.8 ps after the tree, and the tree step stops in hold repair (RSZ-0060). Placement regions for the event sources made it worse. The fix is a head that takes the merge's grant without reaching the flags in the same cycle, such as a second head entry, which changes when ledger records reach the merge and when the ledger drops events. It has not been made (runs/top_event_region.rst).
+- The top's clock tree hook balances its clock gates and branches at the slow corner alone. On the present RTL, after global routing and repair, a gated counter register in the register block is clocked 214 ps ahead of the read register that takes it at the fast corner, and hold misses by 78.1 ps there (setup -26.6 ps, no overflow). The hook needs a fast-corner check or a hold-aware limit on the delay that it adds before the top is routed in detail (runs/top_event_region.rst). The ledger's take loop, which had stopped the tree step, is closed by a spare entry behind its head.
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
