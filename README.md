@@ -49,7 +49,7 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -23.1 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), and the landing of 2b4ea6d, with the packed overflow, in 5,364 s (89 minutes), against an aim of 20 minutes. That run passed the slice's bench, coverage and mutant lanes on the packed overflow. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -23.1 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), and the landing of 2b4ea6d, with the packed overflow, in 5,364 s (89 minutes), against an aim of 20 minutes. That run passed the slice's bench, coverage and mutant lanes on the packed overflow. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). Rebuilt from synthesis on a new machine with the same RTL and flow, its ECO database passed every sign-off group but the function lanes, power and drop included (setup +2.4 ps at SS, hold +2.2 ps at FF, runs/port_fault_rebuild.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
 
 Open, and listed in `signoff/pending`:
 
