@@ -19,7 +19,7 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Messages lost, uniform workload and four-cycle bursts of all eight lanes at one slice | 0 | 0 in the workload, the bursts from idle and amid full-rate uniform traffic, `steady_bursts` (16 bursts while every slice gets two messages a cycle), `bank0_bursts` (100 bursts at bank 0 amid uniform random tags, 24 in the registered run) and the bank-count test at 6, 7 and 8 banks; the eight-group overflow lost 34 in `steady_bursts`. The intake capacity model loses none in 99 cases of 400,000 cycles | bench built at -O0 outside signoff and `make test-banks`, 57f1632 (runs/port_fault_rebuild.rst); `make -C model capacity`, 8ea9ef4 |
 | Trigger latency | at most 17 cycles | 16 cycles | bench `test=latency`, a128325 |
 | Broadcast skew between slices | 0 cycles | 0 cycles | bench `test=latency`, a128325 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | slice 29 of 30 and 20 of 20, ingest 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | `signoff --only lock,design,bench,mutants` on each level, 1ce5850 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 20 of 20 (coverage 99.3% of lines, 98.0% of branches); slice 29 of 30 and 20 of 20 and ingest 30 of 30 and 19 of 20 at 1ce5850 | `signoff --only lock,design,bench,mutants,coverage` on the top, 9e056c8; on each level, 1ce5850 |
 | Die aspect ratio | 1.6:1, long edges north and south | 449.280 x 280.800 um, 1.6000:1 | top floorplan, b0cd113 RTL |
 | Slice utilization | 54% | 54% | slice placement, fa4faaf RTL |
 | Ingest utilization, placed | 52% | 52% | ingest placement, d75478f |
@@ -49,14 +49,14 @@ The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` i
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -23.1 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), and the landing of 2b4ea6d, with the packed overflow, in 5,364 s (89 minutes), against an aim of 20 minutes. That run passed the slice's bench, coverage and mutant lanes on the packed overflow. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). Rebuilt from synthesis on a new machine with the same RTL and flow, its ECO database passed every sign-off group but the function lanes, power and drop included (setup +2.4 ps at SS, hold +2.2 ps at FF, runs/port_fault_rebuild.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
+Closed: the specification and the review table, the two Murphi models (`make model`, both pass in under two minutes each) and the intake capacity model (`make -C model capacity`, 99 cases in about 5 minutes), the RTL of every level at full size, the testbench, whose 21 runs all pass on the present RTL of every level when built at -O0 outside signoff, the constraints of both modes, and every level through detailed placement with scan flops and clock gates in and placed WNS within 44 ps at SS before the intake's overflow (the slice with the packed overflow is placed at -23.1 ps). The landing of 4ee2565, with the eight-group overflow, passed CI in 4,069 s (68 minutes), and the landing of 2b4ea6d, with the packed overflow, in 5,364 s (89 minutes), against an aim of 20 minutes. That run passed the slice's bench, coverage and mutant lanes on the packed overflow. On 9e056c8, with the ledger's spare entry and the new bench checks, the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) passes here; the slice's and ingest's lanes on it had not finished at landing. The figures above come from the commits named in each row, and the run table in `runs/runs.rst` keeps every run with its record. Ingest is routed and through a full `signoff run` (runs/ingest_first_signoff.rst). Rebuilt from synthesis on a new machine with the same RTL and flow, its ECO database passed every sign-off group but the function lanes, power and drop included (setup +2.4 ps at SS, hold +2.2 ps at FF, runs/port_fault_rebuild.rst). The scan shift simulation passes on every chain of the three levels' routed netlists (`make scan-sim`, the top's given as SCAN_NETLIST_tcc_top, 1ce5850; again on the sixth routed top's netlist, 94fa62d), and the four-state reset simulation finds every control output known after reset. CI (`.ci/run` from a fresh clone with an empty HOME) passed all 9 steps at 958a589 in 101 minutes on 4 cores beside a slice route on 11 threads, against an aim of 20 minutes, mostly in the three function lanes with coverage (85 minutes at 5cb564d). CI had taken its 4-core default, and ran the three levels' function checks one after another. They now run side by side on every core, and the landing of b6fd456 took 1,426 s (24 minutes) end to end, with two steps failing for reasons now fixed or listed (runs/ci_time.rst). The landing of 5fb87e6 then passed CI in 1,648 s (27 minutes). CI failed at 06418a7 on bench run `intake_reuse`, which still expected the high-water mark's clear one cycle earlier than the configuration register stage gives it, and on the top's function lane, whose report was cut from the record. The specification and the run now follow the stage, and the designs list its file; the top's lane (`signoff run --only lock,design,bench,mutants,coverage`) then passes here, and `intake_reuse` passes on its own.
 
 Open, and listed in `signoff/pending`:
 
 - The slice (third routed slice, runs/slice_third_route.rst) misses setup by 75.2 ps at SS, through the intake's slot read multiplexers, and hold by 22.1 ps at FF on lane inputs, breaks the slew limit at 9 data pins and the clock slew limit at 45 intake slot clock pins (90.1 ps), and leaves `scan_in[0]` without a buffer. Its drop passes (0.40% and 0.36%), and its detailed route took 3 h 20 min instead of 4 h 27 min. The useful skew at its input port registers moved the lane paths off the worst setup list, but cost them hold that repair could not add (runs/slice_third_route.rst). A timing ECO on the second slice left it worse (runs/slice_eco_trial.rst), so no ECO is a slice hand-off step yet.
 - The top (eleventh routed top, runs/top_tenth_route.rst), judged on the views of the placed partitions before its ECO, misses setup by 31.1 ps at SS and hold by 11.7 ps at FF, and 8 data pins are over the slew limit (the tenth: -59.4 and -45.8 ps, 6 pins). The ninth (runs/top_ninth_route.rst) also missed the clock slew limit (198.6 ps at 56 pins), port skew at the trigger outputs (54.6 ps against 44.4) and the VDD drop (5.2% on the lowest rail of the capture rows, which is now tied to the rail above it but has not been judged again). The ECO stage on the views of the routed partitions, now the top's hand-off, has not run. Its one trial, on the placed views, stopped in its route with DRT-0206 (runs/top_tenth_route.rst), and an earlier timing ECO on the third top ended with 1,317 routing violations and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst). That configuration now passes a register beside each slice; flat timing has not been run since.
-- Surviving mutants (one in the slice, one in ingest, two at the top, each level's default draw) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's two sit in the B half of a BITag entry. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. The proofs of these two ran out of time.
+- Surviving mutants (one in the slice and one in ingest in the draws of 1ce5850, one at the top in the draw of 9e056c8) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's sits in the B half of a BITag entry of a slice bank. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. Its proof ran out of time. The draw of 58eb43f had left three more at the top, in the ledger's start balance, a bank's backlog input and one place of the intake's free-list write, which the events, sweep and burst runs now catch.
 
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
