@@ -142,6 +142,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
     set start [get_property $path startpoint]
     if {[get_ports -quiet [get_full_name $start]] eq ""} continue
     set end [get_property $path endpoint]
+    # Leave clock gate enables to the gate step and to repair
+    if {![string match */D [get_full_name $end]]} continue
     set cell [get_cells -of_objects $end]
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin eq ""} continue

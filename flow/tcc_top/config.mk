@@ -95,9 +95,16 @@ export TCC_FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 export CTS_ARGS += -macro_clustering_size 8 -macro_clustering_max_diameter 60
 # Leaf clusters of at most 16 sinks within 40 um. With the defaults the
 # top's registers behind the tree spread from 440 to 681 ps in a trial top;
-# with these, 460 to 635 ps (the tree builder is obstruction-aware by
-# default in this version).
+# with these, 460 to 635 ps.
 export CTS_ARGS += -sink_clustering_size 16 -sink_clustering_max_diameter 40
+# Tree levels may fall on the slices and are legalized after the tree.
+# Built obstruction-aware, every level of the register tree stood in the
+# spine under the slices, and the registers of the north channel hung on
+# chains of repeaters from its fourth level, 250 ps after the mean at SS
+# and at FF alike. Hold repair after the tree stopped at -165.0 ps, with
+# setup at -26.4 ps. Without it, levels over the north half of the die go
+# to the north channel, and the same repair met setup and hold.
+export CTS_ARGS += -no_obstruction_aware
 # Timing repair leaves the clock gates uncloned. In the first routed top
 # and in a trial top at global route, the worst setup path ended on the
 # enable of a copy of the ledger's held-event gate (-86.2 and -132.0 ps),

@@ -90,6 +90,17 @@ foreach entry $::tcc_partition_clock_pins {
     puts [format "Branch to %s: %.0f um, %d repeaters" $name $length $repeaters]
 }
 
+# Repeat the long clock wires every 60 um
+# The tree builder's own wire repair left nets of up to 270 um (47 fF) on
+# the register tree, whose stages read 113 ps at FF and 131 ps at SS at
+# global route, nearly all of it wire. The branches are balanced at SS
+# below, so a branch that was mostly wire came 214 ps after one that was
+# mostly cells at FF, and hold repair stopped at -78.1 ps. Short wires keep
+# each branch's delay in its cells, which scale alike at both corners.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+detailed_placement -max_displacement {150 150}
+
 # Balance the clock gates
 # The tree builder balances the tree of the clock gates only coarsely. In
 # the tenth top the registers behind the gates arrived from 606 to 768 ps
