@@ -798,3 +798,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - e739b7f RTL, 58bdf52 flow
+   * - Top, clock tree with 60 um clock-net repeaters, obstruction-aware (:doc:`top_register_tree`), 4 threads
+     - clock tree
+     - -26.4 (after the tree's repair)
+     - not recorded
+     - -165.0 (after the tree's repair, RSZ-0064)
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, flow of 3c8929e without ``-no_obstruction_aware``
+   * - Top, clock tree not obstruction-aware (:doc:`top_register_tree`), 4 threads
+     - clock tree; global route
+     - +3.48 (after the tree's repair), +1.0 (after global route repair)
+     - 0, 0
+     - +5.52 (after the tree's repair, 6,372 hold buffers), -41.4 (after global route repair, TNS -0.49 ns, RSZ-0064)
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, 3c8929e flow

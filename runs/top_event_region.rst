@@ -150,7 +150,7 @@ Global routing had no overflow (M2 at 20% of its resources, M4 at 19%). Its repa
       -> u_regs.counter_pick[5] (clock at 564.1 ps)   -78.11 (VIOLATED, BC)
     u_axi.s_axi_bresp[1] -> u_axi.write_data[8] SI   -12.28 (VIOLATED, WC)
 
-The counter's gated register is clocked 214 ps ahead of the read register that takes it at the fast corner. The counter's clock passes ten delay and skew buffers that the tree hook added, while the read register hangs on a leaf at the end of three long-wire repeaters that the tree's clock-net repair put in (``wire12765`` to ``wire12767``, 116 ps for one of them at FF), so its clock is mostly wire. The hook balances gates and branches at the slow corner alone, where the cells are slow, and the same RC serves both corners, so at the fast corner the cell-heavy branch arrives early. The detailed route was not started, because hold is far from met. The read register's leaf needs a placement near its tree, or the hook a fast-corner check of the balance, before the top is routed.
+The counter's gated register is clocked 214 ps ahead of the read register that takes it at the fast corner. The counter's clock passes ten delay and skew buffers that the tree hook added, while the read register hangs on a leaf at the end of three long-wire repeaters that the tree's clock-net repair put in (``wire12765`` to ``wire12767``, 116 ps for one of them at FF), so its clock is mostly wire. The hook balances gates and branches at the slow corner alone, where the cells are slow, and the same RC serves both corners, so at the fast corner the cell-heavy branch arrives early. The detailed route was not started, because hold is far from met. Those repeaters come from the register tree's levels standing in the spine, and the tree is now built otherwise (runs/top_register_tree.rst).
 
 Not run
 -------
