@@ -2,19 +2,19 @@
 #
 # LEVEL-eco runs the level's ECO script on its routed database into the
 # flow variant eco, then the final report and GDS there. Ingest repairs
-# hold, then swaps cells to a faster Vt on paths short of setup; the slice
-# and the top add useful skew at clock gates, then repair data slew, setup
-# and hold. A level in ECO_LEVELS (Makefile) hands its ECO database on to
+# hold, then swaps cells to a faster Vt on paths short of setup. The slice
+# repairs hold and puts delay buffers ahead of the data pins that repair
+# leaves. The top adds useful skew at clock gates, then repairs data slew,
+# setup and hold. A level in ECO_LEVELS (Makefile) hands its ECO database on to
 # the top.
 
 ECO_SCRIPT_tcc_ingest := flow/scripts/eco_hold.tcl
-ECO_SCRIPT_tcc_slice := flow/scripts/eco_timing.tcl
+ECO_SCRIPT_tcc_slice := flow/tcc_slice/eco.tcl
 ECO_SCRIPT_tcc_top := flow/scripts/eco_timing.tcl
 # Scripts that a level's ECO script sources, besides eco_read and eco_route
-ECO_SOURCES_tcc_slice := flow/scripts/eco_clock_slew.tcl flow/scripts/eco_gate_skew.tcl
-ECO_SOURCES_tcc_top := $(ECO_SOURCES_tcc_slice) flow/tcc_top/eco_branches.tcl flow/tcc_top/clock_branches.tcl
+ECO_SOURCES_tcc_top := flow/scripts/eco_clock_slew.tcl flow/scripts/eco_gate_skew.tcl flow/tcc_top/eco_branches.tcl \
+    flow/tcc_top/clock_branches.tcl
 # Clock slew aim at the slow corner, in ps (see eco_clock_slew.tcl)
-ECO_CLOCK_SLEW_tcc_slice := 62
 ECO_CLOCK_SLEW_tcc_top := 62
 # Flow settings of the ECO run
 ECO_VARS_tcc_top = VIEWS_DIR=$(TOP_VIEWS) ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/tcc_top/eco_branches.tcl

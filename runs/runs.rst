@@ -820,3 +820,25 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - e739b7f RTL, 3c8929e flow
+   * - Top, detailed route of the database above (:doc:`top_register_tree`), 4 threads
+     - detailed route, stopped by the kernel for memory in pass 1
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 14,942 after pass 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, 3c8929e flow
+   * - Slice, detailed route of the present RTL (:doc:`slice_present_route`), 11 threads
+     - detailed route; final report; sign-off groups but the function lanes, drop and power
+     - -24.0 (extracted)
+     - -0.58
+     - -20.0 (extracted, 211 endpoints)
+     - 0
+     - 0 after 14 passes (37,255 after pass 0); sign-off DRC passes
+     - not recorded
+     - not recorded
+     - not recorded
+     - fa4faaf RTL, 2b4ea6d flow

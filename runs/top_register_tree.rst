@@ -49,7 +49,7 @@ Results
      - +3.48 ps, +5.52 ps (6,372 hold buffers)
      - +1.0 ps, -41.4 ps (TNS -0.49 ns, 170 more hold buffers)
 
-Global routing of the last run had no overflow (12.76% of the resources used). Its hold repair stopped on ``north_trig[31]`` at -41.4 ps (RSZ-0064). A new global route of the saved database, which is not the flow's own route, read hold at -34.8 ps at FF, with the misses spread over scan inputs and a few data pins of the ingest queue, the ledger and the register block, 13 to 35 ps each. The top was then routed in detail on this database, and the ECO stage on the routed views repairs hold on the extracted database.
+Global routing of the last run had no overflow (12.76% of the resources used). Its hold repair stopped on ``north_trig[31]`` at -41.4 ps (RSZ-0064). A new global route of the saved database, which is not the flow's own route, read hold at -34.8 ps at FF, with the misses spread over scan inputs and a few data pins of the ingest queue, the ledger and the register block, 13 to 35 ps each. The detailed route of this database (``make tcc_top-final``, 4 threads) ended its first pass at 14,942 violations. It was paused for 56 minutes while the slice's route needed the memory, and in its second pass the kernel stopped it for lack of memory (20.7 GB, with the slice's ECO route beside it), after 2 h 17 min. It has not been run again, so no top of the present RTL is routed, and the ECO stage on the routed views, which repairs hold on the extracted database, has not run.
 
 Not checked
 -----------

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Tenth routed top, on the RTL before the port faults were mended](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and after its clock tree and global route (no overflow) repair leaves setup at -2.3 ps and hold at -25.1 ps. The slice's detailed route on this machine was stopped for lack of memory in its third pass and has not been run again. The top, on the views of the placed partitions, first placed at -172.4 ps without its former event region and failed its clock tree, because the ledger's take loop crossed the die. With a spare entry behind the ledger's head, it places at -108.5 ps, builds its tree and routes globally with no overflow, at setup -26.6 ps and hold -78.1 ps after repair. The hold miss lies inside the register block at the fast corner, because the tree hook balances at the slow corner alone, so the top has not been routed in detail on the present RTL (runs/top_event_region.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and after its clock tree and global route (no overflow) repair leaves setup at -2.3 ps and hold at -25.1 ps. Routed in detail with no violations, the slice misses setup by 24.0 ps in the intake's slot writes and hold by 20.0 ps at FF on its lane input registers, and passes DRC, LVS, routing and equivalence (runs/slice_present_route.rst). The top, on the views of the placed partitions, first placed at -172.4 ps without its former event region and failed its clock tree, because the ledger's take loop crossed the die. With a spare entry behind the ledger's head, it places at -108.5 ps and builds its tree. Its register tree had stood in the spine under the slices, with the north channel's registers on long repeater chains up to 250 ps late, so hold repair after global routing stopped at -78.1 ps. Built without obstruction awareness and with clock nets repeated every 60 um, the tree's upper levels stand in the north channel and the east column, and after global routing (no overflow) repair leaves setup at +1.0 ps and hold at -41.4 ps. Its detailed route was stopped by the kernel for lack of memory in its second pass, beside the slice's ECO route, so no top of the present RTL is routed (runs/top_register_tree.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -30,11 +30,11 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Ingest, DRC and LVS | no class of error beyond a stock block's | pass (LVS traces metal and vias to the cells' pins) | same run |
 | Ingest utilization, placed | 52% | 51.68% at detailed placement (58.4% once routed, with the tree, repair and hold buffers) | `make check-floorplan`, 9d98c7c |
 | Clock insertion delay, partitions | 250 ps mean at SS (plan, Clock tree) | ingest 223.7 ps mean (202.7 to 240.9), slice 281.4 ps mean (241.5 to 313.5) | `make clock-report`, ingest ECO and second routed slice databases, with the third routed top (runs/top_third_route.rst) |
-| Slice, detailed route | no violations | 0 after 12 passes (36,464 after the first), 3 h 20 min on 11 threads; the second routed slice took 16 passes and 4 h 27 min | `make tcc_slice-final`, third routed slice, ec6abb9 flow (runs/slice_third_route.rst) |
-| Slice, setup and hold at SS and FF, extracted | 0 ps slack or more | setup -75.2 ps (185 endpoints, through the slot read multiplexers), hold -22.1 ps at FF (48 endpoints, lane inputs); the second routed slice read -47.3 and -5.1 ps | `signoff run --only slack,electrical,clocks,ir`, third routed slice, ec6abb9 flow (runs/slice_third_route.rst) |
-| Slice, static IR drop | at most 0.5% inside a partition | 0.40% on VDD and 0.36% on VSS, with core M5 straps every 2.7 um of each supply; the second routed slice dropped 0.565% and 0.723% | same run |
-| Slice, DRC, LVS, routing | no class of error beyond a stock block's | LVS passes on the third routed slice (its full run had not reported DRC and routing when this was written); the second routed slice passed all three | `signoff run --record`, third routed slice, running |
-| Slice, slew | 320 ps data, 60 ps clock | 330 ps at 9 data pins (SS), 90.1 ps at 45 clock pins (TT) on the intake slot clocks | `signoff run --only slack,electrical,clocks,ir`, third routed slice |
+| Slice, detailed route | no violations | 0 after 14 passes (37,255 after the first), 4 h 05 min on 11 threads; the third routed slice, before the mends, took 12 passes and 3 h 20 min | `make tcc_slice-final`, fa4faaf RTL, 2b4ea6d flow (runs/slice_present_route.rst) |
+| Slice, setup and hold at SS and FF, extracted | 0 ps slack or more | setup -24.0 ps (123 endpoints, in the intake's slot writes), hold -20.0 ps at FF (211 endpoints, lane input registers); the third routed slice, before the mends, read -75.2 and -22.1 ps | `signoff run --only ...` on the base database, fa4faaf RTL, 2b4ea6d flow (runs/slice_present_route.rst) |
+| Slice, static IR drop | at most 0.5% inside a partition | 0.40% on VDD and 0.36% on VSS on the third routed slice, before the mends, with core M5 straps every 2.7 um of each supply; the second routed slice dropped 0.565% and 0.723%; not yet read on the present route | `signoff run --only slack,electrical,clocks,ir`, third routed slice, ec6abb9 flow (runs/slice_third_route.rst) |
+| Slice, DRC, LVS, routing | no class of error beyond a stock block's | all three pass, with equivalence, placement, grid and structure | same run |
+| Slice, slew | 320 ps data, 60 ps clock | 332 ps at 22 data pins (SS) and 337 ps at 21 (FF), in the intake; clock 83.2 ps at 24 intake slot clock pins (TT) | same run |
 | Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 412.1 to 655.2 ps at SS (mean 476.5), 28 to 51 ps after each slice's pin plus 250 ps and 30 ps before ingest's; port skew passes at every corner | `make clock-report` and `signoff run --record`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top, global and detailed route | no overflow, no violations | 0 overflow, 0 violations (59 minutes on 8 threads); sign-off DRC, routing and LVS pass | `make tcc_top-final`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top, setup and hold, extracted | 0 ps slack or more | setup -27.3 ps at SS (8 endpoints), hold -6.4 ps at FF (9) in both modes, clock slew 202.3 ps at 82 pins, data slew over at 11 pins; the fourth routed top read -32.8 and -279.8 ps | `signoff run --record`, sixth routed top, 94fa62d flow |
@@ -53,7 +53,7 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 
 Open, and listed in `signoff/pending`:
 
-- The slice (third routed slice, runs/slice_third_route.rst) misses setup by 75.2 ps at SS, through the intake's slot read multiplexers, and hold by 22.1 ps at FF on lane inputs, breaks the slew limit at 9 data pins and the clock slew limit at 45 intake slot clock pins (90.1 ps), and leaves `scan_in[0]` without a buffer. Its drop passes (0.40% and 0.36%), and its detailed route took 3 h 20 min instead of 4 h 27 min. The useful skew at its input port registers moved the lane paths off the worst setup list, but cost them hold that repair could not add (runs/slice_third_route.rst). A timing ECO on the second slice left it worse (runs/slice_eco_trial.rst), so no ECO is a slice hand-off step yet.
+- The slice of the present RTL, routed with no violations (runs/slice_present_route.rst), misses setup by 24.0 ps at SS in the intake's slot writes (123 endpoints) and hold by 20.0 ps at FF on its lane input registers (211), breaks the slew limit at 22 data pins in the intake (up to 332 ps at SS) and the clock slew limit at 24 intake slot clock pins (83.2 ps). The scan input buffer that the third routed slice lacked is in. The lane input registers are clocked late by the tree hook for their setup budget, and hold repair adds no buffer ahead of them (RSZ-0064), so the slice's hold ECO (`make tcc_slice-eco`) puts delay buffers there itself. The slice's drop and power on this route had not reported at landing.
 - The top (eleventh routed top, runs/top_tenth_route.rst), judged on the views of the placed partitions before its ECO, misses setup by 31.1 ps at SS and hold by 11.7 ps at FF, and 8 data pins are over the slew limit (the tenth: -59.4 and -45.8 ps, 6 pins). The ninth (runs/top_ninth_route.rst) also missed the clock slew limit (198.6 ps at 56 pins), port skew at the trigger outputs (54.6 ps against 44.4) and the VDD drop (5.2% on the lowest rail of the capture rows, which is now tied to the rail above it but has not been judged again). The ECO stage on the views of the routed partitions, now the top's hand-off, has not run. Its one trial, on the placed views, stopped in its route with DRT-0206 (runs/top_tenth_route.rst), and an earlier timing ECO on the third top ended with 1,317 routing violations and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst). That configuration now passes a register beside each slice; flat timing has not been run since.
 - Surviving mutants (one in the slice and one in ingest in the draws of 1ce5850, one at the top in the draw of 9e056c8) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's sits in the B half of a BITag entry of a slice bank. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. Its proof ran out of time. The draw of 58eb43f had left three more at the top, in the ledger's start balance, a bank's backlog input and one place of the intake's free-list write, which the events, sweep and burst runs now catch.
@@ -61,8 +61,8 @@ Open, and listed in `signoff/pending`:
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The packed intake overflow that answers review rows 23 and 24 had a review of its own (design review rows 30 to 35), whose faults in the documents are fixed. Its model lost 8 messages in 40,000 bursts at one bank when the bursts came at random gaps of 100 to 300 cycles, after a pass had spent its 128 deferrals (row 35). The specification's no-loss claim amid traffic now states that it needs bursts at least 200 cycles apart, no test or model of the project has a case with closer bursts, and the requirement is met only in the measured cases. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
-- The slice of the present RTL is placed at -23.1 ps (TNS -0.28 ns), worst from a bank's sweep claim into the intake's free list, with 17 of the 53 failing endpoints in the bank's write and event paths. After global routing, repair leaves setup at -2.3 ps and hold at -25.1 ps at the input port register `lane_body[256]` (RSZ-0064). It has no detailed route yet. A test of the intake alone with random traffic and random sweep claims, outside the repository, had read an occupancy of 127, above the 96 messages that a slice can hold. A new test of the intake alone and of the slice with its banks, also outside the repository, traced it to a reset held for one cycle, in the cycle after a message was accepted, which the slice never gets, since the top holds its reset for at least three cycles: the intake's count of staged messages has no reset, so the occupancy falls below zero and reads 127 (design plan, Resets and the clear walk). With inputs that the slice can give, 800 seeds of the intake alone (200,000 cycles each, at 6, 7 and 8 banks) and 150 seeds of the slice with resets of three to five cycles (100,000 cycles each) held at most 93 messages, and the intake's count matched the test's own model of the overflow.
-- The top's clock tree hook balances its clock gates and branches at the slow corner alone. On the present RTL, after global routing and repair, a gated counter register in the register block is clocked 214 ps ahead of the read register that takes it at the fast corner, and hold misses by 78.1 ps there (setup -26.6 ps, no overflow). The hook needs a fast-corner check or a hold-aware limit on the delay that it adds before the top is routed in detail (runs/top_event_region.rst). The ledger's take loop, which had stopped the tree step, is closed by a spare entry behind its head.
+- A test of the intake alone with random traffic and random sweep claims, outside the repository, had read an occupancy of 127, above the 96 messages that a slice can hold. A new test of the intake alone and of the slice with its banks, also outside the repository, traced it to a reset held for one cycle, in the cycle after a message was accepted, which the slice never gets, since the top holds its reset for at least three cycles: the intake's count of staged messages has no reset, so the occupancy falls below zero and reads 127 (design plan, Resets and the clear walk). With inputs that the slice can give, 800 seeds of the intake alone (200,000 cycles each, at 6, 7 and 8 banks) and 150 seeds of the slice with resets of three to five cycles (100,000 cycles each) held at most 93 messages, and the intake's count matched the test's own model of the overflow.
+- The top's register tree, now built without obstruction awareness, still has twenty leaves in the west of the spine 110 to 300 ps ahead of the others at SS, and the tree step adds 6,372 hold buffers. After global routing, repair leaves hold at -41.4 ps, on scan inputs and data pins of the ingest queue, the ledger and the register block, which the ECO stage on the routed views has to repair (runs/top_register_tree.rst).
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
