@@ -842,3 +842,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - fa4faaf RTL, 2b4ea6d flow
+   * - Slice, hold ECO on the routed slice (:doc:`slice_present_route`), 11 threads
+     - ECO route; final report; sign-off slack, electrical and clocks
+     - -24.1 (extracted)
+     - -0.64
+     - -18.0 (extracted, 210 endpoints)
+     - 0
+     - 0 after the ECO route
+     - not recorded
+     - not recorded
+     - not recorded
+     - fa4faaf RTL, flow of this change

@@ -44,9 +44,30 @@ The ingest hold ECO (``flow/scripts/eco_hold.tcl``) was run on the routed slice 
     ECO: input170 to BUFx2_ASAP7_75t_R, hold -19.25 to -16.72 ps, setup 50.71 ps
     ECO: 283 new or resized cells
 
-Delay at those inputs has to be put in by the ECO itself, one buffer at a time ahead of each register with setup to spare, because the repair leaves them.
+The slice's own ECO script (``flow/tcc_slice/eco.tcl``, ``make tcc_slice-eco``) repairs hold the same way and then puts BUFx2 cells ahead of each data pin still under the margin, one at a time, while the pin keeps 10 ps of setup at SS. Of the 238 pins under the margin after repair, it delayed 11 lane input registers by one buffer each, which took each of them about 12 ps closer by its estimate. No pin took a second buffer and no other pin took a first one. The script prints only the buffers that it keeps, so its log does not say whether the setup floor or a hold that did not improve stopped each of them, and that was not traced. The route of the 782 touched nets ended with no violations, and sign-off's timing on the ECO database read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS
+     - Hold at FF
+     - Hold at TT
+     - Hold at SS
+   * - base
+     - -24.0 ps (123 endpoints, 0.58 ns)
+     - -20.0 ps (211, 1.65 ns)
+     - -18.5 ps (47)
+     - -15.0 ps (19)
+   * - eco
+     - -24.1 ps (119, 0.64 ns)
+     - -18.0 ps (210, 1.47 ns)
+     - -11.1 ps (35)
+     - -1.7 ps (2)
+
+The slew misses did not change. The hold misses come from the useful-skew step at input port registers (``flow/scripts/eco_gate_skew.tcl``), which accepts a hold of -25 ps at the delayed registers because it counts on the hold repair after it to add delay on the input paths. Repair does not add it there, and the ECO's buffers reached only 11 of the pins, so the step has to keep the fast-corner hold margin itself. That change reruns the slice from its clock tree, and it has not been made. The ECO database is not the slice's hand-off.
 
 Not run
 -------
 
-The function lanes and the gate-level simulation of the routed slice were not run here, and drop and power had not reported when this was written.
+The function lanes and the gate-level simulation of the routed slice were not run here. The drop and power checks of the base database were stopped unfinished at landing, and the ECO database was judged on timing, slew and clocks alone.
