@@ -37,6 +37,11 @@ FLOW_CORES_tcc_ingest := 4
 FLOW_CORES_tcc_top := 4
 level_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)),$(NUM_CORES))
 
+# The top's detailed route takes 8 threads, as its recorded routes did. It
+# needs about 20 GB, so it runs with no other router beside it.
+ROUTE_CORES_tcc_top := 8
+route_cores = $(or $(FLOW_CORES),$(ROUTE_CORES_$(1)),$(call level_cores,$(1)))
+
 orfs = mkdir -p $(BUILD)/flow/$(1) && cd $(BUILD)/flow/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/flow/$(1) NUM_CORES=$(call level_cores,$(1)) SKIP_REPORT_METRICS=1 \
@@ -126,7 +131,7 @@ $(BUILD)/flow/%/stamps/route.hash: $(BUILD)/flow/%/stamps/grt.done FORCE
 
 $(BUILD)/flow/%/stamps/route.done: $(BUILD)/flow/%/stamps/route.hash
 	@echo "== $*: detailed routing"
-	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$*) NUM_CORES=$(call route_cores,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, netlist, parasitics and GDS

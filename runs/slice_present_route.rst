@@ -32,7 +32,7 @@ Sign-off
     PASS  placement, size, grid, structure, macros, crossings, equiv, parasitics, corners, lvs, exceptions,
           constrained, sdc, drc, routing, rtl
 
-The electrical group also failed on the pending row for the scan input buffer, which no longer fails: the stitch's port buffer (85af17e) is in, and the row is removed. Setup misses on the intake's slot writes, where global routing had read -2.3 ps after repair, and hold misses on the lane input registers that the tree hook clocks late for their setup budget, as in the third routed slice.
+The electrical group also failed on the pending row for the scan input buffer, which no longer fails: the stitch's port buffer (85af17e) is in, and the row is removed. Setup misses on the intake's slot writes, where global routing had read -2.3 ps after repair, and hold misses on the lane input registers, as in the third routed slice.
 
 Hold ECO trial
 --------------
@@ -65,7 +65,22 @@ The slice's own ECO script (``flow/tcc_slice/eco.tcl``, ``make tcc_slice-eco``) 
      - -11.1 ps (35)
      - -1.7 ps (2)
 
-The slew misses did not change. The hold misses come from the useful-skew step at input port registers (``flow/scripts/eco_gate_skew.tcl``), which accepts a hold of -25 ps at the delayed registers because it counts on the hold repair after it to add delay on the input paths. Repair does not add it there, and the ECO's buffers reached only 11 of the pins, so the step has to keep the fast-corner hold margin itself. That change reruns the slice from its clock tree, and it has not been made. The ECO database is not the slice's hand-off.
+The slew misses did not change. The ECO database is not the slice's hand-off.
+
+Why the lane inputs keep missing hold
+-------------------------------------
+
+A session on the base database with both corners' parasitics (``report_checks`` and the latencies that the port budgets use) read the 245 endpoints under 3 ps of hold: 215 ``lane_body``, 14 ``lane_bank``, 8 ``lane_mine``, 7 ``lane_late`` and one bank register, every one fed from a ``lane_data`` port. Their slow-corner setup ranged from -8.8 to +59.9 ps, with a median of +11.5 ps, so the ECO's first buffer (about 12 ps at FF for 25 to 33 ps at SS) left most of them under its 10 ps setup floor. That is why it kept only 11.
+
+::
+
+    lane_body[12]  hold -19.58 ps  setup 59.89 ps  lane_data[1], one input buffer
+    lane_body[24]  hold -13.84 ps  setup 23.57 ps  lane_data[29], input buffer and two hold buffers
+    lane_mine[5]   hold -17.33 ps  setup -3.08 ps  lane_data[207], buffer, XOR2 and AND4
+
+The input delays count from the mean clock arrival of all 8,308 registers, which is 204.7 ps at FF and 357.1 ps at SS, midway between early and late. The reference register and the lane register share only the clock port, so the 5% derate acts on both whole trees: at FF the reference arrives early and the lane register late, and at SS the other way round. That takes about 20 ps from hold at FF and 36 ps from setup at SS on every input path. The 320 lane registers are also clocked 3.7 ps after the mean at FF and 10.5 ps before it at SS (lane_body[24]: 16 ps after and 10.6 ps before), because their leaves are lightly loaded LVT buffers, whose delay grows less from FF to SS than that of the RVT clock gates and skew buffers under most of the intake's registers. Delay added on a path costs about 2.0 ps of SS setup for each ps of FF hold in LVT and 2.3 ps in RVT. At 2.0, 203 of the 245 endpoints have too little setup for the hold that they need, so no data-path ECO can mend them.
+
+Swapping the 30 leaf and branch buffers above the lane registers to RVT, which delays them more at SS than at FF, was tried in the same session. It raised setup TNS from -0.55 ns to -10.1 ns on the paths that the lane registers launch and left 303 endpoints under the hold margin, so it is no ECO either. The lane registers need a clock that is not later than the mean at FF and not earlier than it at SS, set where the tree is built and repaired. The routed slice holds only two buffers of the useful-skew step at input port registers (``eco_port_skew_*``), and the lane registers read above hang straight from their leaves, so that step is not what clocks them late. A change to the tree reruns the slice from its clock tree, and none has been made.
 
 Not run
 -------

@@ -53,7 +53,7 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 
 Open, and listed in `signoff/pending`:
 
-- The slice of the present RTL, routed with no violations (runs/slice_present_route.rst), misses setup by 24.0 ps at SS in the intake's slot writes (123 endpoints) and hold by 20.0 ps at FF on its lane input registers (211), breaks the slew limit at 22 data pins in the intake (up to 332 ps at SS) and the clock slew limit at 24 intake slot clock pins (83.2 ps). The scan input buffer that the third routed slice lacked is in. The lane input registers are clocked late by the tree hook for their setup budget, and hold repair adds no buffer ahead of them (RSZ-0064), and the slice's hold ECO (`make tcc_slice-eco`) delayed only 11 of them, to -18.0 ps at FF (210 endpoints). The useful-skew step at input port registers has to keep the fast-corner hold margin itself, which reruns the slice from its clock tree. The slice's drop and power on this route were not read.
+- The slice of the present RTL, routed with no violations (runs/slice_present_route.rst), misses setup by 24.0 ps at SS in the intake's slot writes (123 endpoints) and hold by 20.0 ps at FF on its lane input registers (211), breaks the slew limit at 22 data pins in the intake (up to 332 ps at SS) and the clock slew limit at 24 intake slot clock pins (83.2 ps). The scan input buffer that the third routed slice lacked is in. Hold repair adds no buffer ahead of the lane input registers (RSZ-0064), and the slice's hold ECO (`make tcc_slice-eco`) delayed only 11 of them, to -18.0 ps at FF (210 endpoints). The port budgets count from the mean clock arrival, so the derate on both whole trees takes about 20 ps of hold at FF and 36 ps of setup at SS from every input path, and the lane registers' LVT leaves put them after the mean at FF and before it at SS. For 203 of the 245 endpoints under the hold margin, the delay that hold needs costs more setup than they have, so only a change to the slice's clock tree, which reruns it from there, can mend them. The slice's drop and power on this route were not read.
 - The top (eleventh routed top, runs/top_tenth_route.rst), judged on the views of the placed partitions before its ECO, misses setup by 31.1 ps at SS and hold by 11.7 ps at FF, and 8 data pins are over the slew limit (the tenth: -59.4 and -45.8 ps, 6 pins). The ninth (runs/top_ninth_route.rst) also missed the clock slew limit (198.6 ps at 56 pins), port skew at the trigger outputs (54.6 ps against 44.4) and the VDD drop (5.2% on the lowest rail of the capture rows, which is now tied to the rail above it but has not been judged again). The ECO stage on the views of the routed partitions, now the top's hand-off, has not run. Its one trial, on the placed views, stopped in its route with DRT-0206 (runs/top_tenth_route.rst), and an earlier timing ECO on the third top ended with 1,317 routing violations and wrote nothing (runs/top_third_route.rst).
 - Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst). That configuration now passes a register beside each slice; flat timing has not been run since.
 - Surviving mutants (one in the slice and one in ingest in the draws of 1ce5850, one at the top in the draw of 9e056c8) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's sits in the B half of a BITag entry of a slice bank. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. Its proof ran out of time. The draw of 58eb43f had left three more at the top, in the ledger's start balance, a bank's backlog input and one place of the intake's free-list write, which the events, sweep and burst runs now catch.
