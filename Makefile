@@ -49,10 +49,14 @@ orfs = mkdir -p $(BUILD)/flow/$(1) && cd $(BUILD)/flow/$(1) && $(MAKE) --no-prin
 results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 # A level with an ECO stage hands on the ECO's database instead of its own.
 # The top's ECO closes it on the views of the routed partitions.
+# A level in ECO2_LEVELS runs its ECO a second time, on the routed ECO
+# database, and hands that on.
 ECO_LEVELS := tcc_ingest tcc_top
-final_variant = $(if $(filter $(1),$(ECO_LEVELS)),eco,base)
+ECO2_LEVELS := tcc_top
+final_stage = $(if $(filter $(1),$(ECO2_LEVELS)),eco2,$(if $(filter $(1),$(ECO_LEVELS)),eco,final))
+final_variant = $(patsubst final,base,$(call final_stage,$(1)))
 final_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
-final_stamp = $(call stamps,$(1))/$(if $(filter $(1),$(ECO_LEVELS)),eco,final).done
+final_stamp = $(call stamps,$(1))/$(call final_stage,$(1)).done
 stamps = $(BUILD)/flow/$(1)/stamps
 hash = STAGE_HASH_ROOT=$(BUILD) flow/scripts/stage_hash.sh flow/$(1)/config.mk '$(2)' $(call stamps,$(1))/$(3).hash
 
@@ -146,6 +150,7 @@ $(BUILD)/flow/%/stamps/final.done: $(BUILD)/flow/%/stamps/final.hash
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report $(if $(filter $*,$(GDS_AT_ECO)),,do-gds)
 	touch $@
 include flow/eco.mk
+include flow/eco2.mk
 
 # Keep every stamp, which make would otherwise delete as intermediate
 .SECONDARY:

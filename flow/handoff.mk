@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS := tcc_slice tcc_ingest tcc_top
-HANDOFF_FLOWS := tcc_slice-final tcc_ingest-eco tcc_top-eco top-views
+HANDOFF_FLOWS := tcc_slice-final tcc_ingest-eco tcc_top-eco2 top-views
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_LIST = $(HANDOFF_LOGS)/views.tsv
 HANDOFF_CORNERS := slow typical fast
@@ -21,7 +21,7 @@ handoff-views: | $(HANDOFF_FLOWS)
 endif
 
 # Target that made a level's final database
-final_target = $(if $(filter $(1),$(ECO_LEVELS)),$(1)-eco,$(1)-final)
+final_target = $(1)-$(call final_stage,$(1))
 
 # Copy a file into the hand-off and list it: source, name, content, target
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && \
@@ -94,7 +94,7 @@ handoff-views:
 	@echo "== partition views against their databases"
 	$(foreach level,$(PARTITIONS),$(call handoff_view_check,$(level)))
 	@echo "== tcc_top: assembled GDS"
-	@$(call handoff_copy,$(call final_results,tcc_top)/6_final.gds,tcc_top/tcc_top.gds,Assembled layout,tcc_top-eco)
+	@$(call handoff_copy,$(call final_results,tcc_top)/6_final.gds,tcc_top/tcc_top.gds,Assembled layout,$(call final_target,tcc_top))
 	@$(call handoff_run,$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/tcc_top/tcc_top.gds --checks assembly \
 	    --layer-map $(GDS_LAYER_MAP) $(gds_partitions),gds_assembly)
 	@grep -E '^(PASS|FAIL)' $(HANDOFF_LOGS)/gds_assembly.log
