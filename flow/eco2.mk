@@ -9,23 +9,22 @@
 # +5.0 ps once repaired, and sign-off read -17.5 ps at FF (71 endpoints)
 # after 17,640 nets had been routed again. The second pass runs the same
 # script on the routed and extracted result, where the partition branches
-# are balanced already. Ahead of its repair, the top's second pass blocks
-# the partition edges that only the routed views obstruct (see
-# flow/tcc_top/eco_partition_edges.tcl).
-ECO2_PRE_REPAIR_tcc_top := flow/tcc_top/eco_partition_edges.tcl
-ECO2_VARS_tcc_top = VIEWS_DIR=$(TOP_VIEWS) ECO_PRE_REPAIR_TCL=$(CURDIR)/$(ECO2_PRE_REPAIR_tcc_top)
+# are balanced already. Its route takes the thread count of the level's
+# detailed route.
+ECO2_VARS_tcc_top = VIEWS_DIR=$(TOP_VIEWS) ECO_PRE_REPAIR_TCL=
 eco2_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/eco2
 
 .PHONY: tcc_top-eco2
 
 $(BUILD)/flow/%/stamps/eco2.hash: $(BUILD)/flow/%/stamps/eco.done FORCE
-	@$(call hash,$*,Finishing,eco2) $(call stamps,$*)/eco.hash $(ECO2_PRE_REPAIR_$*) \
+	@$(call hash,$*,Finishing,eco2) $(call stamps,$*)/eco.hash \
 	    $(call eco_results,$*)/6_final.odb $(call eco_results,$*)/6_final.spef
 
 $(BUILD)/flow/%/stamps/eco2.done: $(BUILD)/flow/%/stamps/eco2.hash
 	@echo "== $*: second ECO pass"
 	rm -f $(call eco2_results,$*)/6_*
-	$(call orfs,$*) FLOW_VARIANT=eco2 $(ECO2_VARS_$*) ECO_BASE=$(call eco_results,$*) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_$*) \
+	$(call orfs,$*) NUM_CORES=$(call route_cores,$*) FLOW_VARIANT=eco2 $(ECO2_VARS_$*) ECO_BASE=$(call eco_results,$*) \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_$*) \
 	    ECO_GRT_ARGS="$(ECO_GRT_ARGS_$*)" \
 	    RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=6_0_eco run
 	@echo "== $*: second ECO pass, final report and GDS"

@@ -853,3 +853,36 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - fa4faaf RTL, flow of this change
+   * - Top, detailed route of the present RTL (:doc:`top_present_route`), 8 threads
+     - detailed route; final report
+     - -88.7 (extracted, on the views of the routed partitions, read by the ECO)
+     - not recorded
+     - -45.7 (extracted, same session)
+     - 0
+     - 0 after 27 passes (14,942 after pass 0)
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, 3c8929e flow
+   * - Top, first ECO pass on the views of the routed partitions (:doc:`top_present_route`), 4 threads
+     - ECO route; final report and GDS; sign-off
+     - -2.6 (extracted, 1 endpoint)
+     - -0.003
+     - -17.5 (extracted, 71 endpoints)
+     - 0
+     - 0 after the ECO route; sign-off LVS finds one short into u_slice3
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, 3c8929e flow
+   * - Top, second ECO pass with blockages over the partition edge strips (:doc:`top_present_route`), 4 threads
+     - ECO route, stopped
+     - +5.69 (estimate, new nets unrouted)
+     - 0
+     - +5.03 (estimate)
+     - not recorded
+     - 28 after 12 passes, against the new blockages
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, 2897aaf flow

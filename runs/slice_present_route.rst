@@ -80,9 +80,21 @@ A session on the base database with both corners' parasitics (``report_checks`` 
 
 The input delays count from the mean clock arrival of all 8,308 registers, which is 204.7 ps at FF and 357.1 ps at SS, midway between early and late. The reference register and the lane register share only the clock port, so the 5% derate acts on both whole trees: at FF the reference arrives early and the lane register late, and at SS the other way round. That takes about 20 ps from hold at FF and 36 ps from setup at SS on every input path. The 320 lane registers are also clocked 3.7 ps after the mean at FF and 10.5 ps before it at SS (lane_body[24]: 16 ps after and 10.6 ps before), because their leaves are lightly loaded LVT buffers, whose delay grows less from FF to SS than that of the RVT clock gates and skew buffers under most of the intake's registers. Delay added on a path costs about 2.0 ps of SS setup for each ps of FF hold in LVT and 2.3 ps in RVT. At 2.0, 203 of the 245 endpoints have too little setup for the hold that they need, so no data-path ECO can mend them.
 
-Swapping the 30 leaf and branch buffers above the lane registers to RVT, which delays them more at SS than at FF, was tried in the same session. It raised setup TNS from -0.55 ns to -10.1 ns on the paths that the lane registers launch and left 303 endpoints under the hold margin, so it is no ECO either. The lane registers need a clock that is not later than the mean at FF and not earlier than it at SS, set where the tree is built and repaired. The routed slice holds only two buffers of the useful-skew step at input port registers (``eco_port_skew_*``), and the lane registers read above hang straight from their leaves, so that step is not what clocks them late. A change to the tree reruns the slice from its clock tree, and none has been made.
+Swapping the 30 leaf and branch buffers above the lane registers to RVT, which delays them more at SS than at FF, was tried in the same session. It raised setup TNS from -0.55 ns to -10.1 ns on the paths that the lane registers launch and left 303 endpoints under the hold margin, so it is no ECO either. Swapping the 320 lane registers themselves to LVT or SLVT scan flops, which keep the footprint and need no route, gave them setup time at SS but took hold time at FF:
+
+::
+
+    flops   under 3 ps hold   beyond LVT delay   under 5 ps setup   setup TNS
+    RVT     245               203                73                 -0.555 ns
+    LVT     272               174                22                 -0.352 ns
+    SLVT    310               122                 1                 -0.352 ns The lane registers need a clock that is not later than the mean at FF and not earlier than it at SS, set where the tree is built and repaired. The routed slice holds only two buffers of the useful-skew step at input port registers (``eco_port_skew_*``), and the lane registers read above hang straight from their leaves, so that step is not what clocks them late. The derate's share also falls with the tree's insertion delay, whose mean is 357 ps at SS against the 250 ps of the design plan. A change to the tree reruns the slice from its clock tree, and none has been made.
+
+Drop and power
+--------------
+
+``signoff run signoff/tcc_slice.toml --only ir,power`` on the base database put the slice's power at 59.5 mW and failed its static drop at 2.29% on VDD and 2.22% on VSS, at bank 3's RAM (84.97, 194.45 um). Its feed points (``signoff/tcc_slice.sources.toml``) still covered the outline of the former slice, x up to 79.4 um and y up to 191 um, so the present 90.3 x 212.4 um slice had no feed along its north and east edges. With points generated again from this database by ``scripts/ir_sources.tcl``, as ``make ir-sources`` runs it (1,248 a rail, commit 6791041), ``--only ir`` read 0.30% (2.08 mV) on VDD and 0.33% (2.33 mV) on VSS and passed.
 
 Not run
 -------
 
-The function lanes and the gate-level simulation of the routed slice were not run here. The drop and power checks of the base database were stopped unfinished at landing, and the ECO database was judged on timing, slew and clocks alone.
+The function lanes and the gate-level simulation of the routed slice were not run here, and the ECO database was judged on timing, slew and clocks alone.

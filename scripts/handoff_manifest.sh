@@ -34,10 +34,10 @@ source, and the source column the file it was copied or generated from, with tha
 file's modification time. The build does not record the commit of a database.
 
 The layout, netlists, parasitics, pins and budgets come from the final database of
-each level: \`\`tcc_ingest\`\` from its hold ECO and \`\`tcc_top\`\` from its ECO on the views
-of the routed partitions (variant \`\`eco\`\`), \`\`tcc_slice\`\` from its base flow. The
-top was laid out on views of the placed partitions, which the hand-off does not
-contain. \`\`tcc_top.gds\`\` is the top's own stream, which
+each level: \`\`tcc_ingest\`\` from its hold ECO and \`\`tcc_top\`\` from the second pass of its
+ECO on the views of the routed partitions (variant \`\`eco2\`\`), \`\`tcc_slice\`\` from its
+base flow. The top was laid out on views of the placed partitions, which the
+hand-off does not contain. \`\`tcc_top.gds\`\` is the top's own stream, which
 holds ingest and the four slices (\`\`u_slice1\`\` and \`\`u_slice3\`\` mirrored MY) in
 one top cell. The SRAM macros have no layout in the platform, so their cells are
 empty in it.

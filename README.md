@@ -2,9 +2,9 @@
 
 Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol analyzer ASIC. It watches both directions of one link as the capture PCS delivers them, checks that every tag in four tag spaces (M2S Tag, BITag, D2H CQID, H2D UQID) is allocated once and released once, and that no credit channel goes below zero or above its grant. It reports what it finds as time-stamped records on an event stream and as a trigger vector. It is built in ASAP7 at 1.125 GHz from one ingest partition, four copies of one tracker slice partition and a top level with the credit ledger, event merge and buffer, trigger vector and AXI4-Lite registers.
 
-![Tenth routed top, on the RTL before the port faults were mended](runs/tcc_top_route.png)
+![Top of the present RTL, routed, before its ECO](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice's first placement with the packed overflow missed setup by 115.5 ps with a total of -270.8 ns, on the path that writes a group into the overflow. With flat one-hot ranks on that path the slice is placed at -23.1 ps (TNS -0.28 ns), and after its clock tree and global route (no overflow) repair leaves setup at -2.3 ps and hold at -25.1 ps. Routed in detail with no violations, the slice misses setup by 24.0 ps in the intake's slot writes and hold by 20.0 ps at FF on its lane input registers, and passes DRC, LVS, routing and equivalence (runs/slice_present_route.rst). The top, on the views of the placed partitions, first placed at -172.4 ps without its former event region and failed its clock tree, because the ledger's take loop crossed the die. With a spare entry behind the ledger's head, it places at -108.5 ps and builds its tree. Its register tree had stood in the spine under the slices, with the north channel's registers on long repeater chains up to 250 ps late, so hold repair after global routing stopped at -78.1 ps. Built without obstruction awareness and with clock nets repeated every 60 um, the tree's upper levels stand in the north channel and the east column, and after global routing (no overflow) repair leaves setup at +1.0 ps and hold at -41.4 ps. Its detailed route was stopped by the kernel for lack of memory in its second pass, beside the slice's ECO route, so no top of the present RTL is routed (runs/top_register_tree.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice is routed with no violations and passes DRC, LVS, routing, equivalence and its static drop, and it misses setup by 24.0 ps at SS in the intake's slot writes and hold by 20.0 ps at FF on its lane input registers (runs/slice_present_route.rst). The top is routed with no violations and taken through its ECO on the views of the routed partitions, after which sign-off reads setup at -2.6 ps (one endpoint), hold at -17.5 ps at FF (71 endpoints) and one short from a top wire into the edge of a slice (runs/top_present_route.rst). A second ECO pass on the routed ECO database, which repairs hold on extracted wires, has not completed. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -32,7 +32,7 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Clock insertion delay, partitions | 250 ps mean at SS (plan, Clock tree) | ingest 223.7 ps mean (202.7 to 240.9), slice 281.4 ps mean (241.5 to 313.5) | `make clock-report`, ingest ECO and second routed slice databases, with the third routed top (runs/top_third_route.rst) |
 | Slice, detailed route | no violations | 0 after 14 passes (37,255 after the first), 4 h 05 min on 11 threads; the third routed slice, before the mends, took 12 passes and 3 h 20 min | `make tcc_slice-final`, fa4faaf RTL, 2b4ea6d flow (runs/slice_present_route.rst) |
 | Slice, setup and hold at SS and FF, extracted | 0 ps slack or more | setup -24.0 ps (123 endpoints, in the intake's slot writes), hold -20.0 ps at FF (211 endpoints, lane input registers); the third routed slice, before the mends, read -75.2 and -22.1 ps | `signoff run --only ...` on the base database, fa4faaf RTL, 2b4ea6d flow (runs/slice_present_route.rst) |
-| Slice, static IR drop | at most 0.5% inside a partition | 0.40% on VDD and 0.36% on VSS on the third routed slice, before the mends, with core M5 straps every 2.7 um of each supply; the second routed slice dropped 0.565% and 0.723%; not yet read on the present route | `signoff run --only slack,electrical,clocks,ir`, third routed slice, ec6abb9 flow (runs/slice_third_route.rst) |
+| Slice, static IR drop | at most 0.5% inside a partition | 0.30% (2.08 mV) on VDD and 0.33% (2.33 mV) on VSS at 59.5 mW, fed where the top's M7 straps cross the slice's M6 straps; fed by the points of the former outline, which left its north and east edges unfed, sign-off had read 2.29% and 2.22%; the third routed slice read 0.40% and 0.36% | `signoff run --only ir` and `--only ir,power`, routed slice of the present RTL, fa4faaf RTL, 2b4ea6d flow, feed points of 6791041 (runs/slice_present_route.rst) |
 | Slice, DRC, LVS, routing | no class of error beyond a stock block's | all three pass, with equivalence, placement, grid and structure | same run |
 | Slice, slew | 320 ps data, 60 ps clock | 332 ps at 22 data pins (SS) and 337 ps at 21 (FF), in the intake; clock 83.2 ps at 24 intake slot clock pins (TT) | same run |
 | Top, clock tree | the top's registers at each partition pin plus its insertion delay (plan, Clock tree) | top registers 412.1 to 655.2 ps at SS (mean 476.5), 28 to 51 ps after each slice's pin plus 250 ps and 30 ps before ingest's; port skew passes at every corner | `make clock-report` and `signoff run --record`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
@@ -44,6 +44,10 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Top, eleventh routed run, clock gates balanced, on the views of the placed partitions | as the rows above | 0 overflow, 0 violations (1 h 10 min of detailed route on 8 threads); setup -31.1 ps at SS (23 endpoints), hold -11.7 ps at FF (61) in both modes, 8 data pins over the slew limit at the ingest queue's head registers | `make tcc_top-final` and `signoff run -D variant=base -D views=views_placed --only slack,electrical`, eleventh routed top, f5d698a flow (runs/top_tenth_route.rst) |
 | Top, ECO trial on the eleventh routed top, on the views of the placed partitions | as the rows above | estimate with the new nets unrouted: setup +7.09 ps, hold +4.11 ps (from -31.13 and -11.72), no clock pin over 62 ps at SS; 318 cells changed, 7,720 nets routed again; the route broke on DRT-0206 at three north-edge AXI4-Lite port nets in turn, 38 markers left along that edge | `flow/scripts/eco_timing.tcl` outside make, 4 and 8 threads, 0a56c03 and a7c740e flow (runs/top_tenth_route.rst) |
 | Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -44.7 ps at SS (u_regs.timeout[5] into slice 0), hold -3.2 ps at SS and -6.4 ps at FF in both modes; the fifth routed top read -25.6 and -10.7 ps | `make flat-timing`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
+| Top of the present RTL, detailed route | no violations | 0 after 27 passes (14,942 after the first), 1 h 22 min on 8 threads, peak 23.3 GB | `make tcc_top-final`, e739b7f RTL, 3c8929e flow (runs/top_present_route.rst) |
+| Top of the present RTL after its ECO, setup and hold, extracted, on the views of the routed partitions | 0 ps slack or more | setup -2.6 ps at SS (1 endpoint, a clock gate enable of the ledger), hold -17.5 ps at FF (71 endpoints, into the ingest queue's head registers) in func mode and -17.9 ps (72) in shift mode; one slice input 0.5 ps over the views' 100 ps slew limit; the ECO's own estimate with its new nets unrouted had read +5.18 and +5.01 ps | `signoff run` (stopped before its DRC, drop and function groups), first ECO pass, e739b7f RTL, 3c8929e flow (runs/top_present_route.rst) |
+| Top of the present RTL after its ECO, LVS | no class of error beyond a stock block's | one short, from a top wire of the base route into the edge of u_slice3, where the routed slice has metal that the placed slice's abstract left open; equivalence, grid, placement, crossings and corners pass | same run |
+| Flat timing of the present RTL, extracted, both corners and modes | 0 ps slack or more | setup -19.9 ps at SS, all in the slices' own paths but one endpoint at the top, and at least +31.2 ps across partition boundaries; hold -5.9 ps at SS and -20.4 ps at FF in func mode, -22.0 ps at SS and -31.2 ps at FF in shift mode, most of it inside ingest and at ingest's capture registers (-16.2 ps from `cap_dn_data[669]`), and -5.4 ps on the broadcast into slice 1 | `make flat-timing` on the first ECO pass of the top, the slice's base database and ingest's ECO database (runs/top_present_route.rst) |
 
 The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
 
@@ -53,16 +57,16 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 
 Open, and listed in `signoff/pending`:
 
-- The slice of the present RTL, routed with no violations (runs/slice_present_route.rst), misses setup by 24.0 ps at SS in the intake's slot writes (123 endpoints) and hold by 20.0 ps at FF on its lane input registers (211), breaks the slew limit at 22 data pins in the intake (up to 332 ps at SS) and the clock slew limit at 24 intake slot clock pins (83.2 ps). The scan input buffer that the third routed slice lacked is in. Hold repair adds no buffer ahead of the lane input registers (RSZ-0064), and the slice's hold ECO (`make tcc_slice-eco`) delayed only 11 of them, to -18.0 ps at FF (210 endpoints). The port budgets count from the mean clock arrival, so the derate on both whole trees takes about 20 ps of hold at FF and 36 ps of setup at SS from every input path, and the lane registers' LVT leaves put them after the mean at FF and before it at SS. For 203 of the 245 endpoints under the hold margin, the delay that hold needs costs more setup than they have, so only a change to the slice's clock tree, which reruns it from there, can mend them. The slice's drop and power on this route were not read.
-- The top (eleventh routed top, runs/top_tenth_route.rst), judged on the views of the placed partitions before its ECO, misses setup by 31.1 ps at SS and hold by 11.7 ps at FF, and 8 data pins are over the slew limit (the tenth: -59.4 and -45.8 ps, 6 pins). The ninth (runs/top_ninth_route.rst) also missed the clock slew limit (198.6 ps at 56 pins), port skew at the trigger outputs (54.6 ps against 44.4) and the VDD drop (5.2% on the lowest rail of the capture rows, which is now tied to the rail above it but has not been judged again). The ECO stage on the views of the routed partitions, now the top's hand-off, has not run. Its one trial, on the placed views, stopped in its route with DRT-0206 (runs/top_tenth_route.rst), and an earlier timing ECO on the third top ended with 1,317 routing violations and wrote nothing (runs/top_third_route.rst).
-- Flat timing of the three final netlists (sixth routed top) misses setup by 44.7 ps at SS, on the timeout register's path from the east column into slice 0, and hold by 6.4 ps at FF in both modes (`make flat-timing`, runs/top_sixth_route.rst). That configuration now passes a register beside each slice; flat timing has not been run since.
+- The slice of the present RTL, routed with no violations (runs/slice_present_route.rst), misses setup by 24.0 ps at SS in the intake's slot writes (123 endpoints) and hold by 20.0 ps at FF on its lane input registers (211), breaks the slew limit at 22 data pins in the intake (up to 332 ps at SS) and the clock slew limit at 24 intake slot clock pins (83.2 ps). The scan input buffer that the third routed slice lacked is in. Hold repair adds no buffer ahead of the lane input registers (RSZ-0064), and the slice's hold ECO (`make tcc_slice-eco`) delayed only 11 of them, to -18.0 ps at FF (210 endpoints). The port budgets count from the mean clock arrival, so the derate on both whole trees takes about 20 ps of hold at FF and 36 ps of setup at SS from every input path, and the lane registers' LVT leaves put them after the mean at FF and before it at SS. For 203 of the 245 endpoints under the hold margin, the delay that hold needs costs more setup than they have, so only a change to the slice's clock tree, which reruns it from there, can mend them.
+- The top of the present RTL, routed and taken through its ECO on the views of the routed partitions (runs/top_present_route.rst), misses setup by 2.6 ps at SS at one clock gate enable of the ledger and hold by 17.5 ps at FF (71 endpoints, most into the ingest queue's head registers, whose gate the useful-skew step delayed by seven buffers), and one slice input is 0.5 ps over the views' slew limit. The ECO repairs hold on estimated wires for the 17,640 nets that it routes again, and its estimate had read +5.0 ps. The second pass (`make tcc_top-eco2`), which repeats the ECO on the routed and extracted database, repaired 188 hold endpoints with 320 buffers by its estimate, but its route has not completed: a first version, which also blocked the partition edge strips, stalled at 28 violations, and the kernel stopped the next for lack of memory beside a sign-off run. LVS finds one short, from a wire of the base route into the edge of u_slice3: the top is laid out on the placed partitions' abstracts, whose obstructions start 1.08 um inside each slice, while the routed slice has metal from 0.529 um in. The drop, clock slew, port skew and DRC of this top were not read.
+- Flat timing of the present RTL's final netlists (first ECO pass of the top, runs/top_present_route.rst) misses setup by 19.9 ps at SS inside the slices, and hold by 20.4 ps at FF in func mode and 31.2 ps in shift mode, most of it inside ingest and at ingest's capture registers, where ingest alone passes. Across the partition boundaries setup keeps at least 31.2 ps, and the broadcast into the slices misses hold by 5.4 ps at FF. The causes inside ingest were not traced.
 - Surviving mutants (one in the slice and one in ingest in the draws of 1ce5850, one at the top in the draw of 9e056c8) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's sits in the B half of a BITag entry of a slice bank. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. Its proof ran out of time. The draw of 58eb43f had left three more at the top, in the ledger's start balance, a bank's backlog input and one place of the intake's free-list write, which the events, sweep and burst runs now catch.
 
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 
 - The packed intake overflow that answers review rows 23 and 24 had a review of its own (design review rows 30 to 35), whose faults in the documents are fixed. Its model lost 8 messages in 40,000 bursts at one bank when the bursts came at random gaps of 100 to 300 cycles, after a pass had spent its 128 deferrals (row 35). The specification's no-loss claim amid traffic now states that it needs bursts at least 200 cycles apart, no test or model of the project has a case with closer bursts, and the requirement is met only in the measured cases. Loss amid random traffic is not excluded by any finite intake, and the specification says so.
 - A test of the intake alone with random traffic and random sweep claims, outside the repository, had read an occupancy of 127, above the 96 messages that a slice can hold. A new test of the intake alone and of the slice with its banks, also outside the repository, traced it to a reset held for one cycle, in the cycle after a message was accepted, which the slice never gets, since the top holds its reset for at least three cycles: the intake's count of staged messages has no reset, so the occupancy falls below zero and reads 127 (design plan, Resets and the clear walk). With inputs that the slice can give, 800 seeds of the intake alone (200,000 cycles each, at 6, 7 and 8 banks) and 150 seeds of the slice with resets of three to five cycles (100,000 cycles each) held at most 93 messages, and the intake's count matched the test's own model of the overflow.
-- The top's register tree, now built without obstruction awareness, still has twenty leaves in the west of the spine 110 to 300 ps ahead of the others at SS, and the tree step adds 6,372 hold buffers. After global routing, repair leaves hold at -41.4 ps, on scan inputs and data pins of the ingest queue, the ledger and the register block, which the ECO stage on the routed views has to repair (runs/top_register_tree.rst).
+- The top's register tree, built without obstruction awareness, still has twenty leaves in the west of the spine 110 to 300 ps ahead of the others at SS, and the tree step adds 6,372 hold buffers (runs/top_register_tree.rst).
 - The two flops of the `aresetn` synchronizer clear asynchronously and are the only flops off the scan chains. The floorplan and scan check accepts them as reset synchronizer stages, and fails a copy of the top's floorplan in which one of them is cleared from `scan_en` (case `check_reset_stage` of `make check-targets-negative`, run here with `CHECK_STAGE=2_floorplan`). Sign-off's crossing check has not judged the new reset scheme on a netlist.
 
 ## What you need
@@ -86,7 +90,8 @@ Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
 | `make tcc_slice-final`, `make tcc_ingest-final` | A partition through clock tree, routing, the final report and its GDS (`-cts`, `-grt` and `-route` stop earlier) |
 | `make tcc_top-final` | The top through clock tree, routing and its final report, on the views of the placed partitions, beside the partitions' own routes; it writes no GDS |
 | `make tcc_ingest-eco` | The hold ECO on ingest's routed database, into the variant `eco`, with its final report and GDS |
-| `make tcc_top-eco` | The top's ECO on the views of the routed partitions (`make top-views`): the partition clock branches balanced again, then the timing ECO below, into the variant `eco`, with its final report and the assembled GDS. This is the top's hand-off database |
+| `make tcc_top-eco` | The top's ECO on the views of the routed partitions (`make top-views`): the partition clock branches balanced again, then the timing ECO below, into the variant `eco`, with its final report and the assembled GDS |
+| `make tcc_top-eco2` | The same ECO a second time, on the routed and extracted ECO database, into the variant `eco2`, with its final report and the assembled GDS. This is the top's hand-off database |
 | `make tcc_slice-eco` | The hold ECO on the routed slice: hold repair, then delay buffers ahead of each data pin still short of hold while it keeps 10 ps of setup, into the variant `eco`, with its final report and GDS. It is not the slice's hand-off yet (runs/slice_present_route.rst) |
 | `make handoff` | Every level to its hand-off database, then `make handoff-views` |
 | `make handoff-views` | The hand-off views from the databases as they stand, into `build/handoff/`: the assembled GDS, every level's netlist, SPEF under each corner's name and SDC by mode, each partition's LEF, Liberty at three corners, pin table and port budgets, and a manifest with the target and commit of each |
