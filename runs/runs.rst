@@ -886,3 +886,14 @@ Every flow run that decided something is listed here, in the order in which it w
      - not recorded
      - not recorded
      - e739b7f RTL, 2897aaf flow
+   * - Top, second ECO pass on the routed first pass (:doc:`top_present_route`), 8 threads
+     - ECO route; final report and GDS; sign-off groups but DRC, drop, power and the function lanes
+     - -2.6 (extracted, 1 endpoint)
+     - -0.003
+     - -0.04 (extracted, 1 endpoint)
+     - 0
+     - 0 after the ECO route (7,430 after its first pass); sign-off LVS finds the same short into u_slice3
+     - not recorded
+     - not recorded
+     - not recorded
+     - e739b7f RTL, fda602d flow

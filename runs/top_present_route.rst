@@ -20,7 +20,7 @@ First ECO pass
 
 ``make tcc_top-eco`` (``flow/scripts/eco_timing.tcl``, 4 threads) read the routed top at setup -88.71 ps and hold -45.70 ps (TNS -1.37 ns) on the views of the routed partitions. It balanced the partition clock branches, sized three clock drivers and put two buffers at far clock sinks, added 37 buffers of useful skew at clock gates, and then repaired slew (56 buffers), setup (48 cells to a faster Vt) and hold (1,276 buffers). Its estimate with the new nets unrouted was setup +5.18 ps and hold +5.01 ps. The route of the 17,640 touched nets took 53 minutes and six passes (15,336 violations after the first) and ended clean.
 
-Sign-off's timing of that database (``signoff run signoff/tcc_top.toml --record``, variant eco) read:
+Sign-off's timing and LVS of that database (``signoff run signoff/tcc_top.toml`` with variant eco, stopped later in its DRC) read:
 
 ::
 
@@ -47,7 +47,40 @@ Its first version (2897aaf) also put a routing blockage on M1 to M6 over every s
     violation type: Short          22   e.g. net10687 on M2 to M4 at (191.44, 63.52) um, beside u_slice1
     violation type: Metal Spacing   6   e.g. net11881 on M4 at (388.54, 143.28) um, beside u_slice3
 
-The markers lie on wires that run in the 0.529 um between a slice's edge and its routed obstruction, or that reach slice pins there, and the router did not move them. Why it left them was not traced. The run was stopped, the blockage step was taken out, and the pass was started again with hold, setup and slew repair alone, so the short on ``net11883`` stays.
+The markers lie on wires that run in the 0.529 um between a slice's edge and its routed obstruction, or that reach slice pins there, and the router did not move them. Why it left them was not traced. The run was stopped, the blockage step was taken out, and the pass was started again with hold, setup and slew repair alone, so the short on ``net11883`` stays. That run was stopped by the kernel for lack of memory in its third routing pass, beside a sign-off run of the first pass. On its own and on the route's 8 threads (commit fda602d) it made the same repair, and its route of 6,557 nets took 19 minutes (7,430 violations after the first pass, 0 after the seventh, peak 23.1 GB).
+
+Sign-off's timing of the second pass (``signoff run --only ...``, variant eco2):
+
+::
+
+    fail setup/func/SS: -0.002625 ns, u_ingest_queue.read_ptr[0] to u_ingest_queue.event_time[22]; 1 of 14397 endpoints miss
+    fail hold/func/FF: -3.8e-05 ns, g_queue[2].u_queue.g_entry[3].stored[75] to u_merge.record[95]; 1 of 14396 endpoints miss
+    fail hold/shift/FF: -3.8e-05 ns, the same path; 1 of 14412 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS
+     - Hold at FF, func
+     - Hold at FF, shift
+     - Data slew
+   * - routed, before the ECO (ECO session)
+     - -88.71 ps
+     - -45.70 ps
+     - not read
+     - not read
+   * - first ECO pass
+     - -2.6 ps (1 endpoint)
+     - -17.5 ps (71)
+     - -17.9 ps (72)
+     - 1 pin at 100.5 ps
+   * - second ECO pass
+     - -2.6 ps (1)
+     - -0.04 ps (1)
+     - -0.04 ps (1)
+     - within limits
+
 
 Flat timing
 -----------
@@ -83,9 +116,45 @@ Flat timing
      - -31.2
      - 8 at the top, 620 in ingest, 17 in slices 0 and 1
 
-The setup misses are the slice's own. Across the partition boundaries, setup has at least 31.2 ps at SS, and the broadcast into the slices misses hold by at most 5.4 ps at FF (``spine_lanes[11]`` to ``u_slice1/lane_body[0]``), against the 20.0 ps that the slice alone reads against its budgets. The capture inputs miss hold by up to 16.2 ps at FF at ingest's input registers (``cap_dn_data[669]`` to ``u_ingest/u_dn/in_data[669]``), and ingest's own registers miss by up to 9.8 ps at FF in func mode and 22.0 ps at SS in shift mode, where ingest alone passes. The causes inside ingest were not traced.
+On the second ECO pass, with the same partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Setup endpoints
+     - Hold WNS (ps)
+     - Hold endpoints
+   * - slow, func
+     - -19.9
+     - 121 (30 in each slice, 1 at the top)
+     - -7.4
+     - 22 in ingest
+   * - slow, shift
+     - +381.1
+     - 0
+     - -25.5
+     - 310 in ingest
+   * - fast, func
+     - +231.3
+     - 0
+     - -18.4
+     - 6 at the top, 176 in ingest, 7 in slices 0 and 1
+   * - fast, shift
+     - +411.9
+     - 0
+     - -25.2
+     - 7 at the top, 770 in ingest, 7 in slices 0 and 1
+
+The setup misses are the slice's own. Across the partition boundaries, setup has at least 31.2 ps at SS, and the broadcast into the slices misses hold by at most 5.0 ps at FF on the second pass (``spine_lanes[11]`` to ``u_slice1/lane_body[0]``), against the 20.0 ps that the slice alone reads against its budgets. The capture inputs miss hold by up to 10.7 ps at FF at ingest's input registers (``cap_dn_data[669]`` to ``u_ingest/u_dn/in_data[669]``), and ingest's own registers miss by up to 17.6 ps at FF and 25.5 ps at SS in shift mode, where ingest alone passes. Six or seven top endpoints miss hold by up to 25.2 ps at FF in flat timing, where sign-off on the partitions' views reads the top at -0.04 ps. The causes were not traced.
+
+Clocks and LVS of the second pass
+---------------------------------
+
+Routing, equivalence, placement, grid, crossings, corners, exceptions and the constraint checks pass. The clock group fails on port skew at the event stream's outputs, whose registers sit up to 54.9 ps before the mean of the 148 port registers at SS (128 over 44.4 ps), and on clock slew at one pin, ``u_buffer.write_ptr[9]`` at 60.2 ps at TT, which the ECO's clock step had left at 68.3 ps at SS, 7.9 um from a leaf already at the largest buffer. LVS still finds the short on ``net11883``.
 
 Not run
 -------
 
-The first pass's drop and DRC are in the record of its sign-off run. The second pass is not through flat timing.
+Neither pass went through sign-off's DRC, drop, power, function lanes or gate-level simulation. The first pass's sign-off run was stopped in its DRC to give the second pass's route the memory.

@@ -4,7 +4,7 @@ Ustaritz-TCC is the CXL 3 tag and credit conservation checker of an x16 protocol
 
 ![Top of the present RTL, routed, before its ECO](runs/tcc_top_route.png)
 
-The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice is routed with no violations and passes DRC, LVS, routing, equivalence and its static drop, and it misses setup by 24.0 ps at SS in the intake's slot writes and hold by 20.0 ps at FF on its lane input registers (runs/slice_present_route.rst). The top is routed with no violations and taken through its ECO on the views of the routed partitions, after which sign-off reads setup at -2.6 ps (one endpoint), hold at -17.5 ps at FF (71 endpoints) and one short from a top wire into the edge of a slice (runs/top_present_route.rst). A second ECO pass on the routed ECO database, which repairs hold on extracted wires, has not completed. Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
+The design is not signed off, and no level of its present RTL has been signed off. Four faults at the ports were mended in the RTL: ingest's listing of a gap where expiring numbers free places, its pairing of halves after a lost second half, the AXI4-Lite slave after an `aresetn` pulse shorter than its synchronizer, and the loss of four-cycle bursts of all eight lanes at one slice amid traffic. For the last, each slice now holds up to 64 messages in capture order in an overflow ahead of its 32-slot intake queue, which gives up to eight of them a cycle to the free slots, reuses a slot in the cycle after its message issues, and lets a bank with a backlog defer its forced sweep visits. An overflow of eight groups, one served a cycle, came first, and a review showed that it never drains when every cycle brings the slice a group (design review rows 23 to 29). Ingest is routed and through its ECO, and sign-off's timing of it passes. The slice is routed with no violations and passes DRC, LVS, routing, equivalence and its static drop, and it misses setup by 24.0 ps at SS in the intake's slot writes and hold by 20.0 ps at FF on its lane input registers (runs/slice_present_route.rst). The top is routed with no violations and taken through two ECO passes on the views of the routed partitions, after which sign-off reads setup at -2.6 ps and hold at -0.04 ps at FF, one endpoint each (runs/top_present_route.rst). Figures in the table from earlier runs belong to the RTL before the mends, each with the run that made it. Every timing figure rests on typical-only SRAM views, so all are estimates.
 
 RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
@@ -45,9 +45,9 @@ RTL freeze: the RTL of commit 7e07cd6 is frozen. After it, an RTL change needs a
 | Top, ECO trial on the eleventh routed top, on the views of the placed partitions | as the rows above | estimate with the new nets unrouted: setup +7.09 ps, hold +4.11 ps (from -31.13 and -11.72), no clock pin over 62 ps at SS; 318 cells changed, 7,720 nets routed again; the route broke on DRT-0206 at three north-edge AXI4-Lite port nets in turn, 38 markers left along that edge | `flow/scripts/eco_timing.tcl` outside make, 4 and 8 threads, 0a56c03 and a7c740e flow (runs/top_tenth_route.rst) |
 | Flat timing, extracted, both corners and modes | 0 ps slack or more | setup -44.7 ps at SS (u_regs.timeout[5] into slice 0), hold -3.2 ps at SS and -6.4 ps at FF in both modes; the fifth routed top read -25.6 and -10.7 ps | `make flat-timing`, sixth routed top, 94fa62d flow (runs/top_sixth_route.rst) |
 | Top of the present RTL, detailed route | no violations | 0 after 27 passes (14,942 after the first), 1 h 22 min on 8 threads, peak 23.3 GB | `make tcc_top-final`, e739b7f RTL, 3c8929e flow (runs/top_present_route.rst) |
-| Top of the present RTL after its ECO, setup and hold, extracted, on the views of the routed partitions | 0 ps slack or more | setup -2.6 ps at SS (1 endpoint, a clock gate enable of the ledger), hold -17.5 ps at FF (71 endpoints, into the ingest queue's head registers) in func mode and -17.9 ps (72) in shift mode; one slice input 0.5 ps over the views' 100 ps slew limit; the ECO's own estimate with its new nets unrouted had read +5.18 and +5.01 ps | `signoff run` (stopped before its DRC, drop and function groups), first ECO pass, e739b7f RTL, 3c8929e flow (runs/top_present_route.rst) |
-| Top of the present RTL after its ECO, LVS | no class of error beyond a stock block's | one short, from a top wire of the base route into the edge of u_slice3, where the routed slice has metal that the placed slice's abstract left open; equivalence, grid, placement, crossings and corners pass | same run |
-| Flat timing of the present RTL, extracted, both corners and modes | 0 ps slack or more | setup -19.9 ps at SS, all in the slices' own paths but one endpoint at the top, and at least +31.2 ps across partition boundaries; hold -5.9 ps at SS and -20.4 ps at FF in func mode, -22.0 ps at SS and -31.2 ps at FF in shift mode, most of it inside ingest and at ingest's capture registers (-16.2 ps from `cap_dn_data[669]`), and -5.4 ps on the broadcast into slice 1 | `make flat-timing` on the first ECO pass of the top, the slice's base database and ingest's ECO database (runs/top_present_route.rst) |
+| Top of the present RTL after its ECO, setup and hold, extracted, on the views of the routed partitions | 0 ps slack or more | second pass: setup -2.6 ps at SS (1 endpoint, into the ingest queue's head registers), hold -0.04 ps at FF (1 endpoint) in both modes, slew within its limits; the first pass read -2.6 ps, -17.5 ps at FF (71 endpoints) in func mode and -17.9 ps (72) in shift mode, with one slice input 0.5 ps over the views' slew limit, where its own estimate on unrouted wires had read +5.18 and +5.01 ps | `signoff run --only ...` on the second pass (`make tcc_top-eco2`) and `signoff run` (stopped before its DRC, drop and function groups) on the first, e739b7f RTL, 3c8929e flow (runs/top_present_route.rst) |
+| Top of the present RTL after its ECO, LVS and clocks | no class of error beyond a stock block's; port skew and clock slew within the specification's limits | LVS: one short on both passes, from a top wire of the base route into the edge of u_slice3, where the routed slice has metal that the placed slice's abstract left open; clocks: port skew 54.9 ps at the event stream's outputs against 44.4, clock slew 60.2 ps at one pin at TT; routing, equivalence, grid, placement, crossings and corners pass | `signoff run --only ...` on the second ECO pass, e739b7f RTL, fda602d flow (runs/top_present_route.rst) |
+| Flat timing of the present RTL, extracted, both corners and modes | 0 ps slack or more | setup -19.9 ps at SS, all in the slices' own paths but one endpoint at the top, and at least +31.2 ps across partition boundaries; hold -7.4 ps at SS and -18.4 ps at FF in func mode, -25.5 ps at SS and -25.2 ps at FF in shift mode, most of it inside ingest (up to 17.6 ps at FF) and at 6 to 7 top endpoints, with ingest's capture registers at -10.7 ps from `cap_dn_data[669]` and the broadcast into slice 1 at -5.0 ps | `make flat-timing` on the top's second ECO pass, the slice's base database and ingest's ECO database; the first pass read -20.4 and -31.2 ps at FF (runs/top_present_route.rst) |
 
 The slice holds twice the estimated cells, mostly in its intake queue. `BANKS` is 6, the smallest accepted count.
 
@@ -58,8 +58,8 @@ Closed: the specification and the review table, the two Murphi models (`make mod
 Open, and listed in `signoff/pending`:
 
 - The slice of the present RTL, routed with no violations (runs/slice_present_route.rst), misses setup by 24.0 ps at SS in the intake's slot writes (123 endpoints) and hold by 20.0 ps at FF on its lane input registers (211), breaks the slew limit at 22 data pins in the intake (up to 332 ps at SS) and the clock slew limit at 24 intake slot clock pins (83.2 ps). The scan input buffer that the third routed slice lacked is in. Hold repair adds no buffer ahead of the lane input registers (RSZ-0064), and the slice's hold ECO (`make tcc_slice-eco`) delayed only 11 of them, to -18.0 ps at FF (210 endpoints). The port budgets count from the mean clock arrival, so the derate on both whole trees takes about 20 ps of hold at FF and 36 ps of setup at SS from every input path, and the lane registers' LVT leaves put them after the mean at FF and before it at SS. For 203 of the 245 endpoints under the hold margin, the delay that hold needs costs more setup than they have, so only a change to the slice's clock tree, which reruns it from there, can mend them.
-- The top of the present RTL, routed and taken through its ECO on the views of the routed partitions (runs/top_present_route.rst), misses setup by 2.6 ps at SS at one clock gate enable of the ledger and hold by 17.5 ps at FF (71 endpoints, most into the ingest queue's head registers, whose gate the useful-skew step delayed by seven buffers), and one slice input is 0.5 ps over the views' slew limit. The ECO repairs hold on estimated wires for the 17,640 nets that it routes again, and its estimate had read +5.0 ps. The second pass (`make tcc_top-eco2`), which repeats the ECO on the routed and extracted database, repaired 188 hold endpoints with 320 buffers by its estimate, but its route has not completed: a first version, which also blocked the partition edge strips, stalled at 28 violations, and the kernel stopped the next for lack of memory beside a sign-off run. LVS finds one short, from a wire of the base route into the edge of u_slice3: the top is laid out on the placed partitions' abstracts, whose obstructions start 1.08 um inside each slice, while the routed slice has metal from 0.529 um in. The drop, clock slew, port skew and DRC of this top were not read.
-- Flat timing of the present RTL's final netlists (first ECO pass of the top, runs/top_present_route.rst) misses setup by 19.9 ps at SS inside the slices, and hold by 20.4 ps at FF in func mode and 31.2 ps in shift mode, most of it inside ingest and at ingest's capture registers, where ingest alone passes. Across the partition boundaries setup keeps at least 31.2 ps, and the broadcast into the slices misses hold by 5.4 ps at FF. The causes inside ingest were not traced.
+- The top of the present RTL, routed and taken through two ECO passes on the views of the routed partitions (runs/top_present_route.rst), misses setup by 2.6 ps at SS and hold by 0.04 ps at FF, one endpoint each. The first pass repairs on estimated wires for the 17,640 nets that it routes again, and sign-off read its database at -17.5 ps of hold at FF, so the second (`make tcc_top-eco2`) repeats the ECO on the routed and extracted result. LVS finds one short on the first pass, from a wire of the base route into the edge of u_slice3: the top is laid out on the placed partitions' abstracts, whose obstructions start 1.08 um inside each slice, while the routed slice has metal from 0.529 um in. Blocking those strips in the second pass left 28 routing violations, so that pass does not block them, and the short stays. On the second pass the event stream's output registers sit 54.9 ps before the mean of the port registers at SS (port skew limit 44.4 ps), and one clock pin is at 60.2 ps of slew at TT. The drop, DRC and function groups of this top were not run.
+- Flat timing of the present RTL's final netlists (second ECO pass of the top, runs/top_present_route.rst) misses setup by 19.9 ps at SS inside the slices, and hold by 18.4 ps at FF in func mode and 25.5 ps at SS and 25.2 ps at FF in shift mode, most of it inside ingest (770 endpoints at FF in shift mode) and at ingest's capture registers, where ingest alone passes, and at six or seven top endpoints that the top alone, on the partitions' views, reads as met. Across the partition boundaries setup keeps at least 31.2 ps, and the broadcast into the slices misses hold by 5.0 ps at FF. The causes were not traced.
 - Surviving mutants (one in the slice and one in ingest in the draws of 1ce5850, one at the top in the draw of 9e056c8) change nothing that the ports can show, so no test catches them. The slice's holds bank 5's RAM read enable high. The extra reads fall while the bank writes, and every user of the read data waits for the registered read enable, which is set only after a real read. Ingest's stops a fall of `cfg_ready` from clearing the capture state. `cfg_ready` falls only with the reset, which clears that state on the same edge, and the proof counts it as a free input. The top's sits in the B half of a BITag entry of a slice bank. BITag has only an allocation (type 8, opens A) and a release of A (type 9), so an entry never has B open. Its proof ran out of time. The draw of 58eb43f had left three more at the top, in the ledger's start balance, a bank's backlog input and one place of the intake's free-list write, which the events, sweep and burst runs now catch.
 
 Open, and not yet in `signoff/pending`, since no sign-off run has judged them:
